@@ -1,0 +1,548 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Winslow-IQ block specification
+.. ----------------------------------------------------------------------------
+
+=========================================
+Winslow-IQ micro-op queue and steering
+=========================================
+
+1 Design
+========
+
+Winslow-IQ is the micro-op queue and cluster steering stage of one core of a
+64-core server processor. Decode delivers one group of up to six micro-ops per
+cycle. The block queues the groups, steers every micro-op to one of four
+execution clusters, and holds each micro-op in its cluster's issue window until
+wakeup and select send it to the cluster. It is built in ASAP7 at 900 MHz
+(1.1111 ns) as one top level and four identical hardened cluster partitions.
+
+The levels are listed below. Module, instance, clock and mode names are fixed
+and used by the RTL, the constraints, the flow and the sign-off configurations.
+
+============  ===============  =========================================  ====================
+Level         Module           Instances                                  Planned size
+============  ===============  =========================================  ====================
+top           ``winslow_iq``   1                                          15,000 cells, 12 SRAMs
+partition     ``wiq_cluster``  4, ``u_cluster0`` to ``u_cluster3``,        22,000 cells, 4 SRAMs
+                               in ring order west to east
+============  ===============  =========================================  ====================
+
+The top holds the group input register, the slot queue, the steering pipeline,
+the cluster map, occupancy accounting, the tag relay, the register port, the
+TAP, its BIST controller and the reset synchronizer. Each partition holds an
+input register, a dispatch buffer, a ready scoreboard, a 6-to-4 compaction
+crossbar, the issue window with wakeup and select, four payload SRAMs, the
+issue registers and its BIST controller.
+
+The sizing parameter ``WINDOW_ENTRIES`` is the number of issue window entries
+in each partition. It is 32, a multiple of 4 within the accepted range of 24 to
+48, and is set from the first synthesis (section 15).
+
+2 Micro-ops and tags
+====================
+
+2.1 Format
+----------
+
+A micro-op is 92 bits wide, a 28-bit scheduling header in bits 27 to 0 and a
+64-bit payload in bits 91 to 28. The fields are given below. A slot's micro-op
+occupies bits ``92*s+91`` to ``92*s`` of a group bus.
+
+=========  ===========  ======================================================
+Bits       Field        Use
+=========  ===========  ======================================================
+7:0        dst_tag      renamed destination (256 values)
+8          dst_valid    the micro-op writes a register
+16:9       src1_tag     renamed first source
+17         src1_valid   first source is read
+25:18      src2_tag     renamed second source
+26         src2_valid   second source is read
+27         hint         carried to issue unchanged, not interpreted
+33:28      dst_reg      logical destination register (0 to 63)
+39:34      src1_reg     logical first source register
+45:40      src2_reg     logical second source register
+91:46      operation    carried to issue unchanged, not interpreted
+=========  ===========  ======================================================
+
+The lower 46 bits, which steering reads, are held in one 32x46 SRAM of each
+queue bank and the upper 46 bits in the other.
+
+2.2 Tags and the renaming rule
+------------------------------
+
+A logical register name indexes the cluster map. A tag is a renamed register
+number, and it is what wakeup, the scoreboards and the writeback ready updates
+carry. Tags are 8 bits wide. Seven-bit tags do not sustain six micro-ops per
+cycle when all 64 logical registers hold live values: 64 tags would remain for
+micro-ops in flight, and a tag returns to decode at the earliest 12 cycles after
+it was sent (section 3), so six per cycle need 72.
+
+Decode renames and guarantees the following rule, which the block relies on.
+A tag may be given as a destination again only when all of these hold:
+
+* its previous producer has been shown on ``iss_*``,
+* every micro-op that reads it has been shown on ``iss_*``,
+* the writeback ready update of its previous producer has been shown on
+  ``wb_*`` in an earlier cycle.
+
+After a flush the tags of every discarded micro-op may be reused from the
+first transfer after the flush cycle, provided that the execution clusters
+show no writeback update for a micro-op issued before the flush from cycle
+``f+3`` on (section 9). The third condition keeps a late writeback of an old
+producer from clearing the pending bit of the tag's next producer.
+
+3 Pipeline
+==========
+
+The stages are listed below for a group transferred on ``dec_*`` in cycle
+``c`` into an empty queue, with nothing held or contending. Each stage's work
+is registered at the end of its cycle.
+
+=====  ========  =========  ===================================================
+Stage  Level     Cycle      Work
+=====  ========  =========  ===================================================
+D0     top       c          transfer on ``dec_*``, captured in the input
+                            register
+D1     top       c+1        the input register is written into all twelve
+                            queue SRAMs at one address
+QW     top       c+2        minimum residency, the read is clocked at the end
+Q0     top       c+3        queue read data captured in flops
+Q1     top       c+4        cluster map read for 12 sources, compares against
+                            earlier slots and the previous group
+Q2     top       c+5        correction, assignment, map and occupancy update,
+                            hold decision (loop 1)
+Q3     top       c+6        group register drives ``grp_*`` to all partitions
+P0     partition c+7        input register, crossbar writes up to four
+                            micro-ops, the rest enter the dispatch buffer,
+                            scoreboard clear
+P1     partition c+8        first wakeup and select (loop 2)
+P2     partition c+9        payload read from the registered grant, local tag
+                            broadcast, ``ring_out_*``, ``tag_*`` and ``crd_*``
+                            driven
+P3     partition c+10       payload captured in the issue register
+P4     partition c+11       issue register drives ``iss_*``
+=====  ========  =========  ===================================================
+
+The SRAM read is clocked at the end of QW, so Q0 is the cycle in which the
+read data is valid. The earliest read of a group is one edge after the edge
+that writes it. A micro-op written by the crossbar straight from the input
+register reaches select 5 cycles after Q0, and one taken from the dispatch
+buffer in the next cycle 6 cycles after Q0. With nothing contending, every
+micro-op reaches select at most 7 cycles after Q0.
+
+4 Group input and queue
+=======================
+
+A group transfers in a cycle in which ``dec_valid`` and ``dec_ready`` are both
+high. ``dec_slot_valid`` marks the slots that hold micro-ops, in any pattern. A
+group with no valid slot passes the queue and steers nothing.
+
+The queue holds 32 groups in six banks, one per slot, each two 32x46 SRAMs.
+The slot valid bits of each queued group are held in flops. ``dec_ready`` is a
+registered output. It is high in a cycle only when the input register and the
+queue together can take one more group after every transfer made up to the
+previous cycle, so a group offered while ``dec_ready`` is high is never lost.
+``dec_ready`` is low in reset and while BIST is active. A flush does not lower
+it.
+
+Groups leave the queue in order, one per cycle at most, and enter Q0 while Q2
+can move (section 6).
+
+5 Steering
+==========
+
+5.1 Cluster map
+---------------
+
+The cluster map holds an entry in flops for each of the 64 logical registers:
+the producing cluster (2 bits), a pending bit, a saturating count of reads since
+the last write (2 bits, saturating at 3) and the producer's tag (8 bits). After
+reset and after a flush every pending bit and every count is zero.
+
+A source is read by a micro-op when its valid bit is set. A source whose
+register is named by both sources of one micro-op counts as one read.
+
+5.2 Rule
+--------
+
+The rule follows the register-fanout steering of the reference paper on
+low-power clustered superscalar datapaths (IPSJ Transactions, sections 3 and
+4). Each valid slot is assigned in slot order:
+
+1. Each source of the slot is given a state as seen by this slot. If an earlier
+   slot of the same group writes the source's register, the latest such slot is
+   its producer: the source is pending, its cluster is that slot's assignment,
+   and its count is the number of slots between the two that read the
+   register. Otherwise the state is the map entry as seen by the group
+   (section 5.3), with its count raised by the number of earlier slots of the
+   group that read the register.
+2. If the first source is pending, the slot follows it. Otherwise, if the
+   second source is pending, the slot follows that one.
+3. A slot that follows a source goes to the source's cluster when the count is
+   zero, and to that cluster's right-hand ring neighbor (cluster ``k+1``,
+   cluster 3 to cluster 0) when the count is one or more.
+4. A slot with no pending source goes to the cluster with the lowest occupancy
+   at the start of the group, with ties to the lowest cluster number. Every
+   such slot of one group goes to the same cluster.
+
+The count is the dynamic register fanout of the reference paper. It counts
+every read of the register since its last write, wherever the reader was
+placed, so a reader that followed another source of its own still counts.
+Loop 1 therefore depends on earlier slots only through their 2-bit cluster
+numbers.
+
+5.3 What a group sees
+---------------------
+
+A group in Q2 in cycle ``t`` sees the map as left by every earlier group, with
+every writeback update shown on ``wb_*`` in cycle ``t-2`` or earlier applied,
+and none shown later. The map is read once, in Q1. The previous group's
+destinations and reads are applied to that read through compares registered in
+Q1, and writeback updates that arrive while a group waits are applied to its
+registered map state.
+
+5.4 Map update
+--------------
+
+A group that commits in Q2 updates the map at the end of that cycle, slot by
+slot in order. For a slot, every register that it reads gets its count raised
+by one (saturating at 3), and then the register that it writes, if any, gets
+its cluster set to the slot's assignment, pending set, count cleared and tag
+set to the slot's ``dst_tag``. A micro-op that reads and writes one register
+therefore leaves a count of zero.
+
+A writeback update for tag ``T`` clears the pending bit of every map entry
+whose stored tag is ``T``, at the end of the cycle after it is shown on
+``wb_*``. When a commit writes an entry in the same cycle, the commit wins.
+By the renaming rule a writeback never matches an entry that a commit in the
+same cycle writes with the same tag.
+
+6 Occupancy, thresholds and hold
+================================
+
+The top counts, for each cluster, the micro-ops sent and not yet issued. A
+group in Q2 in cycle ``t`` sees occupancy that includes every micro-op
+committed in cycles before ``t`` and excludes every micro-op shown on
+``iss_*`` in cycle ``t`` or earlier. This is achieved with the issue counts
+``crd_count`` of each partition (section 7.8).
+
+Each cluster has an occupancy threshold in the register port (section 11),
+reset to ``WINDOW_ENTRIES`` and clamped to the range 6 to ``WINDOW_ENTRIES``
+on every write. A group is held in Q2 while, for any cluster, its occupancy
+plus the number of the group's micro-ops assigned to it would exceed its
+threshold. A held group is assigned again in each cycle with the occupancy of
+that cycle. A group whose micro-ops all go to empty clusters is always
+admitted, because each threshold is at least 6.
+
+The hold gates only the commit of Q2. Q2 works out, from the registered
+counters, whether each cluster can take 0 to 6 more micro-ops and selects the
+answer with the group's own counts, so the hold does not lengthen loop 1. The
+queue read, Q0 and Q1 stall one cycle later from a registered hold, and a
+one-group skid register keeps the group that Q1 finished in the cycle of the
+hold. When a held group commits in cycle ``u``, the next group is in Q2 in
+cycle ``u+1``, so a hold costs no cycle beyond its own length.
+
+7 Partition
+===========
+
+7.1 Input register and group bus
+--------------------------------
+
+All four partitions see every group on the group bus. The top computes a take
+mask for each partition, the slots assigned to it. The partition registers the
+group bus at its edge (P0).
+
+7.2 Dispatch buffer and crossbar
+--------------------------------
+
+In each cycle the crossbar writes at most four micro-ops into the window, at
+most one per column. It takes them oldest first, the dispatch buffer's in
+order and then the input register's taken slots in slot order. Taken
+micro-ops that are not written enter the dispatch buffer in order. Each column
+is a 64x64 payload SRAM. The ``k``-th micro-op written in a cycle goes to
+column ``(next + k) mod 4``, and ``next`` then advances by the number written,
+so that consecutive writes spread over the columns.
+
+The dispatch buffer has ``WINDOW_ENTRIES/2`` entries (16) and cannot overflow.
+Let ``A`` be the micro-ops held in the buffer and the window and ``B`` those in
+the buffer. The top admits a micro-op only while its cluster's occupancy stays
+within the threshold, and that occupancy is never below ``A``, so ``A`` never
+exceeds ``WINDOW_ENTRIES``. In a cycle with ``n`` arrivals and ``i`` entries
+freed, where ``n`` is at most 6 and ``i`` at most 2, the crossbar writes four
+unless the buffer empties. ``A - 2B`` then changes by ``8 - n - i``, which is
+never negative, or ``B`` becomes zero. When free entries are short, the
+window holds at least ``WINDOW_ENTRIES - 2`` and ``B`` is at most 2. So ``B``
+never exceeds ``A/2``, which is at most ``WINDOW_ENTRIES/2``.
+
+The crossbar's limit of four writes a cycle is the reason a run of groups that
+sends more than four micro-ops a cycle to one cluster fills that cluster's
+allocation before its window entries are written.
+
+7.3 Issue window
+----------------
+
+The window has ``WINDOW_ENTRIES`` entries in flops. Each entry holds the
+header, a ready bit for each source, its column and its age. The payload of
+entry ``e`` lives at address ``e`` of its column's SRAM, so a column never runs
+out of rows. A written entry is selectable in the next cycle. An entry is free
+again at the end of the cycle that reads its payload (P2), and can be written
+from the next cycle on.
+
+7.4 Scoreboard
+--------------
+
+Each partition keeps a ready bit for each of the 256 tags. A tag's bit is
+cleared at the end of P0 of a group in which any valid slot names it as its
+destination, in every partition. It is set by the eight tags compared by the
+window (section 7.5), in the cycle in which they are compared. After reset and
+after a flush every bit is set.
+
+A micro-op written into the window takes each source's ready bit from the
+scoreboard, from the tags compared in its write cycle, and as not ready when
+an earlier valid slot of its own group names the tag as its destination. A
+source whose valid bit is clear is ready.
+
+7.5 Wakeup
+----------
+
+A partition compares every waiting source against eight tags a cycle:
+
+=================================  =============================================
+Tags                               Compared in the cycle after the producer's
+                                   select (``s``)
+=================================  =============================================
+own two grants                     ``s+1``
+left neighbor's two grants         ``s+2``, from its ``ring_in_*`` register
+other two clusters' four grants    ``s+3``, relayed by the top and registered
+                                   again at ``far_*``
+=================================  =============================================
+
+A source that matches becomes ready in that cycle, and its entry can be
+selected in the same cycle (loop 2). On ``iss_*``, a micro-op that reads a tag
+is therefore shown at the earliest 1, 2 or 3 cycles after its producer, for a
+producer in the same cluster, in the left neighbor or in one of the other two
+clusters.
+
+7.6 Select
+----------
+
+Each cycle select takes up to two entries whose sources are all ready. The
+first is the oldest such entry. The second is the oldest such entry in a
+column other than the first's, because each column SRAM has one read port.
+Age is the order of writing into the window, which is program order within
+the cluster. The first grant goes to issue slot 0 of the cluster and the
+second to slot 1.
+
+7.7 Payload and issue
+---------------------
+
+In P2 each column SRAM is read at the address of the grant that names it. In
+P3 the payload joins the header of its grant in the issue register, which
+drives ``iss_valid`` and ``iss_uop`` in P4. A micro-op is shown on ``iss_*``
+exactly once, with the 92 bits that decode sent.
+
+7.8 Tags out and issue counts
+-----------------------------
+
+In P2 each partition drives its two grants' tags on ``ring_out_*`` to its
+right-hand neighbor and on ``tag_*`` to the top's relay, and the number of
+grants on ``crd_count``. The top registers ``crd_count`` at its edge and
+subtracts it from the cluster's occupancy in the next cycle.
+
+8 Tag relay and ring
+====================
+
+The top registers every partition's ``tag_*`` and drives, to partition
+``k``, the tags of partitions ``k+1`` and ``k+2`` (modulo 4) on ``far_*``, in
+that order (bits 15 to 0 from ``k+1``, bits 31 to 16 from ``k+2``). Partition
+``k``'s ``ring_out_*`` drives partition ``k+1``'s ``ring_in_*``, and partition
+3's drives partition 0's across the outline. No wire between levels lies inside
+loop 2.
+
+9 Flush
+=======
+
+``flush`` is sampled at the top's edge. For a flush high in cycle ``f``:
+
+============  ================================================================
+Cycle         Event
+============  ================================================================
+``f``         a group transferred in this cycle is discarded
+``f+1``       the top empties the input register, the queue, Q0 to Q3 and the
+              skid register, clears every pending bit, read count and
+              occupancy, and suppresses the commit of Q2, all at the end of
+              the cycle; partitions register the flush
+``f+2``       each partition empties its input register, dispatch buffer,
+              window, grant, payload and issue registers and sets its whole
+              scoreboard at the end of the cycle; issue counts driven in
+              ``f+1`` and ``f+2`` are dropped by the top
+``f+3``       ``iss_valid`` is low until micro-ops of groups after the flush
+              reach issue
+============  ================================================================
+
+Micro-ops shown on ``iss_*`` in cycles ``f+1`` and ``f+2`` were selected before
+the flush reached the partition. They count as issued before the flush, and
+the execution clusters treat them like every other micro-op older than the
+flush. A group transferred in ``f+1`` or later is kept. The register port,
+the thresholds and the event counters keep their values.
+
+10 Resets
+=========
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously at the
+port, released through a two-flop synchronizer and then used as a synchronous
+reset. The synchronizer's flops are the only asynchronously reset flops of the
+``clk`` domain and are not scanned. Each partition receives a registered copy
+and registers it once more at its edge. In ``test_mode`` the logic's reset
+comes from ``rst_n`` through a mux after the synchronizer, so that capture
+controls reset from the port and shift is never disturbed.
+
+``trst_n`` resets the TAP alone.
+
+================  ===========================================================
+Reset             Effect on the other domain
+================  ===========================================================
+``rst_n`` alone   The TAP keeps its state. A BIST run is abandoned, the BIST
+                  active register, done and fail bits are cleared. A start bit
+                  still set in the TAP does not start a new run: the TAP must
+                  write it to zero and then to one.
+``trst_n`` alone  The ``clk`` domain keeps running. The start bit falls, which
+                  does not stop a BIST run. Done and fail bits stay in the
+                  ``clk`` domain and can be read after the TAP leaves reset.
+================  ===========================================================
+
+While the ``clk`` domain is in reset, ``dec_ready`` and ``rp_ack`` are low and
+``iss_valid`` is low. A register-port request made during reset is served
+after the reset ends. ``wb_*`` and ``flush`` are ignored in reset.
+
+11 Register port
+================
+
+The register port is a four-phase handshake with no clock. The requester sets
+``rp_write``, ``rp_addr`` and ``rp_wdata`` and then raises ``rp_req``, and holds
+them until it sees ``rp_ack`` high. The block synchronizes ``rp_req`` into
+``clk`` with two flops, performs the access in the first cycle in which the
+synchronized request is high and ``rp_ack`` is low, and raises ``rp_ack`` with
+``rp_rdata`` at the end of that cycle. The requester then lowers ``rp_req``,
+and ``rp_ack`` falls at the end of the first cycle in which the synchronized
+request is low. ``rp_rdata`` gives the register's value after the access,
+which for a threshold write is the clamped value.
+
+The registers are 32 bits wide. Unused bits read zero.
+
+=======  ===================  ======  =========================================
+Address  Register             Access  Content
+=======  ===================  ======  =========================================
+0 to 3   ``threshold[k]``     RW      occupancy threshold of cluster ``k``,
+                                      clamped to 6 to ``WINDOW_ENTRIES``, reset
+                                      ``WINDOW_ENTRIES``
+4 to 7   ``steered[k]``       RC      micro-ops committed to cluster ``k``
+8        ``neighbor_steers``  RC      micro-ops sent to a producer's neighbor
+9        ``groups``           RC      groups transferred on ``dec_*``
+10       ``hold_cycles``      RC      cycles in which Q2 held a group
+11       ``parameters``       R       ``WINDOW_ENTRIES``
+12-15    none                 R       zero, writes ignored
+=======  ===================  ======  =========================================
+
+A write to an RC counter clears it. Counters wrap at 2\ :sup:`32`. A read
+returns the value at the start of the access cycle, and a clear leaves the
+counter holding the events of the access cycle itself. A threshold written in
+cycle ``a`` is used by Q2 from cycle ``a+1``, the first cycle with ``rp_ack``
+high. Counters and thresholds are reset by ``rst_n`` and kept over a flush.
+
+12 Test
+=======
+
+12.1 TAP
+--------
+
+The TAP follows IEEE 1149.1 on ``tck`` with ``trst_n``. The instruction register
+is 4 bits and captures ``0001``.
+
+===========  ======  =========================================================
+Instruction  Code    Data register
+===========  ======  =========================================================
+IDCODE       0001    32 bits, ``0x15751001``, selected after reset
+MBIST        1000    29 bits, captures ``{fail[27:0], done}``, bit 0 updates
+                     the start bit
+BYPASS       1111    1 bit; every other code selects it too
+===========  ======  =========================================================
+
+The fail bits are ``1`` for a failing SRAM. Bits 0 to 11 are the queue SRAMs,
+bank ``b`` lower half at ``2b`` and upper half at ``2b+1``. Bits 12 to 27 are
+the payload SRAMs, partition ``k`` column ``j`` at ``12+4k+j``. The fail bits
+are captured only while the synchronized done bit is high, and read zero
+otherwise.
+
+12.2 Memory BIST
+----------------
+
+A March C- controller at each level drives all its SRAMs in parallel through
+their wrappers: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+A rising start bit, synchronized into ``clk``, starts all five controllers at
+once and sets each level's BIST active register. Done is high when every
+controller has finished. A full pass takes about 650 ``clk`` cycles, within
+the limit of 2,000. While BIST is active the block takes no group
+(``dec_ready`` low) and shows no issue (``iss_valid`` low). BIST should be
+started with the block idle. Groups in flight are lost. After a run the SRAMs
+hold zeros, and the BIST active register stays set until ``rst_n``, which must
+be applied before functional traffic.
+
+12.3 Scan
+---------
+
+Every ``clk`` flop except the reset synchronizer is on one of 24 scan chains,
+which are stitched by placement after synthesis. Each level gets chains in
+proportion to its flop count. Where a chain passes between a partition and the
+top, or between clock branches, a lockup latch (DLLx1) is placed. No chain ends
+on a synchronizer's first stage. Clock gates are the kit's ICG cells with their
+test enable driven by ``scan_en`` or ``test_mode``. The TAP is not scanned.
+
+13 Clocks and modes
+===================
+
+``clk`` runs at 900 MHz (1.1111 ns), with setup uncertainty 33 ps and hold
+uncertainty 8 ps, timed at SS 0.63 V 100 C for setup and at SS and FF for
+hold. ``tck`` runs at 50 MHz, asynchronous to ``clk``. Scan shift uses ``clk``
+at 100 MHz. There are no divided clocks.
+
+=========  =============  ============  ===========  =============  ================
+Mode       ``clk``        ``tck``       ``scan_en``  ``test_mode``  BIST active
+=========  =============  ============  ===========  =============  ================
+func       1.1111 ns      20 ns         0            0              0
+shift      10 ns          20 ns         1            1              free
+capture    1.1111 ns      20 ns         0            1              free
+mbist      1.1111 ns      20 ns         0            0              1
+=========  =============  ============  ===========  =============  ================
+
+14 Floorplan, clocking and power
+================================
+
+The outline is an L about 2:1, whose north-east notch (35% of the width and
+45% of the height) belongs to decode. Groups enter on the inner edges of the
+notch. The queue SRAMs sit in the west arm near that corner, spread over
+several bump cells, with steering below them. The four partitions sit in ring
+order in a row along the south edge with channels no wider than 12 um. A
+corridor of top rows between the partitions and the notch carries the group
+bus to the east partitions, the ring's wrap-around link and the tag relay
+flops. A strip of top rows along the south edge holds the issue and writeback
+port buffers. Partitions route on M1 to M6 and the top on M7. M8 and M9 carry
+power from bumps at a 50 um pitch over the whole L.
+
+The IR-drop limit of 3% per rail is shared between the levels: 2.4% for the
+top, from the bumps to the partition pins, and 0.6% for the partition, from
+its M6 pins to its cells. The condition is 1.25 times at-speed capture power
+with half of the flops toggling, with 1.5 mW for each 64x64 SRAM and 1.0 mW
+for each 32x46 SRAM as estimates.
+
+``clk`` enters at the inner corner of the notch. A top trunk on M5 and M6 with
+double width and spacing drives one clock pin on each partition's north edge
+through matched branches. The top's own trees are balanced to the partitions'
+insertion delay, and the SRAM clock pins hang on the register trees.
+
+15 Sizes
+========
+
+The sizes and margins of the layout are derived from the first synthesis and
+stated in the floorplan description of the flow. They are filled in at RTL
+freeze.
