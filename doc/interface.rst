@@ -85,4 +85,91 @@ Port                 Dir    Width   Edge              Function
 3 Registers
 ===========
 
-The register map is given in the block specification, section 11.
+The register map, its access rules and its reset values are given in the block
+specification, section 11.
+
+4 Obligations of the neighbours
+===============================
+
+The block relies on the rules below. A sender that breaks one gets undefined
+steering or wakeup, never a hang of the queue.
+
+=================  ===========================================================
+Neighbour          Rule
+=================  ===========================================================
+decode             ``dec_uop`` and ``dec_slot_valid`` are stable while
+                   ``dec_valid`` is high and ``dec_ready`` is low. A tag is
+                   given as a destination again only after its previous
+                   producer and every reader of it have been shown on
+                   ``iss_*`` and its producer's writeback update has been shown
+                   on ``wb_*`` in an earlier cycle, or after a flush.
+execution          A writeback update is shown once for each issued
+clusters           micro-op that has a destination, at least one cycle after
+                   its issue. No update is shown from cycle ``f+3`` on for a
+                   micro-op shown on ``iss_*`` up to cycle ``f+2`` of a flush.
+register port      ``rp_write``, ``rp_addr`` and ``rp_wdata`` are stable from
+requester          before ``rp_req`` rises until ``rp_ack`` is seen high.
+                   ``rp_req`` falls only after ``rp_ack`` rose and rises again
+                   only after ``rp_ack`` fell.
+TAP master         BIST is started only with the block idle, and ``rst_n`` is
+                   applied after a BIST run before functional traffic.
+=================  ===========================================================
+
+5 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address, register or resource in one cycle, or where the order is free.
+
+=======================================  ==========================================================
+Case                                     Outcome
+=======================================  ==========================================================
+group transfer in the flush cycle        The group is discarded. A group transferred in the next
+                                         cycle is kept.
+flush while a group is held in Q2        The held group is discarded with the rest. The hold ends.
+two flushes in consecutive cycles        Each acts as alone. The second empties what arrived after
+                                         the first, which is nothing but a group transferred in its
+                                         own cycle.
+writeback for a tag in the cycle a new   Cannot happen for the same tag under the renaming rule. A
+producer of that tag is committed        writeback that matches a map entry which a commit writes in
+                                         the same cycle loses to the commit.
+writeback for a tag in the cycle a       The commit writes the entry with the new tag and pending
+commit overwrites the register           set. The writeback clears nothing there.
+two writeback updates with one tag       The same as one.
+writeback for a tag that no entry holds  No effect.
+writeback seen by a waiting group        A group in Q2 in cycle ``t`` sees every update shown in
+                                         cycle ``t-2`` or earlier, also while held or in the skid
+                                         register.
+threshold write while a group is held    The new threshold is used from the first cycle with
+                                         ``rp_ack`` high. The group commits in that cycle if it fits.
+counter read in a cycle with increments  The read returns the value at the start of the access
+                                         cycle. The increments are counted.
+counter clear in a cycle with            The counter holds that cycle's increments after the clear.
+increments
+write to a read-only address             Ignored. ``rp_rdata`` gives the register's value.
+register-port request during reset       ``rp_ack`` stays low. The request is served after the reset
+                                         ends.
+register-port request in the first       Served normally, with ``rp_ack`` rising three cycles after
+cycle after reset                        the request is first sampled high.
+group offered during reset               Not taken, ``dec_ready`` is low. The first transfer can
+                                         happen in the first cycle after reset in which
+                                         ``dec_ready`` is high.
+writeback or flush during reset          Ignored.
+BIST start while groups are in flight    BIST takes the SRAMs at once. Micro-ops in flight are lost
+                                         or corrupted. ``dec_ready`` and ``iss_valid`` stay low
+                                         until ``rst_n``.
+``trst_n`` during BIST                   The run goes on to the end. Done and fail bits are read
+                                         after the TAP leaves reset.
+``rst_n`` during BIST                    The run is abandoned and its results cleared. The TAP's
+                                         start bit must be written to zero and then to one to start
+                                         again.
+crossbar: buffer and input register      The buffer's micro-ops are older and are written first.
+both hold micro-ops
+select: two ready entries in one column  Only the older is granted. The second grant comes from
+                                         another column or is empty.
+entry freed and written in consecutive   An entry freed at the end of P2 can be written from the next
+cycles                                   cycle on. The payload SRAM reads and writes different rows
+                                         in one cycle.
+tag broadcast and scoreboard clear for   Cannot happen under the renaming rule.
+one tag in one cycle
+=======================================  ==========================================================

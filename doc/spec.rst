@@ -98,30 +98,30 @@ The stages are listed below for a group transferred on ``dec_*`` in cycle
 ``c`` into an empty queue, with nothing held or contending. Each stage's work
 is registered at the end of its cycle.
 
-=====  ========  =========  ===================================================
-Stage  Level     Cycle      Work
-=====  ========  =========  ===================================================
-D0     top       c          transfer on ``dec_*``, captured in the input
-                            register
-D1     top       c+1        the input register is written into all twelve
-                            queue SRAMs at one address
-QW     top       c+2        minimum residency, the read is clocked at the end
-Q0     top       c+3        queue read data captured in flops
-Q1     top       c+4        cluster map read for 12 sources, compares against
-                            earlier slots and the previous group
-Q2     top       c+5        correction, assignment, map and occupancy update,
-                            hold decision (loop 1)
-Q3     top       c+6        group register drives ``grp_*`` to all partitions
-P0     partition c+7        input register, crossbar writes up to four
-                            micro-ops, the rest enter the dispatch buffer,
-                            scoreboard clear
-P1     partition c+8        first wakeup and select (loop 2)
-P2     partition c+9        payload read from the registered grant, local tag
-                            broadcast, ``ring_out_*``, ``tag_*`` and ``crd_*``
-                            driven
-P3     partition c+10       payload captured in the issue register
-P4     partition c+11       issue register drives ``iss_*``
-=====  ========  =========  ===================================================
+=====  =========  =========  ===================================================
+Stage  Level      Cycle      Work
+=====  =========  =========  ===================================================
+D0     top        c          transfer on ``dec_*``, captured in the input
+                             register
+D1     top        c+1        the input register is written into all twelve
+                             queue SRAMs at one address
+QW     top        c+2        minimum residency, the read is clocked at the end
+Q0     top        c+3        queue read data captured in flops
+Q1     top        c+4        cluster map read for 12 sources, compares against
+                             earlier slots and the previous group
+Q2     top        c+5        correction, assignment, map and occupancy update,
+                             hold decision (loop 1)
+Q3     top        c+6        group register drives ``grp_*`` to all partitions
+P0     partition  c+7        input register, crossbar writes up to four
+                             micro-ops, the rest enter the dispatch buffer,
+                             scoreboard clear
+P1     partition  c+8        first wakeup and select (loop 2)
+P2     partition  c+9        payload read from the registered grant, local tag
+                             broadcast, ``ring_out_*``, ``tag_*`` and ``crd_*``
+                             driven
+P3     partition  c+10       payload captured in the issue register
+P4     partition  c+11       issue register drives ``iss_*``
+=====  =========  =========  ===================================================
 
 The SRAM read is clocked at the end of QW, so Q0 is the cycle in which the
 read data is valid. The earliest read of a group is one edge after the edge

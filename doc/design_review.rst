@@ -1,0 +1,78 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=======================
+Design review findings
+=======================
+
+1 Findings
+==========
+
+The plan was read against the block implementation specification by reviewers
+who had no part in it. Each finding below gives the failing case, its
+severity, the change made and the test or run that covers it. Runs are named
+by the testbench's plusargs (``test=workload`` and so on).
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+R1     With the 6-bit map index as the wakeup tag and a     high      Map indexed by 6-bit logical names,     ``test=workload``,
+       tag freed only at writeback, a tag lives 12 to 14              wakeup and writeback on renamed tags,   ``FIGURE uops_per_cycle``
+       cycles, so six per cycle needs 72 to 78 live tags              freed by the renaming rule
+       and 64 give about 5 per cycle.
+R2     A producer discarded by flush never writes back,     high      Flush empties every stage, clears       ``test=flush``
+       so its tag is never reusable, and issue counts in              pending bits, counts and occupancy,
+       flight make occupancy underflow.                               drops the counts in flight, and frees
+                                                                      the discarded tags
+R3     Group g in Q2 writes a count while group g+1 in Q1   high      Q1 compares every source against the    ``test=review``
+       reads the old count, so g+1's reader goes to the               previous group's 12 sources and 6
+       producer's cluster instead of its neighbor.                    destinations, Q2 adds those reads
+R4     A threshold below six with an empty cluster holds    medium    Thresholds clamped to 6 to              ``test=regport``
+       a group of six ready micro-ops for ever.                       ``WINDOW_ENTRIES``
+R5     An exact hold at the end of Q2 fans out to 1,300     medium    Q2 precomputes can-take-n per cluster;  placed timing of loop 1,
+       flops and 12 read ports; a hold decided a cycle                the hold gates only the commit; the     ``test=review``
+       early stops all groups once one cluster reaches 21.            read and Q0/Q1 stall a cycle later
+                                                                      behind a skid register
+R6     Six groups that all follow one cluster send six a    high      Entries allocated when the top sends;   ``test=burst``,
+       cycle against a crossbar of four, and a hold on                buffer depth derived in the             ``FIGURE burst_uops_per_cycle``
+       micro-ops sent fires with 8 of 32 entries written.             specification, section 7.2
+R7     With the crossbar fed only from the buffer the       low       Crossbar writes up to four straight     ``test=review`` latency assertion
+       last of six ready micro-ops reaches select 7 cycles            from the input register
+       after the queue read, leaving no slack.
+R8     The payload SRAM address in the select cycle adds    medium    SRAM addressed from the registered      placed timing of loop 2,
+       150 to 200 ps to loop 2.                                       grant, payload captured a cycle later   ``test=review``
+R9     A scanned reset synchronizer clears the top in       high      Only the synchronizer is reset          scan shift simulation,
+       mid-shift.                                                     asynchronously and is not scanned,      ``test=resets``
+                                                                      with synchronous reset elsewhere and a
+                                                                      test_mode mux after it
+R10    The IR split was the wrong way round: the top reads  high      Top 2.4%, partition 0.6%; bumps fed     own IR script, sign-off ir
+       2.3% to 4.7% against 2.0%.                                     along wide straps; queue SRAMs spread
+R11    A 25 um corridor cannot carry the 640 nets to        medium    Partitions wide and flat, corridor      top global route, floorplan check
+       ``u_cluster3``.                                                about 45 um
+R12    The wrap-around link inside loop 2 leaves            medium    ``ring_in_*`` and ``far_*`` registered  placed timing of ring and relay,
+       ``u_cluster0`` 610 ps for wakeup and select.                   at the receiver; sender drives from     flat timing
+                                                                      its grant's tag mux
+=====  ===================================================  ========  ======================================  ==================================
+
+2 Second review
+===============
+
+A second reading of the plan found three cases. Each held for the plan and is
+settled in the specification.
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+S1     With all 64 registers live, 128 tags leave 64 for    high      Tags widened to 8 bits (three with      ``test=workload`` with every
+       micro-ops in flight, and a tag returns to decode               valid bits take 27 of the 28 header     register live
+       after 12 cycles at best, so six per cycle needs 72.            bits), scoreboards of 256 bits,
+                                                                      ``wb_tag`` of 64 bits
+S2     A producer issues and its readers issue, decode      high      Renaming rule: a tag is reused only     ``test=steering`` with long
+       reuses its tag, and its late writeback then clears             after its producer's writeback update   writeback delays
+       the new producer's pending bit.                                was shown, or after a flush
+S3     The read count counts a reader that followed         medium    Settled from the reference paper: the   ``test=steering`` directed case
+       another pending source, and the plan did not say               count is the dynamic register fanout,
+       which source a reader with two pending sources                 every read counts wherever placed, and
+       follows.                                                       the first pending source is followed
+=====  ===================================================  ========  ======================================  ==================================
