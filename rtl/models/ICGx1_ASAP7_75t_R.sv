@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv  Simulation model of the kit clock gate
+// -----------------------------------------------------------------------------
+
+// Only the project's own simulations read this model. It stays out of the
+// design's file list, because sign-off and synthesis take the cell from the kit.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Enable latch, open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
