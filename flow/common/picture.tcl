@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# picture.tcl  Image of a placed level from its DEF
+# -----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# The supply grid is dropped from this session's copy, so that the cells and
+# macros show through.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
+# Cells smaller than a pixel are not drawn, so a row must take one at least.
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {min($width_um / 1600.0, 0.25)}] $::env(IMAGE)

@@ -1,0 +1,21 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl  LEF abstract and timing model of the cluster partition
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/wiq_cluster/setup.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# clock-to-output.
+set corner $::env(CORNER)
+open_stage place $corner
+read_constraints_without_drivers $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model counts from the clock pin, so the top adds its own tree.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(LEVEL)_$corner $::env(VIEW_DIR)/$::env(LEVEL)_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(LEVEL).lef
+}

@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# place.tcl  Global placement of the cluster partition
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/wiq_cluster/setup.tcl
+
+open_stage scan
+read_sdc $::env(SDC_FILE)
+set_kit_rules
+
+# ---------------------------------------------------------------- constraints
+
+# The stage's target fails where this finds an untimed endpoint or reading
+# the constraints found a name that matches nothing.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+
+# ---------------------------------------------------------------- placement
+
+global_placement -timing_driven -routability_driven -density $plan(density)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- scan chains
+
+set stitch $::env(FLOW_DIR)/wiq_cluster/stitch.tcl
+if {[file exists $stitch]} {
+  source $stitch
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $::env(BUILD_DIR)/reports/place_paths.txt
+report_stage
+save_stage
+write_verilog $::env(BUILD_DIR)/place.v
