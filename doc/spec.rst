@@ -35,8 +35,9 @@ crossbar, the issue window with wakeup and select, four payload SRAMs, the
 issue registers and its BIST controller.
 
 The sizing parameter ``WINDOW_ENTRIES`` is the number of issue window entries
-in each partition. It is 32, a multiple of 4 within the accepted range of 24 to
-48, and is set from the first synthesis (section 15).
+in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
+48, set from the first synthesis to bring the partition nearest its planned
+size (section 15). The ``parameters`` register gives its value.
 
 2 Micro-ops and tags
 ====================
@@ -236,11 +237,14 @@ admitted, because each threshold is at least 6.
 
 The hold gates only the commit of Q2. Q2 works out, from the registered
 counters, whether each cluster can take 0 to 6 more micro-ops and selects the
-answer with the group's own counts, so the hold does not lengthen loop 1. The
-queue read, Q0 and Q1 stall one cycle later from a registered hold, and a
-one-group skid register keeps the group that Q1 finished in the cycle of the
-hold. When a held group commits in cycle ``u``, the next group is in Q2 in
-cycle ``u+1``, so a hold costs no cycle beyond its own length.
+answer with the group's own counts, so the hold does not lengthen loop 1. A
+one-group skid register takes the group that Q1 finishes in a cycle in which
+Q2 holds, and hands it to Q2 in the cycle after Q2's group commits. The queue
+read, Q0 and Q1 stall in every cycle in which the skid register holds a group,
+so the stall comes one cycle after the hold, from a register. When a held group
+commits in cycle ``u``, the group behind it is in Q2 in cycle ``u+1`` if it had
+reached Q1 or the skid register, so a hold costs no cycle beyond its own
+length.
 
 7 Partition
 ===========
@@ -263,7 +267,7 @@ is a 64x64 payload SRAM. The ``k``-th micro-op written in a cycle goes to
 column ``(next + k) mod 4``, and ``next`` then advances by the number written,
 so that consecutive writes spread over the columns.
 
-The dispatch buffer has ``WINDOW_ENTRIES/2`` entries (16) and cannot overflow.
+The dispatch buffer has ``WINDOW_ENTRIES/2`` entries (12) and cannot overflow.
 Let ``A`` be the micro-ops held in the buffer and the window and ``B`` those in
 the buffer. The top admits a micro-op only while its cluster's occupancy stays
 within the threshold, and that occupancy is never below ``A``, so ``A`` never
