@@ -550,3 +550,89 @@ insertion delay, and the SRAM clock pins hang on the register trees.
 The sizes and margins of the layout are derived from the first synthesis and
 stated in the floorplan description of the flow. They are filled in at RTL
 freeze.
+
+16 Partition port budgets
+=========================
+
+The partition is hardened once and placed four times, so its port budgets must
+hold in the worst of the four placements. That is the ring's wrap-around link
+from ``ring_out_*`` of ``u_cluster3`` to ``ring_in_*`` of ``u_cluster0``, about
+510 um of repeated top wire through the corridor in the first floorplan, which
+takes about 370 ps at SS (230 to 290 ps for 400 um, scaled). The group bus to ``u_cluster3`` and the relayed tags to the far end of the
+row are no longer, and every link between the levels takes the same budgets,
+so that one set of views serves every copy.
+
+Every partition input is registered at the edge. ``ring_out_*`` and ``tag_*``
+are driven from the grant register through the tag mux, and every other output
+from a register. Budgets count from the mean clock arrival at the partition's
+registers, and the top matches the partitions' clock pins through its trunk.
+
+16.1 Derivation
+---------------
+
+A path from one partition to another has one cycle less the setup uncertainty.
+It holds the sender's delay from its clock to its output pin (``S``), the top's
+wire (``W``), the mismatch of the two partitions' clock arrivals (``K``) and the
+receiver's delay from its input pin to the setup of its edge register (``R``).
+The sender is held to ``S <= T - u - O`` by its output budget ``O`` and the
+receiver to ``R <= T - u - I`` by its input budget ``I``. The path therefore
+closes whenever ``I + O >= T - u + W + K``. The figures are given below.
+
+=========================================  ========  ==========================================
+Quantity                                   Value     Source
+=========================================  ========  ==========================================
+Clock period ``T``                         1111 ps   900 MHz
+Setup uncertainty ``u``                    33 ps     section 13
+Wrap-around wire ``W`` at SS               370 ps    510 um repeated, first floorplan
+Partition clock mismatch ``K``             30 ps     matched branches of the top's trunk
+Required ``I + O``                         1478 ps   ``T - u + W + K``
+Input budget ``I``                         800 ps    leaves 278 ps from pin to edge register
+Output budget ``O``                        700 ps    leaves 378 ps for clock to output, tag mux
+                                                     and the drive to the north-east corner
+=========================================  ========  ==========================================
+
+The sending side keeps the larger share because the tag mux settles about
+300 ps after the clock, while every input is registered within a few cells of
+its pin. On a link from a top register to a partition, ``I - K`` leaves 770 ps
+for the register's clock to output and the wire. On a link from a partition to
+a top register, ``O - K`` leaves 670 ps for the wire and the top register's
+setup.
+
+``iss_*`` leave through the top's port buffers in the strip along the south
+edge, directly below the partition's issue pins. Their budget is the top's own
+445 ps output budget, about 45 ps for the strip buffer and its wire, and ``K``,
+which gives 520 ps and leaves the issue register 558 ps.
+
+16.2 Budgets
+------------
+
+The budgets of every partition port are listed below. They hold in every mode,
+and the shift mode applies them at its 10 ns period.
+
+====================================  =====  ==========================  =======  =======
+Ports                                 Dir    Inside the partition        Max      Min
+====================================  =====  ==========================  =======  =======
+``rst_n``, ``flush``, ``bist_start``  in     edge register               800 ps   0 ps
+``grp_*``                             in     input register (P0)         800 ps   0 ps
+``ring_in_*``                         in     edge register               800 ps   0 ps
+``far_*``                             in     edge register               800 ps   0 ps
+``scan_in``                           in     first flop of a segment     800 ps   0 ps
+``ring_out_*``, ``tag_*``             out    grant register, tag mux     700 ps   0 ps
+``crd_count``, ``bist_*``             out    register                    700 ps   0 ps
+``scan_out``                          out    last flop of a segment      700 ps   0 ps
+``iss_*``                             out    issue register              520 ps   0 ps
+====================================  =====  ==========================  =======  =======
+
+The minimum budgets are zero at both ends, because the ring link between
+neighbors crosses a 12 um channel with almost no wire delay. Each partition
+must therefore hold its own edge registers and outputs with no help from the
+outside. The top's timing through the partition's views checks the real clock
+arrivals of every copy.
+
+16.3 Drivers and loads
+----------------------
+
+Every input of either level, the clocks included, is driven by a BUFx2 cell,
+the size of a repeater at the end of a neighbor's wire. Every output is loaded
+with 4 fF, one repeater input and about 20 um of wire at 0.17 fF/um, because
+the receiving block's first repeater or register is placed at its edge.

@@ -1,0 +1,91 @@
+{
+  "top": "wiq_cluster",
+  "files": [
+    "rtl/wiq_pkg.sv",
+    "rtl/wiq_clock_gate.sv",
+    "rtl/wiq_sram_64x64.sv",
+    "rtl/wiq_mbist.sv",
+    "rtl/wiq_cluster_input.sv",
+    "rtl/wiq_dispatch_buffer.sv",
+    "rtl/wiq_dispatch.sv",
+    "rtl/wiq_scoreboard.sv",
+    "rtl/wiq_window_entry.sv",
+    "rtl/wiq_window.sv",
+    "rtl/wiq_age_matrix.sv",
+    "rtl/wiq_select.sv",
+    "rtl/wiq_grant.sv",
+    "rtl/wiq_issue.sv",
+    "rtl/wiq_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "winslow_iq_tb",
+    "files": [
+      "rtl/wiq_sync.sv",
+      "rtl/wiq_reset_sync.sv",
+      "rtl/wiq_tap.sv",
+      "rtl/wiq_sram_32x46.sv",
+      "rtl/wiq_queue.sv",
+      "rtl/wiq_cluster_map.sv",
+      "rtl/wiq_occupancy.sv",
+      "rtl/wiq_steer_compare.sv",
+      "rtl/wiq_steer_assign.sv",
+      "rtl/wiq_steer.sv",
+      "rtl/wiq_regport.sv",
+      "rtl/wiq_tag_relay.sv",
+      "rtl/winslow_iq.sv",
+      "model/wiq_model_pkg.sv",
+      "tb/wiq_bench_pkg.sv",
+      "tb/winslow_iq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_cluster0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=flush",
+      "+test=resets",
+      "+test=regport",
+      "+test=review",
+      "+test=burst",
+      "+test=steering"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wiq_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wiq_cluster/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IPSJ Transactions, low-power clustered superscalar datapaths, sections 3 and 4",
+      "IPSJ Magazine, clustered processors, section on steering"
+    ]
+  }
+}

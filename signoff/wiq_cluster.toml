@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# wiq_cluster.toml  Sign-off configuration of the cluster partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/wiq_cluster.limits.toml"
+design  = "designs/wiq_cluster.json"
+
+[files]
+synth = "build/wiq_cluster/synth/wiq_cluster.v"
+def   = "build/wiq_cluster/final.def"
+gds   = "build/wiq_cluster/final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wiq_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wiq_cluster/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wiq_cluster/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wiq_cluster/mbist.sdc"]
+
+# ---------------------------------------------------------------- macros
+
+# The kit's register file model has other ports, so the project's own stands in.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------- port budgets
+
+# Derived in the specification's section on partition port budgets, for the
+# wrap-around link into u_cluster0, the worst of the four placements.
+[[timing.port]]
+name      = ["iss_valid", "iss_uop"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.7]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
