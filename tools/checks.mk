@@ -1,0 +1,10 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Tool options of the project's own checks
+# -----------------------------------------------------------------------------
+
+# The four-state runs start every register unknown, so that a register that
+# reset leaves alone shows at the outputs.
+XCHECK_OPTIONS = --seed 1
+
+# The BIST run on the netlists starts from unknown registers too.
+BIST_OPTIONS   = --seed 1
