@@ -1,0 +1,317 @@
+# -----------------------------------------------------------------------------
+# checks.mk  The project's own checks beside sign-off
+# -----------------------------------------------------------------------------
+
+include tools/simulate.mk
+include tools/checks.mk
+
+# The checks read the levels under CHECK_BUILD and write under CHECKS_DIR.
+CHECK_BUILD  ?= $(BUILD)
+CHECKS_DIR   ?= $(BUILD)/checks
+CHECK_SCRIPTS = checks
+
+# Each check reads the newest stage that a level has reached, unless
+# CHECK_STAGE names one.
+CHECK_STAGES = final eco route global_route clock detail_place place
+
+define newest_stage
+$$(if [ -n "$(CHECK_STAGE)" ]; then echo $(CHECK_STAGE); else \
+   for stage in $(CHECK_STAGES); do if [ -f $(CHECK_BUILD)/$(1)/$$stage.$(2) ]; then echo $$stage; break; fi; done; fi)
+endef
+
+# Environment of a check session on one level
+define check_environment
+LEVEL=$(1) CHECK_DIR=$(CHECK_SCRIPTS) SDC_DIR=constraints/$(1) \
+LIBS_SLOW="$(call cell_libs,slow) $(call macro_libs_$(1),slow)" \
+LIBS_TYPICAL="$(call cell_libs,typical) $(call macro_libs_$(1),typical)" \
+LIBS_FAST="$(call cell_libs,fast) $(call macro_libs_$(1),fast)"
+endef
+
+# A check passes only on exit 0 with its summary line. It prints its verdict
+# lines, and the end of its log when it stopped early.
+define show_check
+	status=$$?; grep -E '^(PASS|FAIL|note) |^[a-z_]+: ' $(1) | grep -v '^\[' ; \
+	if ! grep -qE '^[a-z_]+: [0-9]+ passed, [0-9]+ failed' $(1); then tail -15 $(1); exit 1; fi; exit $$status
+endef
+
+# Each case must make its check fail on the item that the case names in a
+# line "# fails ITEM".
+define expect_failure
+	status=$$?; item=$$(sed -n 's/^# fails //p' $(2)); \
+	if [ $$status -ne 0 ] && [ -n "$$item" ] && grep -q "^FAIL  $$item " $(1); then \
+	  echo "caught $(2): $$(grep "^FAIL  $$item " $(1) | head -1 | cut -c1-160)"; \
+	else echo "MISSED $(2)"; false; fi
+endef
+
+# ================================================================ four-state reset simulation
+
+XCHECK_DIR   = $(CHECKS_DIR)/xcheck
+XCHECK_TB    = tb/wiq_reset_x_tb.sv
+SRAM_MODELS  = rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_64x64.sv
+XCHECK_RTL   = $(RTL_FILES) rtl/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
+
+define xcheck_run
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: $(2)"
+	@$(SIMULATOR) $(SIMULATOR_OPTIONS) $(XCHECK_OPTIONS) --top wiq_reset_x_tb $(1) $(XCHECK_TB) > $(3) 2>&1; \
+	  status=$$?; grep -E '^unknown|^watched|XCHECK' $(3) | sed 's/^ERROR: [^ ]* //'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(3); then \
+	    grep -q 'XCHECK' $(3) || tail -15 $(3); echo "FAIL  xcheck  $(2)"; exit 1; fi; \
+	  echo "PASS  xcheck  $(2)"
+endef
+
+xcheck-rtl: $(XCHECK_RTL) $(XCHECK_TB)
+	$(call xcheck_run,$(XCHECK_RTL),read RTL,$(XCHECK_DIR)/rtl.log)
+
+# The netlists of the newest stage that each level has written, with the
+# kit's cell models of the scan simulation and the project's SRAM models.
+xcheck-netlist: $(XCHECK_TB) $(SCAN_DIR)/cells.v
+	@top=$(call newest_stage,$(TOP),v); partition=$(call newest_stage,$(PARTITION),v); \
+	  if [ -z "$$top" ] || [ -z "$$partition" ]; then echo "FAIL  xcheck  no netlist of both levels"; exit 1; fi; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck-netlist-run \
+	    XCHECK_NETLISTS="$(CHECK_BUILD)/$(TOP)/$$top.v $(CHECK_BUILD)/$(PARTITION)/$$partition.v" \
+	    XCHECK_STAGE="read netlists $(TOP) $$top, $(PARTITION) $$partition"
+
+xcheck-netlist-run:
+	$(call xcheck_run,rtl/wiq_pkg.sv $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(XCHECK_NETLISTS),$(XCHECK_STAGE),$(XCHECK_DIR)/netlist.log)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+# Each case is a sed script on one RTL file, which the line "# patches FILE"
+# names, and must leave a control output unknown.
+XCHECK_CASES = $(wildcard tests/cases/xcheck_*.sed)
+
+xcheck-cases: $(XCHECK_RTL) $(XCHECK_TB)
+	@mkdir -p $(XCHECK_DIR)/cases
+	@failed=0; for case in $(XCHECK_CASES); do \
+	  name=$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	  copy=$(XCHECK_DIR)/cases/$$name.sv; log=$(XCHECK_DIR)/$$name.log; \
+	  sed -f $$case $$target > $$copy; \
+	  if cmp -s $$target $$copy; then echo "MISSED $$case: patched nothing"; failed=1; continue; fi; \
+	  files=$$(for file in $(XCHECK_RTL); do if [ $$file = $$target ]; then echo $$copy; else echo $$file; fi; done); \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) $(XCHECK_OPTIONS) --top wiq_reset_x_tb $$files $(XCHECK_TB) > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q 'XCHECK FAIL' $$log; then \
+	    echo "caught $$case: $$(grep -m1 '^unknown' $$log)"; \
+	  else echo "MISSED $$case"; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-netlist-run xcheck-cases
+
+# ================================================================ static IR drop
+
+IR_DIR = $(CHECKS_DIR)/ir
+
+# The partition runs first, since the top counts each copy with its power.
+define ir_run
+	@mkdir -p $(IR_DIR)/$(1)
+	@stage=$(call newest_stage,$(1),odb); \
+	  if [ -z "$$stage" ]; then echo "FAIL  ir  $(1) has no database"; exit 1; fi; \
+	  $(call check_environment,$(1)) STAGE=$$stage DESIGN=$(CHECK_BUILD)/$(1)/$$stage.odb OUT_DIR=$(IR_DIR)/$(1)$(3) \
+	  BUMPS=$(CHECK_BUILD)/$(TOP)/reports/bumps.txt PARTITION_POWER=$(IR_DIR)/$(PARTITION)/capture_power.txt \
+	  FAULT=$(2) $(LAYOUT) $(CHECK_SCRIPTS)/ir_drop.tcl > $(IR_DIR)/$(1)$(3).log 2>&1; \
+	  $(call show_check,$(IR_DIR)/$(1)$(3).log)
+endef
+
+ir-$(PARTITION):
+	$(call ir_run,$(PARTITION))
+
+# The top reads the power that the partition's last run wrote, whether that
+# run passed or not.
+ir-$(TOP):
+	$(call ir_run,$(TOP))
+
+ir:
+	@failed=0; for level in $(PARTITION) $(TOP); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ir-$$level || failed=1; done; exit $$failed
+
+IR_CASES = $(wildcard tests/cases/ir_*.tcl)
+
+ir-cases:
+	@failed=0; for case in $(IR_CASES); do \
+	  case $$(basename $$case) in ir_top_*) level=$(TOP) ;; *) level=$(PARTITION) ;; esac; \
+	  log=$(IR_DIR)/$$level-$$(basename $$case .tcl).log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ir-run-case LEVEL_OF_CASE=$$level CASE=$$case > /dev/null 2>&1; \
+	  $(call expect_failure,$$log,$$case) || failed=1; \
+	done; exit $$failed
+
+ir-run-case:
+	$(call ir_run,$(LEVEL_OF_CASE),$(CASE),-$(basename $(notdir $(CASE))))
+
+.PHONY: ir ir-$(PARTITION) ir-$(TOP) ir-cases ir-run-case
+
+# ================================================================ targets beside sign-off
+
+TARGETS_DIR = $(CHECKS_DIR)/targets
+
+define targets_run
+	@mkdir -p $(TARGETS_DIR)/$(1)
+	@stage=$(call newest_stage,$(1),odb); \
+	  if [ -z "$$stage" ]; then echo "FAIL  targets  $(1) has no database"; exit 1; fi; \
+	  $(call check_environment,$(1)) STAGE=$$stage DESIGN=$(CHECK_BUILD)/$(1)/$$stage.odb \
+	  SPEF=$(CHECK_BUILD)/$(1)/$$stage.spef OUT_DIR=$(TARGETS_DIR)/$(1)$(3) \
+	  PARTITION_CLOCK=$(TARGETS_DIR)/$(PARTITION)/clock.txt \
+	  FAULT=$(2) $(LAYOUT) $(CHECK_SCRIPTS)/targets.tcl > $(TARGETS_DIR)/$(1)$(3).log 2>&1; \
+	  $(call show_check,$(TARGETS_DIR)/$(1)$(3).log)
+endef
+
+targets-$(PARTITION):
+	$(call targets_run,$(PARTITION))
+
+# The top reads the partition's insertion delay from the partition's last run.
+targets-$(TOP):
+	$(call targets_run,$(TOP))
+
+targets:
+	@failed=0; for level in $(PARTITION) $(TOP); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets-$$level || failed=1; done; exit $$failed
+
+TARGET_CASES = $(wildcard tests/cases/targets_*.tcl)
+
+targets-cases:
+	@failed=0; for case in $(TARGET_CASES); do \
+	  case $$(basename $$case) in targets_top_*) level=$(TOP) ;; *) level=$(PARTITION) ;; esac; \
+	  log=$(TARGETS_DIR)/$$level-$$(basename $$case .tcl).log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory targets-run-case LEVEL_OF_CASE=$$level CASE=$$case \
+	    > /dev/null 2>&1; \
+	  $(call expect_failure,$$log,$$case) || failed=1; \
+	done; exit $$failed
+
+targets-run-case:
+	$(call targets_run,$(LEVEL_OF_CASE),$(CASE),-$(basename $(notdir $(CASE))))
+
+.PHONY: targets targets-$(PARTITION) targets-$(TOP) targets-cases targets-run-case
+
+# ================================================================ flat timing across the levels
+
+FLAT_DIR   = $(CHECKS_DIR)/flat
+FLAT_MODES = func shift capture mbist
+
+# Both levels' cells and the SRAMs. The partition is read as its netlist.
+flat_libraries = $(call cell_libs,$(1)) $(MEMORY_LIBS)
+
+# Each level's netlist and parasitics: those of its newest stage where it has
+# extracted them, or else its placement estimates, written here.
+define flat_view
+	stage=$(call newest_stage,$(1),odb); \
+	if [ -z "$$stage" ]; then echo "FAIL  flat  $(1) has no database"; exit 1; fi; \
+	if [ -f $(CHECK_BUILD)/$(1)/$$stage.spef ] && [ -f $(CHECK_BUILD)/$(1)/$$stage.v ]; then \
+	  netlist=$(CHECK_BUILD)/$(1)/$$stage.v; spef=$(CHECK_BUILD)/$(1)/$$stage.spef; kind=extracted; \
+	else \
+	  netlist=$(FLAT_DIR)/views/$(1).v; spef=$(FLAT_DIR)/views/$(1).spef; kind="placement estimates"; \
+	  $(call check_environment,$(1)) STAGE=$$stage DESIGN=$(CHECK_BUILD)/$(1)/$$stage.odb \
+	    VIEW_NETLIST=$$netlist VIEW_SPEF=$$spef $(LAYOUT) $(CHECK_SCRIPTS)/level_view.tcl \
+	    > $(FLAT_DIR)/views/$(1).log 2>&1 || { tail -15 $(FLAT_DIR)/views/$(1).log; exit 1; }; \
+	fi; \
+	echo "$(2)_STAGE=$$stage $(2)_NETLIST=$$netlist $(2)_SPEF=$$spef $(2)_KIND='$$kind'" >> $(FLAT_DIR)/views.env
+endef
+
+flat-views:
+	@mkdir -p $(FLAT_DIR)/views; rm -f $(FLAT_DIR)/views.env
+	@$(call flat_view,$(PARTITION),PARTITION)
+	@$(call flat_view,$(TOP),TOP)
+
+define flat_run
+	. $(FLAT_DIR)/views.env; \
+	if [ "$$TOP_KIND" = "$$PARTITION_KIND" ]; then parasitics="$$TOP_KIND"; \
+	else parasitics="top $$TOP_KIND, partition $$PARTITION_KIND"; fi; \
+	MODE=$(1) CHECK_DIR=$(CHECK_SCRIPTS) OUT_DIR=$(FLAT_DIR)/$(1)$(3) \
+	LIBS_SLOW="$(call flat_libraries,slow)" LIBS_FAST="$(call flat_libraries,fast)" \
+	TOP_STAGE=$$TOP_STAGE TOP_NETLIST=$$TOP_NETLIST TOP_SPEF=$$TOP_SPEF \
+	PARTITION_STAGE=$$PARTITION_STAGE PARTITION_NETLIST=$$PARTITION_NETLIST PARTITION_SPEF=$$PARTITION_SPEF \
+	PARASITICS="$$parasitics" FAULT=$(2) \
+	  $(LAYOUT) $(CHECK_SCRIPTS)/flat_timing.tcl > $(FLAT_DIR)/$(1)$(3).log 2>&1; \
+	$(call show_check,$(FLAT_DIR)/$(1)$(3).log)
+endef
+
+$(foreach mode,$(FLAT_MODES),$(eval flat-timing-$(mode): ; @$$(call flat_run,$(mode))))
+
+flat-timing: flat-views
+	@failed=0; for mode in $(FLAT_MODES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-$$mode || failed=1; done; exit $$failed
+
+# Each case edits the linked design of the functional mode and must fail the
+# item that it names.
+FLAT_CASES = $(wildcard tests/cases/flat_*.tcl)
+
+flat-timing-cases: flat-views
+	@failed=0; for case in $(FLAT_CASES); do \
+	  log=$(FLAT_DIR)/func-$$(basename $$case .tcl).log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-run-case CASE=$$case > /dev/null 2>&1; \
+	  $(call expect_failure,$$log,$$case) || failed=1; \
+	done; exit $$failed
+
+flat-timing-run-case:
+	@$(call flat_run,func,$(CASE),-$(basename $(notdir $(CASE))))
+
+.PHONY: flat-views flat-timing $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-cases flat-timing-run-case
+
+# ================================================================ BIST on the netlists
+
+BIST_DIR   = $(CHECKS_DIR)/bist
+BIST_BENCH = rtl/wiq_pkg.sv model/wiq_model_pkg.sv tb/wiq_bench_pkg.sv $(SCAN_DIR)/cells.v
+BIST_LIMIT = $$(sed -n '/bench_bist_cycles/,/max/s/^max *= *//p' signoff/$(TOP).limits.toml)
+
+# The testbench's BIST run through the TAP on the newest netlists. Only the
+# final netlists of both levels can pass.
+define bist_run
+	@mkdir -p $(BIST_DIR)
+	@top=$(call newest_stage,$(TOP),v); partition=$(call newest_stage,$(PARTITION),v); \
+	  if [ -z "$$top" ] || [ -z "$$partition" ]; then echo "FAIL  bist  no netlist of both levels"; exit 1; fi; \
+	  stages="netlists $(TOP) $$top, $(PARTITION) $$partition"; limit=$(BIST_LIMIT); \
+	  echo "bist: $$stages$(if $(2), with $(2))"; \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) $(BIST_OPTIONS) --top winslow_iq_tb $(BIST_BENCH) $(1) \
+	    $(CHECK_BUILD)/$(TOP)/$$top.v $(CHECK_BUILD)/$(PARTITION)/$$partition.v tb/winslow_iq_tb.sv \
+	    +test=bist > $(3) 2>&1; status=$$?; \
+	  grep -E '^BENCH|^FIGURE bist' $(3); \
+	  cycles=$$(sed -n 's/^FIGURE bist_cycles //p' $(3)); \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(3) || [ -z "$$cycles" ] || [ -z "$$limit" ]; then \
+	    grep -q '^BENCH' $(3) || tail -15 $(3); \
+	    echo "FAIL  bist/cycles  bench did not pass, cycles '$$cycles' (limit $$limit); $$stages"; exit 1; fi; \
+	  if [ $$cycles -gt $$limit ]; then echo "FAIL  bist/cycles  $$cycles cycles (limit $$limit); $$stages"; exit 1; fi; \
+	  if [ $$top != final ] || [ $$partition != final ]; then \
+	    echo "FAIL  bist/cycles  $$cycles cycles (limit $$limit), but not on final netlists; $$stages"; exit 1; fi; \
+	  echo "PASS  bist/cycles  $$cycles cycles (limit $$limit); $$stages"
+endef
+
+bist: $(SCAN_DIR)/cells.v
+	$(call bist_run,$(SRAM_MODELS),,$(BIST_DIR)/netlist.log)
+
+# Each case patches one SRAM model, which the line "# patches FILE" names,
+# and the run must fail.
+BIST_CASES = $(wildcard tests/cases/bist_*.sed)
+
+bist-cases: $(SCAN_DIR)/cells.v
+	@mkdir -p $(BIST_DIR)/cases
+	@failed=0; for case in $(BIST_CASES); do \
+	  target=$$(sed -n 's/^# patches //p' $$case); copy=$(BIST_DIR)/cases/$$(basename $$target); \
+	  sed -f $$case $$target > $$copy; \
+	  models=$$(for model in $(SRAM_MODELS); do if [ $$model = $$target ]; then echo $$copy; else echo $$model; fi; done | tr '\n' ' '); \
+	  log=$(BIST_DIR)/$$(basename $$case .sed).log; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist-run-case BIST_MODELS="$$models" \
+	    CASE=$$case BIST_LOG=$$log > $$log.out 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^FAIL  bist/cycles  bench did not pass' $$log.out; then \
+	    echo "caught $$case: $$(grep -m1 'BENCH FAIL' $$log)"; else echo "MISSED $$case"; failed=1; fi; \
+	done; exit $$failed
+
+bist-run-case:
+	$(call bist_run,$(BIST_MODELS),$(CASE),$(BIST_LOG))
+
+.PHONY: bist bist-cases bist-run-case
+
+# ================================================================ all checks
+
+CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist
+CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases
+
+checks:
+	@passed=0; failed=0; for check in $(CHECKS); do \
+	  echo "---- $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "---- $$check FAILED"; fi; \
+	done; echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-cases-own:
+	@failed=0; for check in $(CHECK_CASES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed=1; done; exit $$failed
+
+.PHONY: checks check-cases-own
