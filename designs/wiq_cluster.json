@@ -62,7 +62,8 @@
       "+test=regport",
       "+test=review",
       "+test=burst",
-      "+test=steering"
+      "+test=steering",
+      "+test=wakeup"
     ]
   },
   "spec": "doc/spec.rst",

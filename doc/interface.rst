@@ -138,7 +138,7 @@ commit overwrites the register           set. The writeback clears nothing there
 two writeback updates with one tag       The same as one.
 writeback for a tag that no entry holds  No effect.
 writeback seen by a waiting group        A group in Q2 in cycle ``t`` sees every update shown in
-                                         cycle ``t-2`` or earlier, also while held or in the skid
+                                         cycle ``t-3`` or earlier, also while held or in the skid
                                          register.
 threshold write while a group is held    The new threshold is used from the first cycle with
                                          ``rp_ack`` high. The group commits in that cycle if it fits.

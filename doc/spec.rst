@@ -196,7 +196,7 @@ numbers.
 ---------------------
 
 A group in Q2 in cycle ``t`` sees the map as left by every earlier group, with
-every writeback update shown on ``wb_*`` in cycle ``t-2`` or earlier applied,
+every writeback update shown on ``wb_*`` in cycle ``t-3`` or earlier applied,
 and none shown later. The map is read once, in Q1. The previous group's
 destinations and reads are applied to that read through compares registered in
 Q1, and writeback updates that arrive while a group waits are applied to its
@@ -213,10 +213,13 @@ set to the slot's ``dst_tag``. A micro-op that reads and writes one register
 therefore leaves a count of zero.
 
 A writeback update for tag ``T`` clears the pending bit of every map entry
-whose stored tag is ``T``, at the end of the cycle after it is shown on
-``wb_*``. When a commit writes an entry in the same cycle, the commit wins.
-By the renaming rule a writeback never matches an entry that a commit in the
-same cycle writes with the same tag.
+whose stored tag is ``T``, at the end of the second cycle after it is shown on
+``wb_*``. The update is registered at the edge, compared against every stored
+tag in the next cycle, and the match is registered before it clears, so that
+the compares stay off the map's read ports. A match against an entry that a
+commit rewrites in the compare cycle is dropped, and a commit in the clearing
+cycle wins over the clear. By the renaming rule a writeback never matches an
+entry that a commit writes with the same tag.
 
 6 Occupancy, thresholds and hold
 ================================

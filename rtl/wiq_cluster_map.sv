@@ -35,6 +35,7 @@ module wiq_cluster_map
   logic [1:0]              entry_count     [REGS];
   logic [TAG_BITS-1:0]     entry_tag       [REGS];
 
+  logic                    hit             [REGS];
   logic                    cleared         [REGS];
   logic                    pending_after   [REGS];
 
@@ -56,13 +57,14 @@ module wiq_cluster_map
 
   // ---------------------------------------------------------------- tag match
 
-  // pending_after is the pending bit at the end of this cycle without a
-  // commit, which every waiting group takes over.
+  // The match is registered before it clears, which keeps the tag compares
+  // off the map's read ports. pending_after is the pending bit at the end of
+  // this cycle without a commit, which every waiting group takes over.
   always_comb begin
     for (int e = 0; e < REGS; e++) begin
-      cleared[e] = 1'b0;
+      hit[e] = 1'b0;
       for (int u = 0; u < WRITEBACKS; u++) begin
-        cleared[e] = cleared[e] | (update_valid[u] & (entry_tag[e] == update_tag[u]));
+        hit[e] = hit[e] | (update_valid[u] & (entry_tag[e] == update_tag[u]));
       end
       pending_after[e] = entry_pending[e] & ~cleared[e];
     end
@@ -150,6 +152,16 @@ module wiq_cluster_map
     assign entry_count[e]   = count_q;
     assign entry_cluster[e] = cluster_q;
     assign entry_tag[e]     = tag_q;
+
+    // A match against the tag that a commit replaces in the same cycle is
+    // dropped, since it belongs to the old producer.
+    always_ff @(posedge clk) begin
+      if (!reset_n || flush) begin
+        cleared[e] <= 1'b0;
+      end else begin
+        cleared[e] <= hit[e] & ~(commit & written);
+      end
+    end
 
     // A commit that writes the entry wins over a writeback clear
     always_ff @(posedge clk) begin

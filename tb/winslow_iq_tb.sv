@@ -1,0 +1,1885 @@
+// -----------------------------------------------------------------------------
+// winslow_iq_tb.sv  Self-checking top-level testbench of Winslow-IQ
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module winslow_iq_tb;
+
+  import wiq_pkg::*;
+  import wiq_model_pkg::*;
+  import wiq_bench_pkg::*;
+
+  localparam int    IDCODE_VALUE  = 32'h1575_1001;
+  localparam int    BIST_LIMIT    = 2000;
+  localparam int    MESSAGE_LIMIT = 25;
+  localparam real   TCK_HALF_NS   = 10.0;
+
+  // ---------------------------------------------------------------- ports
+
+  logic                    clk;
+  logic                    rst_n;
+  logic                    dec_valid;
+  logic                    dec_ready;
+  logic [SLOTS-1:0]        dec_slot_valid;
+  logic [GROUP_BITS-1:0]   dec_uop;
+  logic [7:0]              iss_valid;
+  logic [8*UOP_BITS-1:0]   iss_uop;
+  logic [7:0]              wb_valid;
+  logic [8*TAG_BITS-1:0]   wb_tag;
+  logic                    flush;
+  logic                    rp_req;
+  logic                    rp_ack;
+  logic                    rp_write;
+  logic [RP_ADDR_BITS-1:0] rp_addr;
+  logic [RP_DATA_BITS-1:0] rp_wdata;
+  logic [RP_DATA_BITS-1:0] rp_rdata;
+  logic                    tck;
+  logic                    trst_n;
+  logic                    tms;
+  logic                    tdi;
+  logic                    tdo;
+  logic                    scan_en;
+  logic                    test_mode;
+  logic [TOP_CHAINS-1:0]   scan_in;
+  logic [TOP_CHAINS-1:0]   scan_out;
+
+  winslow_iq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_slot_valid (dec_slot_valid),
+    .dec_uop        (dec_uop),
+    .iss_valid      (iss_valid),
+    .iss_uop        (iss_uop),
+    .wb_valid       (wb_valid),
+    .wb_tag         (wb_tag),
+    .flush          (flush),
+    .rp_req         (rp_req),
+    .rp_ack         (rp_ack),
+    .rp_write       (rp_write),
+    .rp_addr        (rp_addr),
+    .rp_wdata       (rp_wdata),
+    .rp_rdata       (rp_rdata),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------- run settings
+
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  int        cycle;
+  int        errors;
+  int        entries;
+  wiq_random rng;
+  wiq_model  model;
+
+  initial begin
+    clk       = 1'b0;
+    cycle     = 0;
+    errors    = 0;
+    entries   = 24;
+    period_ns = 1.1111;
+    seed      = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng   = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    model = new(entries);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle = cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MESSAGE_LIMIT)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------- micro-op records
+
+  uop_t     rec_bits[$];
+  int       rec_cluster[$];
+  int       rec_shown[$];
+  int       rec_shown_cluster[$];
+  bit       rec_dead[$];
+  int       rec_group[$];
+  int       rec_epoch[$];
+  int       rec_producer1[$];
+  int       rec_producer2[$];
+  int       rec_xfer[$];
+  bit       rec_latency[$];
+  int       rec_wb_delay[$];
+  wiq_group group_list[$];
+
+  // ---------------------------------------------------------------- decode model state
+
+  int           regmap[REGS];
+  int           tag_producer[TAGS];
+  int           tag_readers[TAGS];
+  int           tag_wb[TAGS];
+  bit           tag_mapped[TAGS];
+  int           free_tags[$];
+  int           retiring[$];
+  int           epoch;
+  int           epoch_first_id;
+  int           dead_scan_from;
+  group_desc_t  pending[$];
+  bit           offer_busy;
+  wiq_group     offer;
+  int           tag_stalls;
+  int           live_count;
+
+  // traffic generators
+  int           traffic;
+  int           traffic_groups;
+  int           workload_pointer;
+  int           random_regs;
+  int           random_base;
+  int           slot_percent;
+  int           dst_percent;
+  int           src1_percent;
+  int           src2_percent;
+  int           gap_percent;
+  int           empty_percent;
+
+  // ---------------------------------------------------------------- execution model state
+
+  typedef struct {
+    int tag;
+    int due;
+    int id;
+  } writeback_t;
+
+  writeback_t   wb_list[$];
+  int           wb_min;
+  int           wb_max;
+  int           wb_long_percent;
+  int           wb_long_min;
+  int           wb_long_max;
+  int           wb_random_lanes;
+
+  // ---------------------------------------------------------------- cycle state
+
+  int           flush_last;
+  bit           flush_request;
+  bit           reset_active;
+  int           reset_start;
+  int           reset_release;
+  int           ignore_issue_until;
+  logic         ack_last;
+  int           thr_shadow[CLUSTERS];
+  bit           model_check;
+  int           last_issue_cycle;
+  int           distance_hits[4];
+  int           measure_start;
+  int           measure_cycles;
+  longint       measure_uops;
+  longint       measure_issued;
+  bit           measuring;
+  int           flush_stages;
+  int           transfers_total;
+  int           uops_total;
+  int           issued_total;
+  int           hold_report;
+
+  // ---------------------------------------------------------------- decode model
+
+  function automatic void decode_reset();
+    int  used[$];
+    bit  discarded[TAGS];
+    epoch++;
+    epoch_first_id = rec_bits.size();
+    live_count     = 0;
+    foreach (discarded[t])
+      discarded[t] = tag_producer[t] >= 0 && rec_shown[tag_producer[t]] < 0;
+    free_tags.delete();
+    retiring.delete();
+    foreach (tag_producer[t]) begin
+      tag_producer[t] = -1;
+      tag_readers[t]  = 0;
+      tag_wb[t]       = -1;
+      tag_mapped[t]   = 1'b0;
+    end
+    foreach (regmap[r])
+      tag_mapped[regmap[r]] = 1'b1;
+
+    // tags of discarded micro-ops are reused first
+    for (int t = TAGS - 1; t >= 0; t--)
+      if (!tag_mapped[t] && !discarded[t])
+        free_tags.push_back(t);
+    for (int t = TAGS - 1; t >= 0; t--)
+      if (!tag_mapped[t] && discarded[t])
+        free_tags.push_back(t);
+    offer_busy = 1'b0;
+  endfunction
+
+  function automatic void decode_init();
+    foreach (regmap[r])
+      regmap[r] = r;
+    foreach (tag_producer[t])
+      tag_producer[t] = -1;
+    epoch          = 0;
+    dead_scan_from = 0;
+    decode_reset();
+  endfunction
+
+  // Renaming rule of the specification, section 2.2, checked again at every reuse
+  function automatic bit tag_reusable(int t, int n);
+    int p;
+    if (tag_mapped[t] || tag_readers[t] != 0)
+      return 1'b0;
+    p = tag_producer[t];
+    if (p < 0)
+      return 1'b1;
+    return rec_shown[p] >= 0 && rec_shown[p] <= n && tag_wb[t] >= 0 && tag_wb[t] < n;
+  endfunction
+
+  function automatic void free_retired(int n);
+    int keep[$];
+    foreach (retiring[i]) begin
+      if (tag_reusable(retiring[i], n))
+        free_tags.push_back(retiring[i]);
+      else
+        keep.push_back(retiring[i]);
+    end
+    retiring = keep;
+  endfunction
+
+  function automatic int allocate_tag(int n);
+    int t;
+    t = free_tags.pop_back();
+    if (!tag_reusable(t, n))
+      fail($sformatf("decode model reuses tag %0d before the renaming rule allows", t));
+    return t;
+  endfunction
+
+  function automatic uop_t random_uop();
+    uop_t u;
+    u[31:0]  = rng.word();
+    u[63:32] = rng.word();
+    u[91:64] = rng.word();
+    return u;
+  endfunction
+
+  // Rename a description into a group; every source takes the latest mapping
+  function automatic wiq_group rename(group_desc_t d, int n);
+    wiq_group g;
+    g       = new();
+    g.id    = group_list.size();
+    g.valid = d.valid;
+    group_list.push_back(g);
+    for (int s = 0; s < SLOTS; s++) begin
+      uop_t u;
+      int   id;
+      int   producer[2];
+      u = random_uop();
+      if (!d.valid[s]) begin
+        g.uop[s] = u;
+        continue;
+      end
+      id = rec_bits.size();
+      u[OPERATION_LSB +: 32] = id;
+      producer[0] = -1;
+      producer[1] = -1;
+      for (int j = 0; j < 2; j++) begin
+        int r;
+        r = j == 0 ? d.src1[s] : d.src2[s];
+        if (r >= 0) begin
+          int t;
+          t = regmap[r];
+          if (j == 0) begin
+            u[SRC1_TAG_LSB +: TAG_BITS] = t;
+            u[SRC1_VALID]               = 1'b1;
+            u[SRC1_REG_LSB +: REG_BITS] = r;
+          end
+          else begin
+            u[SRC2_TAG_LSB +: TAG_BITS] = t;
+            u[SRC2_VALID]               = 1'b1;
+            u[SRC2_REG_LSB +: REG_BITS] = r;
+          end
+          producer[j] = tag_producer[t];
+          tag_readers[t]++;
+        end
+        else if (j == 0)
+          u[SRC1_VALID] = 1'b0;
+        else
+          u[SRC2_VALID] = 1'b0;
+      end
+      if (d.dst[s] >= 0) begin
+        int t;
+        int old;
+        t   = allocate_tag(n);
+        old = regmap[d.dst[s]];
+        tag_mapped[old] = 1'b0;
+        retiring.push_back(old);
+        regmap[d.dst[s]] = t;
+        tag_mapped[t]    = 1'b1;
+        tag_producer[t]  = id;
+        tag_wb[t]        = -1;
+        u[DST_TAG_LSB +: TAG_BITS] = t;
+        u[DST_VALID]               = 1'b1;
+        u[DST_REG_LSB +: REG_BITS] = d.dst[s];
+      end
+      else
+        u[DST_VALID] = 1'b0;
+      g.uop[s] = u;
+      rec_bits.push_back(u);
+      rec_cluster.push_back(-1);
+      rec_shown.push_back(-1);
+      rec_shown_cluster.push_back(-1);
+      rec_dead.push_back(1'b0);
+      rec_group.push_back(g.id);
+      rec_epoch.push_back(epoch);
+      rec_producer1.push_back(producer[0]);
+      rec_producer2.push_back(producer[1]);
+      rec_xfer.push_back(-1);
+      rec_latency.push_back(d.latency);
+      rec_wb_delay.push_back(d.wb_delay[s]);
+      live_count++;
+    end
+    return g;
+  endfunction
+
+  function automatic int tags_needed(group_desc_t d);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (d.valid[s] && d.dst[s] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------- traffic generators
+
+  function automatic group_desc_t workload_group();
+    group_desc_t d;
+    d = empty_group();
+    for (int s = 0; s < SLOTS; s++) begin
+      int r;
+      r = (workload_pointer + s) % REGS;
+      put_slot(d, s, r, r, -1);
+    end
+    workload_pointer = (workload_pointer + SLOTS) % REGS;
+    return d;
+  endfunction
+
+  function automatic group_desc_t random_group();
+    group_desc_t d;
+    d = empty_group();
+    if (rng.chance(empty_percent))
+      return d;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rng.chance(slot_percent))
+        continue;
+      put_slot(d, s,
+               rng.chance(dst_percent)  ? random_base + rng.range(0, random_regs - 1) : -1,
+               rng.chance(src1_percent) ? random_base + rng.range(0, random_regs - 1) : -1,
+               rng.chance(src2_percent) ? random_base + rng.range(0, random_regs - 1) : -1);
+    end
+    if (rng.chance(gap_percent))
+      d.gap = rng.range(1, 4);
+    return d;
+  endfunction
+
+  // ---------------------------------------------------------------- execution model
+
+  function automatic int wb_delay_for(int id);
+    if (rec_wb_delay[id] >= 0)
+      return rec_wb_delay[id];
+    if (rng.chance(wb_long_percent))
+      return rng.range(wb_long_min, wb_long_max);
+    return rng.range(wb_min, wb_max);
+  endfunction
+
+  function automatic void schedule_wb(int id, int n);
+    writeback_t w;
+    w.tag = int'(rec_bits[id][DST_TAG_LSB +: TAG_BITS]);
+    w.id  = id;
+    w.due = n + wb_delay_for(id);
+    if (rec_epoch[id] != epoch && w.due > flush_last + 2)
+      return;
+    wb_list.push_back(w);
+  endfunction
+
+  // Drive this cycle's writeback lanes, oldest due first, eight at most
+  function automatic void drive_wb(int n, ref int shown[$]);
+    int          lanes[$];
+    writeback_t  keep[$];
+    wb_valid = '0;
+    wb_tag   = '0;
+    begin
+      int first;
+      first = rng.range(0, 7);
+      for (int l = 0; l < 8; l++)
+        lanes.push_back((first + l) % 8);
+    end
+    foreach (wb_list[i]) begin
+      if (wb_list[i].due <= n && lanes.size() > 0) begin
+        int l;
+        l = lanes.pop_front();
+        wb_valid[l]                    = 1'b1;
+        wb_tag[TAG_BITS*l +: TAG_BITS] = wb_list[i].tag;
+        shown.push_back(wb_list[i].tag);
+        if (rec_epoch[wb_list[i].id] == epoch && tag_producer[wb_list[i].tag] == wb_list[i].id)
+          tag_wb[wb_list[i].tag] = n;
+      end
+      else
+        keep.push_back(wb_list[i]);
+    end
+    wb_list = keep;
+    for (int l = 0; l < 8; l++)
+      if (!wb_valid[l])
+        wb_tag[TAG_BITS*l +: TAG_BITS] = rng.range(0, TAGS - 1);
+  endfunction
+
+  // ---------------------------------------------------------------- issue checks
+
+  function automatic int ring_distance(int from, int to);
+    if (from == to)
+      return 1;
+    if (to == (from + 1) % CLUSTERS)
+      return 2;
+    return 3;
+  endfunction
+
+  function automatic void check_producer(int id, int producer, int n, int cluster);
+    int d;
+    if (producer < 0 || rec_dead[producer] || rec_epoch[producer] != rec_epoch[id])
+      return;
+    if (rec_shown[producer] < 0) begin
+      fail($sformatf("micro-op %0d shown before its producer %0d", id, producer));
+      return;
+    end
+    d = ring_distance(rec_shown_cluster[producer], cluster);
+    if (n < rec_shown[producer] + d)
+      fail($sformatf("micro-op %0d in cluster %0d shown %0d cycles after producer %0d in cluster %0d, minimum %0d",
+                     id, cluster, n - rec_shown[producer], producer, rec_shown_cluster[producer], d));
+    else if (n == rec_shown[producer] + d)
+      distance_hits[d]++;
+  endfunction
+
+  function automatic void check_issue(int n, logic [7:0] valid, logic [8*UOP_BITS-1:0] bus, output int issued[CLUSTERS]);
+    foreach (issued[k]) issued[k] = 0;
+    for (int x = 0; x < 8; x++) begin
+      uop_t u;
+      int   id;
+      int   k;
+      if (valid[x] !== 1'b1) begin
+        if (valid[x] !== 1'b0)
+          fail($sformatf("iss_valid[%0d] unknown", x));
+        continue;
+      end
+      k  = x / 2;
+      u  = bus[UOP_BITS*x +: UOP_BITS];
+      id = uop_id(u);
+      last_issue_cycle = n;
+      if (n > ignore_issue_until) begin
+        issued[k]++;
+        issued_total++;
+        if (measuring)
+          measure_issued++;
+      end
+      if (id < 0 || id >= rec_bits.size() || rec_bits[id] !== u) begin
+        fail($sformatf("issue slot %0d shows a micro-op that decode never sent (%h)", x, u));
+        continue;
+      end
+      if (n <= ignore_issue_until) begin
+        rec_shown[id]         = n;
+        rec_shown_cluster[id] = k;
+        continue;
+      end
+      if (rec_shown[id] >= 0) begin
+        fail($sformatf("micro-op %0d shown twice, cycles %0d and %0d", id, rec_shown[id], n));
+        continue;
+      end
+      if (rec_dead[id]) begin
+        fail($sformatf("micro-op %0d shown after it was discarded", id));
+        continue;
+      end
+      if (rec_xfer[id] < 0)
+        fail($sformatf("micro-op %0d shown but never transferred", id));
+      if (rec_cluster[id] != k)
+        fail($sformatf("micro-op %0d shown on cluster %0d, steered to %0d", id, k, rec_cluster[id]));
+      rec_shown[id]         = n;
+      rec_shown_cluster[id] = k;
+      if (rec_epoch[id] == epoch)
+        live_count--;
+      check_producer(id, rec_producer1[id], n, k);
+      check_producer(id, rec_producer2[id], n, k);
+      if (rec_latency[id]) begin
+        wiq_group g;
+        g = group_list[rec_group[id]];
+        if (g.hold_count == 0 && n > g.q2_first + 8)
+          fail($sformatf("micro-op %0d shown %0d cycles after Q0, bound is select 7 cycles after Q0", id, n - g.q2_first + 2));
+      end
+
+      // decode and execution bookkeeping
+      if (rec_epoch[id] == epoch) begin
+        if (u[SRC1_VALID])
+          tag_readers[u[SRC1_TAG_LSB +: TAG_BITS]]--;
+        if (u[SRC2_VALID])
+          tag_readers[u[SRC2_TAG_LSB +: TAG_BITS]]--;
+      end
+      if (u[DST_VALID])
+        schedule_wb(id, n);
+    end
+  endfunction
+
+  function automatic void compare_model(int n, logic [7:0] valid, logic [8*UOP_BITS-1:0] bus);
+    bit   expected_valid[8];
+    uop_t expected[8];
+    if (!model_check || n <= ignore_issue_until)
+      return;
+    model.predicted_issue(n, expected_valid, expected);
+    for (int x = 0; x < 8; x++) begin
+      uop_t seen;
+      seen = bus[UOP_BITS*x +: UOP_BITS];
+      if (expected_valid[x] !== valid[x] || (expected_valid[x] && expected[x] !== seen))
+        fail($sformatf("issue slot %0d: model expects %s, seen %s", x,
+                       expected_valid[x] ? $sformatf("micro-op %0d", uop_id(expected[x])) : "none",
+                       valid[x] ? $sformatf("micro-op %0d", uop_id(seen)) : "none"));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- register port check
+
+  function automatic int clamp_threshold(logic [31:0] value);
+    if (value < 6)
+      return 6;
+    if (value > entries)
+      return entries;
+    return int'(value);
+  endfunction
+
+  bit access_held;
+
+  function automatic void register_access(int n, logic write, logic [3:0] address, logic [31:0] data, logic [31:0] seen);
+    longint unsigned expected;
+    int              a;
+    a = int'(address);
+    access_held = model.held_now;
+    if (a < 4) begin
+      if (write) begin
+        thr_shadow[a]      = clamp_threshold(data);
+        model.threshold[a] = thr_shadow[a];
+      end
+      expected = thr_shadow[a];
+    end
+    else if (a <= 10) begin
+      if (write) begin
+        expected = model.counter(a, 1'b1);
+        model.clear_counter(a);
+      end
+      else
+        expected = model.counter(a, 1'b0);
+    end
+    else if (a == 11)
+      expected = entries;
+    else
+      expected = 0;
+    if (seen !== expected[31:0])
+      fail($sformatf("register %0d %s: rp_rdata %0d, expected %0d", a, write ? "write" : "read", seen, expected[31:0]));
+  endfunction
+
+  // ---------------------------------------------------------------- one cycle
+
+  function automatic void tick();
+    int          n;
+    logic [7:0]  valid_seen;
+    logic [8*UOP_BITS-1:0] bus_seen;
+    logic        ready_seen;
+    logic        ack_seen;
+    int          issued[CLUSTERS];
+    int          wb_shown[$];
+    wiq_group    transfer;
+
+    n          = cycle;
+    valid_seen = iss_valid;
+    bus_seen   = iss_uop;
+    ready_seen = dec_ready;
+    ack_seen   = rp_ack;
+
+    // outputs in reset
+    if (reset_active) begin
+      if (n >= reset_start + 2 && (ready_seen !== 1'b0 || ack_seen !== 1'b0))
+        fail("dec_ready or rp_ack high while rst_n is low");
+      if (n >= reset_start + 4 && valid_seen !== 8'h00)
+        fail("iss_valid high while rst_n is low");
+    end
+
+    check_issue(n, valid_seen, bus_seen, issued);
+    compare_model(n, valid_seen, bus_seen);
+    model.take_issue(n, issued);
+    if (model_check && model.occupancy_bad())
+      fail("more micro-ops shown than steered to a cluster");
+
+    // register port access in cycle n-1
+    if (ack_seen === 1'b1 && ack_last === 1'b0)
+      register_access(n, rp_write, rp_addr, rp_wdata, rp_rdata);
+    if (ack_seen !== ack_last && ack_seen !== 1'b0 && ack_seen !== 1'b1 && !reset_active)
+      fail("rp_ack unknown");
+    ack_last = ack_seen;
+
+    // execution clusters
+    drive_wb(n, wb_shown);
+    if (wb_random_lanes > 0 && (reset_active || n <= reset_release + 8))
+      for (int l = 0; l < 8; l++)
+        if (!wb_valid[l] && rng.chance(wb_random_lanes)) begin
+          wb_valid[l] = 1'b1;
+          wb_shown.push_back(int'(wb_tag[TAG_BITS*l +: TAG_BITS]));
+        end
+
+    // decode
+    free_retired(n);
+    if (!offer_busy && !(reset_active && n < reset_start + 2)) begin
+      if (pending.size() == 0 && traffic_groups > 0) begin
+        traffic_groups--;
+        pending.push_back(traffic == 1 ? workload_group() : random_group());
+      end
+      if (pending.size() > 0) begin
+        if (pending[0].gap > 0)
+          pending[0].gap--;
+        else if (tags_needed(pending[0]) > free_tags.size())
+          tag_stalls++;
+        else begin
+          offer      = rename(pending.pop_front(), n);
+          offer_busy = 1'b1;
+        end
+      end
+    end
+    if (offer_busy) begin
+      dec_valid      = 1'b1;
+      dec_slot_valid = offer.valid;
+      for (int s = 0; s < SLOTS; s++)
+        dec_uop[UOP_BITS*s +: UOP_BITS] = offer.uop[s];
+    end
+    else begin
+      dec_valid      = 1'b0;
+      dec_slot_valid = 6'(rng.word());
+      for (int s = 0; s < SLOTS; s++)
+        dec_uop[UOP_BITS*s +: UOP_BITS] = random_uop();
+    end
+    if ((reset_active && n < reset_start + 2) || reset_request)
+      dec_valid = 1'b0;
+    transfer = null;
+    if (dec_valid && ready_seen === 1'b1) begin
+      transfer   = offer;
+      offer_busy = 1'b0;
+      transfers_total++;
+      last_issue_cycle = n;
+      for (int s = 0; s < SLOTS; s++)
+        if (offer.valid[s]) begin
+          rec_xfer[uop_id(offer.uop[s])] = n;
+          uops_total++;
+          if (measuring)
+            measure_uops++;
+        end
+      if (model.queue_held() > QUEUE_DEPTH)
+        fail($sformatf("dec_ready high with %0d groups already held", model.queue_held()));
+    end
+    else if (ready_seen !== 1'b1 && ready_seen !== 1'b0 && !reset_active)
+      fail("dec_ready unknown");
+    if (measuring)
+      measure_cycles++;
+
+    // flush
+    flush = flush_request;
+    flush_request = 1'b0;
+    if (flush) begin
+      flush_last = n;
+      note_flush_stages();
+      decode_reset();
+      begin
+        writeback_t keep[$];
+        foreach (wb_list[i])
+          if (wb_list[i].due <= n + 2)
+            keep.push_back(wb_list[i]);
+        wb_list = keep;
+      end
+    end
+    if (n == flush_last + 3) begin
+      for (int id = dead_scan_from; id < epoch_first_id; id++)
+        if (rec_shown[id] < 0)
+          rec_dead[id] = 1'b1;
+      dead_scan_from = epoch_first_id;
+    end
+
+    // reference model
+    if (reset_active)
+      model.reset();
+    else begin
+      model.cycle(n, transfer, wb_shown, flush);
+      if (model.committed_now != null)
+        for (int s = 0; s < SLOTS; s++)
+          if (model.committed_now.valid[s])
+            rec_cluster[uop_id(model.committed_now.uop[s])] = model.committed_now.cluster[s];
+      if (model.held_now && hold_report > 0) begin
+        hold_report--;
+        $display("hold cycle %0d: allocation %0d %0d %0d %0d, window %0d %0d %0d %0d, buffer %0d %0d %0d %0d",
+                 n, model.occupancy[0], model.occupancy[1], model.occupancy[2], model.occupancy[3],
+                 model.part[0].window.size(), model.part[1].window.size(),
+                 model.part[2].window.size(), model.part[3].window.size(),
+                 model.part[0].buffer.size(), model.part[1].buffer.size(),
+                 model.part[2].buffer.size(), model.part[3].buffer.size());
+      end
+    end
+  endfunction
+
+  function automatic void note_flush_stages();
+    if (model.queue.size() > 0)             flush_stages |= 1 << 0;
+    if (model.q0 != null)                   flush_stages |= 1 << 1;
+    if (model.q1 != null)                   flush_stages |= 1 << 2;
+    if (model.q2 != null)                   flush_stages |= 1 << 3;
+    if (model.skid != null)                 flush_stages |= 1 << 4;
+    if (model.arrival[(cycle - 1) & 7] != null) flush_stages |= 1 << 5;
+    foreach (model.part[k]) begin
+      if (model.part[k].buffer.size() > 0)  flush_stages |= 1 << 6;
+      if (model.part[k].window.size() > 0)  flush_stages |= 1 << 7;
+      if (model.grant_valid[(cycle - 1) & 7][k][0]) flush_stages |= 1 << 8;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- cycle helpers
+
+  // The only caller of tick, so that the simulator builds it once
+  bit   ticking;
+  event tick_done;
+
+  always @(negedge clk)
+    if (ticking) begin
+      tick();
+      ->tick_done;
+    end
+
+  task automatic next_cycle();
+    @(tick_done);
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  function automatic bit all_shown();
+    return live_count == 0;
+  endfunction
+
+  // Wait until decode has nothing left and every micro-op was shown
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    while (pending.size() > 0 || offer_busy || traffic_groups > 0 || !all_shown() || !model.idle()) begin
+      next_cycle();
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        return;
+      end
+    end
+    run_cycles(4);
+    foreach (model.occupancy[k])
+      if (model.occupancy[k] != 0)
+        fail($sformatf("occupancy of cluster %0d is %0d after the drain", k, model.occupancy[k]));
+  endtask
+
+  task automatic wait_offers(int limit);
+    int start;
+    start = cycle;
+    while (pending.size() > 0 || offer_busy || traffic_groups > 0) begin
+      next_cycle();
+      if (cycle - start > limit) begin
+        fail("decode could not send its groups");
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  bit reset_request;
+
+  // rst_n alone: asserted inside a cycle with nothing offered, released inside a later one
+  task automatic apply_rst(int length);
+    reset_request = 1'b1;
+    next_cycle();
+    reset_request = 1'b0;
+    #(rng.range(50, 400) / 1000.0 * period_ns);
+    rst_n        = 1'b0;
+    reset_active = 1'b1;
+    reset_start  = cycle + 1;
+    ignore_issue_until = cycle + 5;
+    for (int id = dead_scan_from; id < rec_bits.size(); id++)
+      if (rec_shown[id] < 0)
+        rec_dead[id] = 1'b1;
+    decode_reset();
+    dead_scan_from = rec_bits.size();
+    wb_list.delete();
+    foreach (thr_shadow[k]) thr_shadow[k] = entries;
+    model.reset();
+    run_cycles(length);
+    #(rng.range(50, 400) / 1000.0 * period_ns);
+    rst_n         = 1'b1;
+    reset_active  = 1'b0;
+    reset_release = cycle;
+  endtask
+
+  // ---------------------------------------------------------------- register port driver
+
+  int  rp_busy;
+
+  function automatic real rp_skew();
+    return rng.range(300, 7900) / 1000.0;
+  endfunction
+
+  task automatic rp_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
+    rp_busy++;
+    rp_write = write;
+    rp_addr  = address;
+    rp_wdata = data;
+    #(rp_skew());
+    rp_req = 1'b1;
+    wait (rp_ack === 1'b1);
+    result = rp_rdata;
+    #(rp_skew());
+    rp_req = 1'b0;
+    wait (rp_ack === 1'b0);
+    #(rp_skew());
+    rp_busy--;
+  endtask
+
+  // Register access while the clock keeps ticking
+  task automatic rp_run(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
+    logic [31:0] value;
+    bit          done;
+    done = 1'b0;
+    fork
+      begin
+        rp_access(write, address, data, value);
+        done = 1'b1;
+      end
+    join_none
+    while (!done) begin
+      next_cycle();
+      if (cycle > 2000000) break;
+    end
+    result = value;
+  endtask
+
+  // ---------------------------------------------------------------- TAP driver
+
+  int tap_edge_cycle;
+
+  task automatic tap_cycle(input bit mode, input bit data, output bit out);
+    tms = mode;
+    tdi = data;
+    #(TCK_HALF_NS);
+    out            = tdo;
+    tck            = 1'b1;
+    tap_edge_cycle = cycle;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit out;
+    repeat (count) tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_reset_by_pin();
+    bit out;
+    trst_n = 1'b0;
+    #(3.0 * TCK_HALF_NS);
+    trst_n = 1'b1;
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_dr(input int bits, input logic [63:0] data, output logic [63:0] result);
+    bit out;
+    result = '0;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < bits; i++) begin
+      tap_cycle(i == bits - 1, data[i], out);
+      result[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_check_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [63:0] result;
+    tap_dr(32, 64'h0, result);
+    if (result[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h, expected %h", result[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_check_bypass();
+    logic [63:0] pattern;
+    logic [63:0] result;
+    pattern = {rng.word(), rng.word()};
+    tap_dr(40, pattern, result);
+    if (result[0] !== 1'b0 || result[39:1] !== pattern[38:0])
+      fail($sformatf("BYPASS shifts %h for %h", result[39:0], pattern[39:0]));
+  endtask
+
+  // MBIST data register read that leaves the start bit at keep
+  task automatic tap_mbist_read(input bit keep, output logic [28:0] value);
+    logic [63:0] result;
+    tap_dr(29, {35'b0, 28'b0, keep}, result);
+    value = result[28:0];
+  endtask
+
+  // Poll done. Without keep, one shift per capture, and the update writes fail[0], zero
+  // while done is low, into the start bit. With keep, full reads that leave it set.
+  task automatic tap_mbist_wait(input int start_cycle, input int limit, input bit keep, output int done_cycle);
+    bit          out;
+    logic [28:0] value;
+    done_cycle = -1;
+    while (done_cycle < 0 && cycle - start_cycle < limit) begin
+      if (keep) begin
+        tap_mbist_read(1'b1, value);
+        if (value[0] === 1'b1)
+          done_cycle = cycle;
+      end
+      else begin
+        tap_cycle(1'b1, 1'b0, out);
+        tap_cycle(1'b0, 1'b0, out);
+        tap_cycle(1'b0, 1'b0, out);
+        begin
+          int captured;
+          captured = tap_edge_cycle;
+          tap_cycle(1'b1, 1'b0, out);
+          if (out === 1'b1)
+            done_cycle = captured;
+        end
+        tap_cycle(1'b1, 1'b0, out);
+        tap_cycle(1'b0, 1'b0, out);
+      end
+    end
+  endtask
+
+  task automatic tap_mbist_start(output int start_cycle);
+    logic [28:0] value;
+    tap_mbist_read(1'b0, value);
+    tap_mbist_read(1'b1, value);
+    start_cycle = cycle;
+  endtask
+
+  // ---------------------------------------------------------------- run set-up
+
+  task automatic bench_init();
+    rst_n          = 1'b0;
+    dec_valid      = 1'b0;
+    dec_slot_valid = '0;
+    dec_uop        = '0;
+    wb_valid       = '0;
+    wb_tag         = '0;
+    flush          = 1'b0;
+    rp_req         = 1'b0;
+    rp_write       = 1'b0;
+    rp_addr        = '0;
+    rp_wdata       = '0;
+    tck            = 1'b0;
+    trst_n         = 1'b0;
+    tms            = 1'b1;
+    tdi            = 1'b0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+    rp_busy        = 0;
+    ticking        = 1'b0;
+    reset_request  = 1'b0;
+    offer_busy     = 1'b0;
+    offer          = null;
+    traffic        = 0;
+    traffic_groups = 0;
+    workload_pointer = 0;
+    random_regs    = 16;
+    random_base    = 0;
+    slot_percent   = 80;
+    dst_percent    = 85;
+    src1_percent   = 70;
+    src2_percent   = 40;
+    gap_percent    = 0;
+    empty_percent  = 2;
+    wb_min         = 1;
+    wb_max         = 6;
+    wb_long_percent = 3;
+    wb_long_min    = 20;
+    wb_long_max    = 60;
+    wb_random_lanes = 0;
+    flush_last     = -100;
+    flush_request  = 1'b0;
+    reset_active   = 1'b1;
+    reset_start    = 0;
+    reset_release  = -100;
+    ignore_issue_until = 0;
+    ack_last       = 1'b0;
+    model_check    = 1'b1;
+    last_issue_cycle = 0;
+    measuring      = 1'b0;
+    measure_cycles = 0;
+    measure_uops   = 0;
+    measure_issued = 0;
+    flush_stages   = 0;
+    transfers_total = 0;
+    uops_total     = 0;
+    issued_total   = 0;
+    hold_report    = 0;
+    tag_stalls     = 0;
+    foreach (distance_hits[d]) distance_hits[d] = 0;
+    foreach (thr_shadow[k]) thr_shadow[k] = entries;
+    decode_init();
+  endtask
+
+  // Both resets from power-up; outputs are judged only after reset has acted
+  task automatic bench_reset();
+    logic [31:0] value;
+    #(3.3);
+    trst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    ticking      = 1'b1;
+    reset_start  = cycle + 1;
+    reset_active = 1'b1;
+    run_cycles(8);
+    #(0.2 * period_ns);
+    rst_n         = 1'b1;
+    reset_active  = 1'b0;
+    reset_release = cycle;
+    rp_run(1'b0, 11, 32'h0, value);
+    if (value !== 32'd24)
+      fail($sformatf("parameters register reads %0d, the specification gives WINDOW_ENTRIES 24", value));
+    if (value >= 24 && value <= 48 && value != entries) begin
+      entries = int'(value);
+      model   = new(entries);
+      foreach (thr_shadow[k]) thr_shadow[k] = entries;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- watchdog
+
+  int watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #1;
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: run %s stopped at cycle %0d", test_name, cycle);
+        $finish;
+      end
+    end
+  end
+
+  // Progress: with micro-ops outstanding, something is sent or shown every few thousand cycles
+  always @(posedge clk)
+    if (!reset_active && live_count > (offer_busy ? $countones(offer.valid) : 0) && cycle - last_issue_cycle > 5000) begin
+      $display("BENCH FAIL cycle %0d: nothing sent or shown for 5000 cycles with micro-ops outstanding", cycle);
+      $finish;
+    end
+
+  // ---------------------------------------------------------------- test helpers
+
+  int stat_follow1;
+  int stat_follow2;
+  int stat_neighbor;
+  int stat_wrap;
+  int stat_tie;
+  int stat_least;
+
+  // First record number that the next pushed description will take
+  function automatic int next_id();
+    int id;
+    id = rec_bits.size();
+    foreach (pending[i])
+      id += $countones(pending[i].valid);
+    return id;
+  endfunction
+
+  function automatic int push_group(group_desc_t d);
+    int id;
+    id = next_id();
+    pending.push_back(d);
+    return id;
+  endfunction
+
+  function automatic void expect_cluster(int id, int k, string what);
+    if (rec_shown_cluster[id] != k)
+      fail($sformatf("%s: micro-op %0d shown on cluster %0d, the rule gives %0d", what, id, rec_shown_cluster[id], k));
+  endfunction
+
+  task automatic set_threshold(int k, int value);
+    logic [31:0] result;
+    rp_run(1'b1, k, value, result);
+  endtask
+
+  task automatic set_thresholds(int value);
+    for (int k = 0; k < CLUSTERS; k++)
+      set_threshold(k, value);
+  endtask
+
+  function automatic void random_traffic(int groups, int regs, int base);
+    traffic        = 2;
+    traffic_groups = groups;
+    random_regs    = regs;
+    random_base    = base;
+  endfunction
+
+  // Commit statistics of the steering rule
+  always @(negedge clk) begin
+    #0.01;
+    if (model != null && model.committed_now != null && !reset_active) begin
+      wiq_group g;
+      g = model.committed_now;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!g.valid[s])
+          continue;
+        if (g.follow[s] == 1) stat_follow1++;
+        if (g.follow[s] == 2) stat_follow2++;
+        if (g.neighbor[s]) stat_neighbor++;
+        if (g.neighbor[s] && g.cluster[s] == 0) stat_wrap++;
+        if (g.follow[s] == 0) stat_least++;
+        if (g.follow[s] == 0 && g.tie && g.cluster[s] == 0) stat_tie++;
+      end
+      model.committed_now = null;
+    end
+  end
+
+  // ---------------------------------------------------------------- workload
+
+  // r = r + 1 over all 64 registers, six a cycle, every register live
+  task automatic test_workload();
+    int warm;
+    int length;
+    int full_cycles;
+    real rate;
+    real issue_rate;
+    warm   = 400;
+    length = 6000;
+    void'($value$plusargs("cycles=%d", length));
+    wb_min          = 1;
+    wb_max          = 3;
+    wb_long_percent = 1;
+    wb_long_min     = 10;
+    wb_long_max     = 30;
+    traffic         = 1;
+    traffic_groups  = 1 << 30;
+    run_cycles(warm);
+    measuring   = 1'b1;
+    full_cycles = 0;
+    repeat (length) begin
+      next_cycle();
+      foreach (model.occupancy[k])
+        if (model.occupancy[k] >= thr_shadow[k]) begin
+          full_cycles++;
+          break;
+        end
+    end
+    measuring      = 1'b0;
+    traffic_groups = 0;
+    drain(4000);
+    rate       = real'(measure_uops) / real'(measure_cycles);
+    issue_rate = real'(measure_issued) / real'(measure_cycles);
+    $display("workload: %0d cycles measured, %0d with a window full, %0d micro-ops sent, %0d shown",
+             measure_cycles, full_cycles, measure_uops, measure_issued);
+    $display("FIGURE uops_per_cycle %0.3f", rate);
+    $display("FIGURE issue_uops_per_cycle %0.3f", issue_rate);
+    if (full_cycles > 0)
+      fail($sformatf("a window was full in %0d measured cycles", full_cycles));
+    if (rate < 6.0)
+      fail($sformatf("sustained rate %0.3f micro-ops a cycle, the specification states six", rate));
+    if (issue_rate < 5.95)
+      fail($sformatf("issue rate %0.3f micro-ops a cycle does not follow the sent rate", issue_rate));
+  endtask
+
+  // ---------------------------------------------------------------- BIST through the TAP
+
+  bit tap_done;
+  int bist_start;
+  int bist_done;
+
+  task automatic bist_sequence(output int cycles);
+    logic [28:0] value;
+    tap_reset_by_pin();
+    tap_check_idcode();
+    tap_check_ir(4'b0001);
+    tap_check_idcode();
+    tap_check_ir(4'b1111);
+    tap_check_bypass();
+    tap_check_ir(4'b0101);
+    tap_check_bypass();
+    tap_check_ir(4'b1000);
+    tap_mbist_read(1'b0, value);
+    if (value !== 29'h0)
+      fail($sformatf("MBIST register reads %h before a run", value));
+    tap_mbist_start(bist_start);
+    tap_mbist_wait(bist_start, BIST_LIMIT + 1000, 1'b0, bist_done);
+    tap_mbist_read(1'b0, value);
+    if (bist_done < 0)
+      fail("BIST done not seen");
+    if (value[0] !== 1'b1)
+      fail("BIST done bit low in the final read");
+    if (value[28:1] !== 28'h0)
+      fail($sformatf("BIST fail bits %h", value[28:1]));
+    cycles = bist_done < 0 ? -1 : bist_done - bist_start;
+  endtask
+
+  task automatic test_bist();
+    int cycles;
+    int offered;
+    tap_done = 1'b0;
+    fork
+      begin
+        bist_sequence(cycles);
+        tap_done = 1'b1;
+      end
+    join_none
+
+    // a group offered during BIST must not be taken
+    offered = 0;
+    while (!tap_done) begin
+      next_cycle();
+      if (bist_start > 0 && cycle > bist_start + 8) begin
+        if (dec_ready !== 1'b0)
+          fail("dec_ready high while BIST is active");
+        if (iss_valid !== 8'h00)
+          fail("iss_valid high while BIST is active");
+        if (offered == 0) begin
+          group_desc_t d;
+          d = empty_group();
+          put_slot(d, 0, 1, 2, 3);
+          void'(push_group(d));
+          offered = 1;
+        end
+      end
+    end
+    if (cycles >= 0)
+      $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles < 0 || cycles > BIST_LIMIT)
+      fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
+
+    // functional again only after rst_n
+    run_cycles(50);
+    if (dec_ready !== 1'b0)
+      fail("dec_ready high after BIST without rst_n");
+    apply_rst(6);
+    random_traffic(60, 16, 0);
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------- flush
+
+  task automatic flush_at(int delay);
+    run_cycles(delay);
+    flush_request = 1'b1;
+    next_cycle();
+  endtask
+
+  task automatic test_flush();
+    int rounds;
+    rounds = 0;
+
+    // full rate, flush at varied points, traffic continues from f+1
+    wb_min = 1;
+    wb_max = 12;
+    wb_long_percent = 10;
+    traffic        = 1;
+    traffic_groups = 1 << 30;
+    for (int i = 0; i < 8; i++)
+      flush_at(rng.range(14, 60));
+
+    // holds: low thresholds keep the queue, Q0 to Q2 and the skid register full
+    set_thresholds(8);
+    random_traffic(1 << 30, 6, 0);
+    slot_percent = 100;
+    src1_percent = 90;
+    for (int i = 0; i < 8; i++)
+      flush_at(rng.range(20, 70));
+
+    // bursts to one cluster fill the dispatch buffer
+    set_thresholds(entries);
+    random_traffic(1 << 30, 3, 20);
+    src1_percent = 100;
+    dst_percent  = 100;
+    for (int i = 0; i < 6; i++)
+      flush_at(rng.range(10, 40));
+
+    // two flushes in consecutive cycles, and a flush with no traffic
+    flush_at(20);
+    flush_at(0);
+    traffic_groups = 0;
+    drain(3000);
+    flush_at(3);
+    flush_at(5);
+
+    // reuse of the discarded tags: the free list hands them out first
+    random_traffic(300, 12, 0);
+    slot_percent = 80;
+    src1_percent = 70;
+    dst_percent  = 85;
+    run_cycles(30);
+    flush_at(0);
+    drain(4000);
+
+    // occupancy is back at zero: a cluster takes exactly its threshold
+    set_thresholds(6);
+    begin
+      group_desc_t d;
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++)
+        put_slot(d, s, 40 + s, -1, -1);
+      d.latency = 1'b1;
+      void'(push_group(d));
+    end
+    drain(500);
+    set_thresholds(entries);
+    $display("flush: stages seen at a flush %9b (tags, window, buffer, group bus, skid, Q2, Q1, Q0, queue)", flush_stages[8:0]);
+    if (flush_stages != 9'h1ff)
+      fail($sformatf("flush not seen in every stage, mask %b", flush_stages));
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [28:0] bist_value;
+    int          done_cycle;
+    int          start_cycle;
+    int          first_ready;
+    int          first_transfers;
+
+    // trst_n alone in mid-traffic; IDCODE from the first TCK cycle after it
+    random_traffic(1 << 30, 16, 0);
+    run_cycles(100);
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_reset_by_pin();
+        tap_check_ir(4'b1111);
+        #(27.3);
+        trst_n = 1'b0;
+        #(45.0);
+        trst_n = 1'b1;
+        tap_idle(1);
+        tap_check_idcode();
+        tap_check_ir(4'b1111);
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+    run_cycles(50);
+
+    // rst_n alone in mid-traffic: a register write and a group wait through it
+    $display("resets: rst_n in mid-traffic at cycle %0d", cycle);
+    wb_random_lanes = 30;
+    fork
+      begin
+        #(3.0 * period_ns + 0.37);
+        rp_access(1'b1, 2, 32'd9, value);
+      end
+    join_none
+    apply_rst(12);
+    first_transfers = transfers_total;
+    first_ready = -1;
+    while (first_ready < 0) begin
+      next_cycle();
+      if (dec_ready === 1'b1)
+        first_ready = cycle;
+      if (cycle - reset_release > 50) begin
+        fail("dec_ready did not rise after rst_n");
+        break;
+      end
+    end
+    if (transfers_total == first_transfers)
+      fail("the group offered through rst_n was not taken in the first cycle with dec_ready high");
+    while (rp_busy > 0) next_cycle();
+    if (value !== 32'd9)
+      fail($sformatf("threshold write during reset returned %0d", value));
+    rp_run(1'b0, 2, 0, value);
+    rp_run(1'b0, 9, 0, value);
+    wb_random_lanes = 0;
+
+    // the TAP kept its instruction through rst_n
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_check_bypass();
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+    traffic_groups = 0;
+    drain(3000);
+    set_threshold(2, entries);
+
+    // trst_n during a BIST run does not stop it; done stays readable
+    $display("resets: trst_n during BIST at cycle %0d", cycle);
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_check_ir(4'b1000);
+        tap_mbist_start(start_cycle);
+        #(2000.0);
+        trst_n = 1'b0;
+        #(60.0);
+        trst_n = 1'b1;
+        tap_idle(1);
+        tap_check_ir(4'b1000);
+        tap_mbist_wait(start_cycle, BIST_LIMIT + 1500, 1'b0, done_cycle);
+        tap_mbist_read(1'b0, bist_value);
+        if (done_cycle < 0 || bist_value[0] !== 1'b1 || bist_value[28:1] !== 28'h0)
+          fail($sformatf("BIST after trst_n: done at %0d, register %h", done_cycle, bist_value));
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+    apply_rst(6);
+    run_cycles(10);
+
+    // rst_n during a BIST run abandons it; a start bit still set starts nothing
+    $display("resets: rst_n during BIST at cycle %0d", cycle);
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_mbist_start(start_cycle);
+        #(200.0);
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+    apply_rst(8);
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_mbist_read(1'b1, bist_value);
+        if (bist_value !== 29'h0)
+          fail($sformatf("MBIST register %h after rst_n during a run", bist_value));
+        #(2600.0);
+        tap_mbist_read(1'b1, bist_value);
+        if (bist_value !== 29'h0)
+          fail($sformatf("a start bit left set started BIST again, register %h", bist_value));
+        tap_mbist_start(start_cycle);
+        tap_mbist_wait(start_cycle, BIST_LIMIT + 1500, 1'b1, done_cycle);
+        if (done_cycle < 0)
+          fail("BIST did not run after the start bit was written 0 and then 1");
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+
+    // rst_n after a finished run, start bit still set: no new run, traffic flows
+    $display("resets: rst_n after BIST at cycle %0d", cycle);
+    apply_rst(6);
+    tap_done = 1'b0;
+    fork
+      begin
+        #(1500.0);
+        tap_mbist_read(1'b1, bist_value);
+        if (bist_value !== 29'h0)
+          fail($sformatf("a start bit left set started BIST again after rst_n, register %h", bist_value));
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done) next_cycle();
+    if (dec_ready !== 1'b1)
+      fail("dec_ready low after rst_n with the start bit still set");
+    random_traffic(80, 16, 0);
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------- register port
+
+  task automatic test_regport();
+    logic [31:0] value;
+    int          values[$];
+    int          held_writes;
+    for (int v = 0; v < 6; v++)
+      values.push_back(v);
+    values.push_back(entries + 1);
+    values.push_back(7);
+    values.push_back(entries);
+    values.push_back(255);
+    values.push_back(-1);
+
+    // clamp, and the read-only and unused addresses
+    foreach (values[i]) begin
+      int k;
+      k = i % CLUSTERS;
+      rp_run(1'b1, k, values[i], value);
+      rp_run(1'b0, k, 0, value);
+      if (value !== clamp_threshold(values[i]))
+        fail($sformatf("threshold %0d written %0d reads %0d", k, values[i], value));
+    end
+    rp_run(1'b1, 11, 32'hffff, value);
+    rp_run(1'b0, 11, 0, value);
+    for (int a = 12; a < 16; a++) begin
+      rp_run(1'b1, a, 32'hdead_beef, value);
+      rp_run(1'b0, a, 0, value);
+    end
+
+    // every threshold at its floor: traffic must still complete
+    set_thresholds(0);
+    random_traffic(200, 10, 0);
+    drain(6000);
+
+    // counters read and cleared while events happen
+    set_thresholds(12);
+    random_traffic(1 << 30, 16, 0);
+    for (int i = 0; i < 40; i++) begin
+      int a;
+      a = rng.range(4, 10);
+      rp_run(rng.chance(40), a, 0, value);
+      run_cycles(rng.range(0, 5));
+    end
+    traffic_groups = 0;
+    drain(3000);
+
+    // threshold written while a group is held
+    set_thresholds(entries);
+    held_writes = 0;
+    for (int round = 0; round < 4; round++) begin
+      group_desc_t d;
+      set_threshold(0, 6);
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++)
+        put_slot(d, s, 30 + s, s == 0 ? 35 : 30 + s - 1, -1);
+      repeat (8) void'(push_group(d));
+      run_cycles(20 + 3 * round);
+      set_threshold(0, round < 2 ? entries : 7);
+      if (access_held)
+        held_writes++;
+      drain(3000);
+    end
+    $display("regport: %0d of 4 threshold writes landed while a group was held", held_writes);
+    if (held_writes == 0)
+      fail("no threshold write landed while a group was held");
+    set_thresholds(entries);
+    for (int a = 4; a <= 10; a++)
+      rp_run(1'b0, a, 0, value);
+  endtask
+
+  // ---------------------------------------------------------------- review findings
+
+  task automatic test_review();
+    int base;
+    int x;
+    int y;
+    group_desc_t d;
+
+    // (c) of the second review: X follows r1, Y counts X's read of r2
+    for (int variant = 0; variant < 2; variant++) begin
+      drain(2000);
+      d = empty_group();
+      put_slot(d, 0, 10, -1, -1);
+      put_slot(d, 1, 11, 10, -1);
+      put_slot(d, 2, 12, 10, -1);
+      put_slot(d, 3, 13, 12, -1);
+      put_slot(d, 4, 14, 12, -1);
+      for (int s = 0; s < 5; s++) d.wb_delay[s] = 150;
+      base = push_group(d);
+      d = empty_group();
+      put_slot(d, 0, 20, 11, 14);
+      if (variant == 0)
+        put_slot(d, 1, 21, 14, -1);
+      x = push_group(d);
+      y = x + 1;
+      if (variant == 1) begin
+        d = empty_group();
+        put_slot(d, 0, 21, 14, -1);
+        y = push_group(d);
+      end
+      drain(2000);
+      expect_cluster(base + 1, 0, "review (c) producer of r1");
+      expect_cluster(base + 4, 2, "review (c) producer of r2");
+      expect_cluster(x, 0, "review (c) X follows r1");
+      expect_cluster(y, 3, "review (c) Y goes to the neighbor of r2's cluster");
+    end
+
+    // R3: readers of one pending source one, two and three groups apart
+    for (int apart = 1; apart <= 3; apart++) begin
+      int first;
+      int last;
+      drain(2000);
+      d = empty_group();
+      put_slot(d, 0, 50, -1, -1);
+      d.wb_delay[0] = 120;
+      base = push_group(d);
+      d = empty_group();
+      put_slot(d, 0, 51, 50, -1);
+      first = push_group(d);
+      for (int i = 1; i < apart; i++) begin
+        d = empty_group();
+        put_slot(d, 0, 52 + i, -1, -1);
+        void'(push_group(d));
+      end
+      d = empty_group();
+      put_slot(d, 0, 56, 50, -1);
+      last = push_group(d);
+      drain(2000);
+      expect_cluster(first, rec_shown_cluster[base], "R3 first reader");
+      expect_cluster(last, (rec_shown_cluster[base] + 1) % CLUSTERS, $sformatf("R3 reader %0d groups later", apart));
+    end
+
+    // R7: isolated groups of ready micro-ops reach select within seven cycles of Q0
+    for (int size = 1; size <= SLOTS; size++) begin
+      drain(2000);
+      d = empty_group();
+      for (int s = 0; s < size; s++)
+        put_slot(d, s, 60 + s % 4, -1, -1);
+      d.latency = 1'b1;
+      void'(push_group(d));
+      d.gap = 12;
+      void'(push_group(d));
+    end
+    drain(2000);
+
+    // R8: two chains keep one cluster's entries turning over every cycle
+    d = empty_group();
+    put_slot(d, 0, 33, -1, -1);
+    put_slot(d, 1, 34, -1, -1);
+    void'(push_group(d));
+    for (int i = 0; i < 300; i++) begin
+      d = empty_group();
+      put_slot(d, 0, 33, 33, -1);
+      put_slot(d, 1, 34, 34, -1);
+      void'(push_group(d));
+    end
+    drain(3000);
+
+    // R5: cluster 0 held near its threshold by a chain while the rest flow at six a cycle
+    begin
+      int  start;
+      int  holds;
+      real rate;
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++)
+        put_slot(d, s, 40, 40, -1);
+      repeat (7) void'(push_group(d));
+      wait_offers(500);
+      run_cycles(6);
+      for (int i = 0; i < 400; i++) begin
+        d = empty_group();
+        put_slot(d, 0, 40, 40, -1);
+        for (int s = 1; s < SLOTS; s++)
+          put_slot(d, s, (i * 5 + s) % 30, -1, -1);
+        void'(push_group(d));
+      end
+      run_cycles(40);
+      start          = cycle;
+      holds          = int'(model.hold_cycles);
+      measure_uops   = 0;
+      measure_cycles = 0;
+      measuring      = 1'b1;
+      run_cycles(300);
+      measuring = 1'b0;
+      holds     = int'(model.hold_cycles) - holds;
+      rate      = real'(measure_uops) / real'(measure_cycles);
+      $display("R5: cluster 0 allocation %0d of %0d, %0d hold cycles, %0.3f micro-ops a cycle",
+               model.occupancy[0], thr_shadow[0], holds, rate);
+      $display("FIGURE r5_uops_per_cycle %0.3f", rate);
+      if (model.occupancy[0] < thr_shadow[0] - 6)
+        fail($sformatf("R5 set-up: cluster 0 allocation only %0d", model.occupancy[0]));
+      if (holds > 0 || rate < 6.0)
+        fail("R5: groups for the other clusters did not flow at six a cycle");
+      drain(3000);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- one-cluster burst
+
+  task automatic test_burst();
+    group_desc_t d;
+    int          first;
+    int          last;
+    int          commit_first;
+    int          commit_last;
+    int          count;
+    real         rate;
+    hold_report = 1000;
+    d = empty_group();
+    for (int s = 0; s < SLOTS; s++)
+      put_slot(d, s, s, -1, -1);
+    void'(push_group(d));
+    drain(1000);
+    d = empty_group();
+    for (int s = 0; s < SLOTS; s++)
+      put_slot(d, s, s, s, -1);
+    first = next_id();
+    repeat (16) void'(push_group(d));
+    last = first + 16 * SLOTS - 1;
+    drain(4000);
+    commit_first = 1 << 30;
+    commit_last  = 0;
+    count        = 0;
+    for (int id = first; id <= last; id++) begin
+      wiq_group g;
+      g = group_list[rec_group[id]];
+      if (g.commit_cycle < commit_first) commit_first = g.commit_cycle;
+      if (g.commit_cycle > commit_last)  commit_last  = g.commit_cycle;
+      if (rec_shown_cluster[id] != 0)
+        fail($sformatf("burst micro-op %0d left cluster 0", id));
+      count++;
+    end
+    rate = real'(count) / real'(commit_last - commit_first + 1);
+    $display("burst: %0d micro-ops to cluster 0 steered over %0d cycles, %0d hold cycles, dispatch buffer peak %0d",
+             count, commit_last - commit_first + 1, int'(model.hold_cycles), model.part[0].max_buffer);
+    $display("FIGURE burst_uops_per_cycle %0.3f", rate);
+  endtask
+
+  // ---------------------------------------------------------------- steering
+
+  task automatic test_steering();
+    group_desc_t d;
+    int          a;
+    int          b;
+    int          c;
+
+    // random groups with in-group dependencies and varied writeback delays
+    wb_min = 1;
+    wb_max = 25;
+    wb_long_percent = 8;
+    wb_long_min = 30;
+    wb_long_max = 90;
+    random_traffic(2500, 10, 0);
+    src2_percent = 55;
+    gap_percent  = 10;
+    drain(6000);
+
+    // ties to the lowest cluster: ready groups into empty clusters
+    for (int i = 0; i < 4; i++) begin
+      d = empty_group();
+      put_slot(d, 0, 1, -1, -1);
+      a = push_group(d);
+      drain(500);
+      expect_cluster(a, 0, "tie to the lowest cluster");
+    end
+
+    // source 2 followed when source 1 is ready, and a register read twice counts once
+    d = empty_group();
+    put_slot(d, 0, 2, -1, -1);
+    d.wb_delay[0] = 100;
+    a = push_group(d);
+    d = empty_group();
+    put_slot(d, 0, 3, 9, 2);
+    put_slot(d, 1, 4, 2, 2);
+    b = push_group(d);
+    drain(1000);
+    expect_cluster(b, rec_shown_cluster[a], "source 2 followed");
+    expect_cluster(b + 1, (rec_shown_cluster[a] + 1) % CLUSTERS, "count of a register read twice");
+
+    // (b) of the second review: a late writeback of an older producer of the register
+    drain(1000);
+    d = empty_group();
+    put_slot(d, 0, 5, -1, -1);
+    d.wb_delay[0] = 40;
+    a = push_group(d);
+    d = empty_group();
+    put_slot(d, 0, 6, -1, -1);
+    put_slot(d, 1, 7, 6, -1);
+    put_slot(d, 2, 8, 6, -1);
+    put_slot(d, 3, 5, 8, -1);
+    d.wb_delay[3] = 400;
+    d.gap = 6;
+    b = push_group(d) + 3;
+    d = empty_group();
+    put_slot(d, 0, 9, 5, -1);
+    d.gap = 60;
+    c = push_group(d);
+    drain(2000);
+    expect_cluster(b, 1, "(b) new producer of the register");
+    expect_cluster(c, 1, "(b) reader follows the new producer after the old writeback");
+
+    // saturation and the wrap from cluster 3 to 0
+    random_traffic(800, 4, 0);
+    src1_percent = 95;
+    src2_percent = 60;
+    wb_min = 20;
+    wb_max = 60;
+    drain(6000);
+    $display("steering: follow source 1 %0d, source 2 %0d, neighbor %0d, wrap %0d, least occupied %0d, tie %0d",
+             stat_follow1, stat_follow2, stat_neighbor, stat_wrap, stat_least, stat_tie);
+    if (stat_follow1 == 0 || stat_follow2 == 0 || stat_neighbor == 0 || stat_wrap == 0 || stat_tie == 0)
+      fail("steering cases not all reached");
+  endtask
+
+  // ---------------------------------------------------------------- wakeup timing
+
+  task automatic test_wakeup();
+    wb_min = 2;
+    wb_max = 40;
+    wb_long_percent = 10;
+    random_traffic(3000, 24, 0);
+    slot_percent = 60;
+    src2_percent = 60;
+    drain(8000);
+    $display("wakeup: consumers at the minimum distance, same cluster %0d, neighbor %0d, far %0d",
+             distance_hits[1], distance_hits[2], distance_hits[3]);
+    if (distance_hits[1] == 0 || distance_hits[2] == 0 || distance_hits[3] == 0)
+      fail("a wakeup distance was never reached at its minimum");
+  endtask
+
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    bench_init();
+    bench_reset();
+    case (test_name)
+      "workload":  test_workload();
+      "bist":      test_bist();
+      "flush":     test_flush();
+      "resets":    test_resets();
+      "regport":   test_regport();
+      "review":    test_review();
+      "burst":     test_burst();
+      "steering":  test_steering();
+      "wakeup":    test_wakeup();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    run_cycles(4);
+    $display("run %s: %0d cycles, %0d groups, %0d micro-ops sent, %0d shown, %0d tag stalls",
+             test_name, cycle, transfers_total, uops_total, issued_total, tag_stalls);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
