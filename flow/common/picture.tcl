@@ -18,7 +18,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Cells smaller than a pixel are not drawn, so a row must take one at least.
+# Cells smaller than a pixel are not drawn, so a row must take one at least,
+# unless a small overview is asked for by its width in pixels.
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {min($width_um / 1600.0, 0.25)}] $::env(IMAGE)
+if {[info exists ::env(PIXELS)]} {
+  set resolution [expr {$width_um / double($::env(PIXELS))}]
+} else {
+  set resolution [expr {min($width_um / 1600.0, 0.25)}]
+}
+save_image -resolution $resolution $::env(IMAGE)
