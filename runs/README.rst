@@ -1,0 +1,28 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, failed runs
+too. The table below gives the stage each run reached and its main figures at
+the slow corner (SS, 0.63 V, 100 C), with 5% derates and 33 ps setup
+uncertainty. Slack is in ps, area is standard-cell area in um2, and overflow
+and DRC counts are from global and detailed routing. A dash marks a figure
+that the stage does not give.
+
+====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
+Run   Commit      Level        Stage             WNS       TNS        Hold WNS  Overflow  DRC    Area       Decided
+====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
+01    b472687     wiq_cluster  synthesis         +1        0          --        --        --     --         ``WINDOW_ENTRIES`` 24
+01    b472687     winslow_iq   synthesis         -44       -326       --        --        --     5,153      loop 1 restructured
+02    a661626     wiq_cluster  global placement  +78       0          --        --        --     --         outline from 54%
+02    a661626     winslow_iq   global placement  -21       -42        --        --        --     --         partition input budget
+03    8095935     winslow_iq   global placement  -177      -3,728     --        --        --     5,911      writeback match registered
+04    8095935     both         global placement  +23/-20   --         --        --        --     --         24 chains, 40 lockups
+05    439311a     wiq_cluster  global placement  +53       0          --        --        --     3,764      trial netlist placed
+05    439311a     wiq_cluster  route             +24       0          +5.4      0         --     4,132      first routed partition
+05    439311a     winslow_iq   global placement  -42       -429       --        --        --     5,967      trial netlist placed
+====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
