@@ -12,7 +12,8 @@ Design review findings
 The plan was read against the block implementation specification by reviewers
 who had no part in it. Each finding below gives the failing case, its
 severity, the change made and the test or run that covers it. Runs are named
-by the testbench's plusargs (``test=workload`` and so on).
+by the testbench's plusargs (``test=workload`` and so on), and layout runs by
+their record in ``runs/``. The results of each are given in section 3.
 
 =====  ===================================================  ========  ======================================  ==================================
 ID     Failing case                                         Severity  Fix                                     Covered by
@@ -76,3 +77,43 @@ S3     The read count counts a reader that followed         medium    Settled fr
        which source a reader with two pending sources                 every read counts wherever placed, and
        follows.                                                       the first pending source is followed
 =====  ===================================================  ========  ======================================  ==================================
+
+3 Results
+=========
+
+The result of each covering test or run is listed below, from the testbench
+at commit ``9f6bf5a`` and the layout runs named.
+
+=====  =========================================================================
+ID     Result
+=====  =========================================================================
+R1     ``test=workload``: 6.000 micro-ops per cycle with every register live,
+       no window full and no tag stall.
+R2     ``test=flush``: flushes seen with all nine stages occupied; occupancy
+       returns to zero and discarded tags are reused at once.
+R3     ``test=review``: readers one, two and three groups apart go to the
+       neighbor as the model predicts.
+R4     ``test=regport``: writes of 0 to 5, 25 and larger read back clamped;
+       traffic completes with every threshold at 6.
+R5     ``test=review``: one cluster held at 23 of 24 while the others flow at
+       6.000 per cycle. Loop 1 has +93 ps at the top's placement (run 05).
+R6     ``test=burst``: 2.286 micro-ops per cycle to one cluster, buffer peak 8
+       of 12, allocation printed at each hold.
+R7     ``test=review``: every isolated micro-op reaches select within the
+       bound; the bench asserts seven cycles.
+R8     ``test=review``: entries turned over every cycle by two chains. Loop 2
+       has +53 ps at the partition's placement (run 05).
+R9     Scan shift simulation passed on the placed netlists with ``rst_n``
+       held inactive (run 04). Routed netlists are not simulated yet.
+R10    Open: the own IR script reads 0.80% on the routed partition and 9.3%
+       on the top's placement estimate.
+R11    The top reached global route with no overflow. The floorplan check
+       holds pin sides and the corridor.
+R12    The wrap-around link misses by 20 ps at placement before repair (run
+       05). Flat timing after routing is open.
+S1     ``test=workload`` as R1, with 8-bit tags.
+S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
+       writeback of an old producer leaves the new producer pending.
+S3     ``test=review``: X follows its first source to cluster 0 and Y, reading
+       only the second register, goes to cluster 3.
+=====  =========================================================================
