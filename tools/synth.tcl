@@ -48,7 +48,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # ---------------------------------------------------------------- build
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the netlist and of its
+# layout, and do not change the netlist.
+set stage_dir $result_dir/stages
+file delete -force $stage_dir
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stage_dir
 
 report_results
 report_results                > $result_dir/results.txt

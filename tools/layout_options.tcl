@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# layout_options.tcl  Options of the layout tool beyond OpenROAD's
+# -----------------------------------------------------------------------------
+
+# The tree builder spends skew on data paths unless a limit bounds it.
+proc tree_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# An ECO round changes only a few cells for setup, and pads only the ends
+# that miss hold.
+proc eco_setup_options {} {
+  return {-few_cells}
+}
+
+proc eco_hold_options {} {
+  return {-hold_missed_only}
+}
