@@ -36,6 +36,12 @@ cell_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 
 TECH_LEF  = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RC_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The platform's technology for streaming, with its layer map
+STREAM_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_EMPTY = fakeregfile_.*
 
 # The register files have one timing view, which stands for every corner.
 MEMORIES   = fakeregfile_32x46 fakeregfile_64x64
@@ -72,7 +78,7 @@ macro_lefs_$(TOP)       = $(MEMORY_LEFS) $(ABSTRACT_LEF)
 macro_libs_$(PARTITION) = $(MEMORY_LIBS)
 macro_libs_$(TOP)       = $(MEMORY_LIBS) $(call abstract_lib,$(1))
 
-COMMON_TCL = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl
+COMMON_TCL = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl $(LAYOUT_OPTIONS)
 
 # ---------------------------------------------------------------- content stamps
 
@@ -150,7 +156,9 @@ $(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/floorplan.odb flow/$(1)/setup.tcl fl
 $(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/pdn.odb flow/$(1)/setup.tcl flow/$(1)/scan.tcl $(COMMON_TCL) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
+# Scan stitching joins global placement through its hook, once it exists.
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/scan.odb flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+                                $(wildcard flow/$(1)/stitch.tcl flow/common/stitch.tcl) \
                                 $(COMMON_TCL) $(call sdc_file,$(1)) $(call macro_libs_$(1),slow) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
@@ -180,23 +188,150 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# ---------------------------------------------------------------- partition from placement to routing
+
+# Each stage opens the database of the stage before it.
+PARTITION_STAGES        = detail_place clock global_route route eco final
+previous_detail_place   = place
+previous_clock          = detail_place
+previous_global_route   = clock
+previous_route          = global_route
+previous_eco            = route
+previous_final          = eco
+
+# The ECO round reads the parasitics of the last sign-off run where they
+# exist, and extracts its own otherwise.
+SIGNOFF_OUT     ?= build/signoff
+eco_environment  = PARASITICS_DIR=$(SIGNOFF_OUT)/$(PARTITION)/parasitics
+
+# Detailed routing alone takes more threads.
+ROUTE_THREADS ?= 8
+$(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(PARTITION)/route.def: THREADS = $(ROUTE_THREADS)
+
+define partition_stage
+$(BUILD)/$(PARTITION)/stamps/$(1).sha: $(BUILD)/$(PARTITION)/$(previous_$(1)).odb flow/$(PARTITION)/setup.tcl \
+                                       flow/$(PARTITION)/$(1).tcl $(COMMON_TCL) $(call sdc_file,$(PARTITION)) \
+                                       $(call macro_libs_$(PARTITION),slow) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
+
+$(BUILD)/$(PARTITION)/$(1).odb $(BUILD)/$(PARTITION)/$(1).def &: $(BUILD)/$(PARTITION)/stamps/$(1).sha
+	$$(call run_layout,$(PARTITION),$(1),$($(1)_environment))
+
+$(PARTITION)-$(1): $(BUILD)/$(PARTITION)/$(1).odb
+	$$(call scan_log,$(BUILD)/$(PARTITION)/logs/$(1).log)
+	@if [ -s $(BUILD)/$(PARTITION)/reports/$(1)_drc.txt ]; then \
+	  echo "routing violations left in $(BUILD)/$(PARTITION)/reports/$(1)_drc.txt"; exit 1; fi
+endef
+
+$(foreach stage,$(PARTITION_STAGES),$(eval $(call partition_stage,$(stage))))
+
+FINAL = $(BUILD)/$(PARTITION)/final
+
+# netlist of the final database, for sign-off and the top
+$(FINAL).v: $(FINAL).odb
+
+# parasitics of the routed partition
+$(BUILD)/$(PARTITION)/stamps/extract.sha: $(FINAL).odb flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/extract.tcl \
+                                          $(COMMON_TCL) $(call sdc_file,$(PARTITION)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(RC_RULES))
+
+$(FINAL).spef: $(BUILD)/$(PARTITION)/stamps/extract.sha
+	$(call run_layout,$(PARTITION),extract,RC_RULES=$(RC_RULES))
+
+$(PARTITION)-extract: $(FINAL).spef
+	$(call scan_log,$(BUILD)/$(PARTITION)/logs/extract.log)
+
+# GDS, merged from the DEF and the cells' layouts. The register files have
+# no layout, so their cells stay empty.
+$(BUILD)/$(PARTITION)/stream.lyt: $(STREAM_TECH) $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+	@mkdir -p $(@D)
+	$(call stream_tech,$(STREAM_TECH),$@,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS))
+
+$(FINAL).gds: $(FINAL).def $(BUILD)/$(PARTITION)/stream.lyt $(CELL_GDS)
+	@echo "$(PARTITION) gds: $(BUILD)/$(PARTITION)/logs/gds.log"
+	@$(call stream,$(PARTITION),$(FINAL).def,$(BUILD)/$(PARTITION)/stream.lyt,$(CELL_GDS),$@,$(STREAM_EMPTY)) \
+	  > $(BUILD)/$(PARTITION)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/logs/gds.log; exit 1; }
+
+$(PARTITION)-gds: $(FINAL).gds
+
+$(PARTITION)-routed: $(FINAL).def $(FINAL).gds $(FINAL).spef
+
+.PHONY: $(foreach stage,$(PARTITION_STAGES),$(PARTITION)-$(stage)) $(PARTITION)-extract $(PARTITION)-gds \
+        $(PARTITION)-routed
+
 # ---------------------------------------------------------------- partition views
 
-# Each corner's timing model comes from a session of its own, since a session
+# Views come from the routed partition and its extracted parasitics. Each
+# corner's timing model comes from a session of its own, since a session
 # with several corners loaded gives every view the slow clock-to-output.
-$(BUILD)/$(PARTITION)/stamps/abstract.sha: $(BUILD)/$(PARTITION)/place.odb flow/$(PARTITION)/setup.tcl \
+$(BUILD)/$(PARTITION)/stamps/abstract.sha: $(FINAL).odb $(FINAL).spef flow/$(PARTITION)/setup.tcl \
                                            flow/$(PARTITION)/abstract.tcl $(COMMON_TCL) $(call sdc_file,$(PARTITION)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
 
 define view_rule
 $(call abstract_lib,$(1)) $(if $(filter slow,$(1)),$(ABSTRACT_LEF)) &: $(BUILD)/$(PARTITION)/stamps/abstract.sha
 	@mkdir -p $(ABSTRACT_DIR)
-	$$(call run_layout,$(PARTITION),abstract,CORNER=$(1) VIEW_DIR=$(ABSTRACT_DIR),_$(1))
+	$$(call run_layout,$(PARTITION),abstract,CORNER=$(1) VIEW_DIR=$(ABSTRACT_DIR) PARASITICS=$(FINAL).spef,_$(1))
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 $(PARTITION)-abstract: $(ABSTRACT_LEF) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+
+# ---------------------------------------------------------------- top from placement to routing
+
+# The top takes the partition's stages, each from the stage before it, with
+# the partition's views of every corner.
+TOP_STAGES     = $(PARTITION_STAGES)
+TOP_FINAL      = $(BUILD)/$(TOP)/final
+top_views      = $(ABSTRACT_LEF) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+top_eco_environment = PARASITICS_DIR=$(SIGNOFF_OUT)/$(TOP)/parasitics
+
+# private, so that the stages before it keep their own thread count
+$(BUILD)/$(TOP)/route.odb $(BUILD)/$(TOP)/route.def: private THREADS = $(ROUTE_THREADS)
+
+define top_stage
+$(BUILD)/$(TOP)/stamps/$(1).sha: $(BUILD)/$(TOP)/$(previous_$(1)).odb flow/$(TOP)/setup.tcl flow/$(TOP)/$(1).tcl \
+                                 $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
+
+$(BUILD)/$(TOP)/$(1).odb $(BUILD)/$(TOP)/$(1).def &: $(BUILD)/$(TOP)/stamps/$(1).sha
+	$$(call run_layout,$(TOP),$(1),$(top_$(1)_environment))
+
+$(TOP)-$(1): $(BUILD)/$(TOP)/$(1).odb
+	$$(call scan_log,$(BUILD)/$(TOP)/logs/$(1).log)
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+$(TOP_FINAL).v: $(TOP_FINAL).odb
+
+# parasitics of the routed top, and its paths across the partitions
+$(BUILD)/$(TOP)/stamps/extract.sha: $(TOP_FINAL).odb flow/$(TOP)/setup.tcl flow/$(TOP)/extract.tcl \
+                                    $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(RC_RULES))
+
+$(TOP_FINAL).spef: $(BUILD)/$(TOP)/stamps/extract.sha
+	$(call run_layout,$(TOP),extract,RC_RULES=$(RC_RULES))
+
+$(TOP)-extract: $(TOP_FINAL).spef
+	$(call scan_log,$(BUILD)/$(TOP)/logs/extract.log)
+
+# GDS of the top with the partition's GDS merged in
+$(BUILD)/$(TOP)/stream.lyt: $(STREAM_TECH) $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF)
+	@mkdir -p $(@D)
+	$(call stream_tech,$(STREAM_TECH),$@,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF))
+
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(BUILD)/$(TOP)/stream.lyt $(CELL_GDS) $(FINAL).gds
+	@echo "$(TOP) gds: $(BUILD)/$(TOP)/logs/gds.log"
+	@$(call stream,$(TOP),$(TOP_FINAL).def,$(BUILD)/$(TOP)/stream.lyt,$(CELL_GDS) $(FINAL).gds,$@,$(STREAM_EMPTY)) \
+	  > $(BUILD)/$(TOP)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/logs/gds.log; exit 1; }
+
+$(TOP)-gds: $(TOP_FINAL).gds
+
+$(TOP)-routed: $(TOP_FINAL).def $(TOP_FINAL).gds $(TOP_FINAL).spef
+
+.PHONY: $(foreach stage,$(TOP_STAGES),$(TOP)-$(stage)) $(TOP)-extract $(TOP)-gds $(TOP)-routed
 
 # ---------------------------------------------------------------- checks
 
@@ -224,9 +359,53 @@ check:     $(foreach level,$(LEVELS),$(level)-check) check-cases
 # Everything is built, while the stage targets above fail on the faults that
 # their logs show.
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/images/place.png) \
-     $(PARTITION)-abstract
+     $(PARTITION)-routed $(PARTITION)-abstract
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 .PHONY: all synth floorplan pdn scan place images check check-cases clean-flow $(PARTITION)-abstract
+
+# ---------------------------------------------------------------- scan
+
+include mk/scan.mk
+
+include mk/ci.mk
+
+# ---------------------------------------------------------------- own checks
+
+include mk/checks.mk
+
+# ---------------------------------------------------------------- named paths
+
+# The worst paths of both loops, the group bus, the ring and the relay
+$(PARTITION)-links: $(BUILD)/$(PARTITION)/place.odb
+	$(call run_layout,$(PARTITION),links)
+
+$(TOP)-links: $(BUILD)/$(TOP)/place.odb
+	$(call run_layout,$(TOP),links)
+
+links: $(PARTITION)-links $(TOP)-links
+
+.PHONY: links $(PARTITION)-links $(TOP)-links
+
+# ---------------------------------------------------------------- overview picture
+
+# The README's picture of the placed top, committed with the run that made it
+README_IMAGE = doc/images/winslow_iq.png
+
+readme-image: $(BUILD)/$(TOP)/place.def flow/common/picture.tcl
+	@mkdir -p $(dir $(README_IMAGE)) $(BUILD)/$(TOP)/logs
+	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(TOP))" \
+	  $(PICTURE) -log $(BUILD)/$(TOP)/logs/readme_picture.log flow/common/picture.tcl > /dev/null 2>&1
+
+.PHONY: readme-image
+
+# Pictures for the run records, made from the newest placed DEF of each level
+run-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def) flow/common/picture.tcl
+	@mkdir -p runs/images
+	@$(foreach level,$(LEVELS),LEVEL=$(level) DEF_FILE=$(BUILD)/$(level)/place.def \
+	  IMAGE=$(abspath runs/images/$(level)_place.png) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(level))" \
+	  $(PICTURE) -log $(BUILD)/$(level)/logs/run_picture.log flow/common/picture.tcl > /dev/null 2>&1 &&) true
+
+.PHONY: run-images

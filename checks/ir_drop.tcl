@@ -34,8 +34,60 @@ set upper_layers {M8 8.4e-3 M9 8.9e-3}
 # per rail, so the partition is fed at that pitch along each pin.
 set pin_feed_pitch 10.8
 
-# The top's bumps stand on crossings of 1.6 um M8 and M9 straps.
+# Each bump feeds its rail at the crossings of that rail's 1.6 um M8 and M9
+# straps under its pad, each a square of the strap's width.
 set bump_size 1.6
+
+# Centres of the vias from M6 up to M7 of a net inside a box, in database units
+proc landing_sites {net x0 y0 x1 y1} {
+  set sites {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        lappend sites [list $x $y]
+      }
+    }
+  }
+  return $sites
+}
+
+# A probe is a small block whose only pin, on M6, lies on one landing. Its
+# views come from a LEF written here.
+proc place_probe {net name x y} {
+  set db [ord::get_db]
+  if {[$db findMaster ir_probe_$net] eq "NULL"} {
+    set path $::out_dir/ir_probes.lef
+    set lef [open $path w]
+    puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+    foreach supply {VDD VSS} use {POWER GROUND} {
+      puts $lef "MACRO ir_probe_$supply\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.064 BY 0.064 ;"
+      puts $lef "  PIN $supply\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
+      puts $lef "        RECT 0 0 0.064 0.064 ;\n    END\n  END $supply\nEND ir_probe_$supply"
+    }
+    puts $lef "END LIBRARY"
+    close $lef
+    read_lef -library $path
+  }
+  set block [ord::get_db_block]
+  set half [expr {round(0.032 * [$block getDbUnitsPerMicron])}]
+  set probe [odb::dbInst_create $block [$db findMaster ir_probe_$net] $name]
+  $probe setOrigin [expr {$x - $half}] [expr {$y - $half}]
+  $probe setPlacementStatus FIRM
+  [$probe findITerm $net] connect [$block findNet $net]
+  return $probe
+}
 
 run_check ir {
   file mkdir $out_dir
@@ -97,6 +149,7 @@ run_check ir {
   set sram_w   0.0
   set block_w  0.0
   set counted  0
+  set partitions {}
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -106,8 +159,10 @@ run_check ir {
       set power [expr {$sram_mw($master_name) * 1e-3}]
       set sram_w [expr {$sram_w + $power}]
     } elseif {$master_name eq $partition} {
-      set power $::partition_w
-      set block_w [expr {$block_w + $power}]
+      set block_w [expr {$block_w + $::partition_w}]
+      lappend partitions $inst
+      set_pdnsim_inst_power -inst $name -power 0.0
+      continue
     } else {
       set sta_inst [sta::find_instance $name]
       if {$sta_inst eq "NULL" || $sta_inst eq ""} {
@@ -119,6 +174,32 @@ run_check ir {
     set_pdnsim_inst_power -inst $name -power [expr {$condition(scale) * $power}]
     incr counted
   }
+
+  # ---------------------------------------------------------------- partition landings
+
+  # A partition's current enters the top's grid where the top's M7 straps
+  # land on its M6 pins. The analysis would draw it from one node of the
+  # instance, so each landing gets a one-pin probe, made in this session only,
+  # that draws an equal share of it.
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      set landings [landing_sites $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[llength $landings] == 0} {
+        error "no M7 strap lands on the $net pins of [$inst getName]"
+      }
+      set share [expr {$condition(scale) * $::partition_w / [llength $landings]}]
+      set index 0
+      foreach site $landings {
+        set probe [place_probe $net "ir_landing_[$inst getName]_${net}_$index" {*}$site]
+        set_pdnsim_inst_power -inst [$probe getName] -power $share
+        incr index
+      }
+      puts [format "ir: %s draws from %d landings on %s, %.2f uA each" [$inst getName] [llength $landings] $net \
+        [expr {1e6 * $share / $condition(supply_v)}]]
+    }
+  }
+
   set capture_w [expr {$cell_w + $sram_w + $block_w}]
   puts [format "ir: capture power %.3f mW (cells %.3f, SRAMs %.3f, partitions %.3f) on %d instances" \
     [expr {1e3 * $capture_w}] [expr {1e3 * $cell_w}] [expr {1e3 * $sram_w}] [expr {1e3 * $block_w}] $counted]
@@ -194,6 +275,7 @@ run_check ir {
     set worst 0.0
     set where ""
     set pins 0
+    set worst_landing 0.0
     gets $csv
     while {[gets $csv line] >= 0} {
       set fields [split $line ,]
@@ -206,6 +288,9 @@ run_check ir {
       }
       incr pins
       set drop [expr {$net eq "VDD" ? $condition(supply_v) - $volts : $volts}]
+      if {[string match ir_landing_* [lindex $fields 0]]} {
+        set worst_landing [expr {max($worst_landing, $drop)}]
+      }
       if {$drop > $worst} {
         set worst $drop
         set where [join [lrange $fields 0 end-1] ,]
@@ -214,6 +299,10 @@ run_check ir {
     close $csv
     if {$pins == 0} {
       error "no pin voltages for $net in $voltages"
+    }
+    if {$level ne $partition} {
+      puts [format "note  ir/$net  worst drop at the partitions' pins %.2f mV, %.3f%%" \
+        [expr {1e3 * $worst_landing}] [expr {100.0 * $worst_landing / $condition(supply_v)}]]
     }
     set drop_mv [expr {1e3 * $worst}]
     set drop_pct [expr {100.0 * $worst / $condition(supply_v)}]

@@ -5,15 +5,19 @@
 # Each step is a target of its own. A failing step fails the run, and the
 # steps after it still run and are counted.
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 SIGNOFF     ?= signoff
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
+
+# The function steps run alone, so sign-off may use most of the machine.
+SIGNOFF_JOBS ?= 12
 CI_SIGNOFF   = $(BUILD)/signoff-ci
 
 CI_STEPS = lock \
            function-$(TOP) function-$(PARTITION) \
-           flow-$(PARTITION) eqcheck-$(PARTITION) plan-$(PARTITION) \
+           flow-$(PARTITION) equivalence-$(PARTITION) \
+           plan-$(PARTITION) scan-$(PARTITION) \
            early-$(PARTITION) early-$(TOP)
 
 ci:
@@ -38,10 +42,10 @@ ci-lock:
 # ---------------------------------------------------------------- bench
 
 ci-function-$(TOP):
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)-$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_SIGNOFF)-$(TOP)
 
 ci-function-$(PARTITION):
-	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)-$(PARTITION)
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_SIGNOFF)-$(PARTITION)
 
 # ---------------------------------------------------------------- partition flow
 
@@ -49,9 +53,13 @@ ci-function-$(PARTITION):
 # proved equal to the RTL.
 ci-flow-$(PARTITION): $(PARTITION)-place
 
-ci-eqcheck-$(PARTITION): $(PARTITION)-eqcheck
+ci-equivalence-$(PARTITION): $(PARTITION)-equivalence
 
+# The placed partition is held to the floorplan targets, and its stitched
+# chains are traced.
 ci-plan-$(PARTITION): $(PARTITION)-check
+
+ci-scan-$(PARTITION): $(PARTITION)-scan-check
 
 # ---------------------------------------------------------------- early sign-off
 
@@ -60,7 +68,21 @@ ci-plan-$(PARTITION): $(PARTITION)-check
 ci-early-$(PARTITION): $(BUILD)/$(PARTITION)/place.def
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $< -j $(THREADS) --out $(CI_SIGNOFF)-$(PARTITION)-early
 
-ci-early-$(TOP): $(BUILD)/$(TOP)/synth/$(TOP).v
+# The flow's top synthesis reads the views of the routed partition, which CI
+# does not build. CI synthesizes the top on its own, with the partition as a
+# black box without timing arcs, which the early run accepts.
+CI_TOP_SYNTH = $(BUILD)/ci/$(TOP)/synth
+
+$(CI_TOP_SYNTH)/$(TOP).v: $(RTL_FILES) tools/synth.tcl $(call sdc_file,$(TOP)) $(MEMORY_LIBS)
+	@mkdir -p $(@D)
+	@echo "$(TOP) synth: $(@D)/synth.log"
+	@LEVEL=$(TOP) SYNTH_DIR=$(@D) SDC_FILE=$(call sdc_file,$(TOP)) \
+	RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(black_boxes_$(TOP))" \
+	CELL_LIBS="$(call cell_libs,slow)" MACRO_LIBS="$(MEMORY_LIBS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	  $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
+
+ci-early-$(TOP): $(CI_TOP_SYNTH)/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(CI_SIGNOFF)-$(TOP)-early
 
 .PHONY: ci ci-lock $(addprefix ci-,$(CI_STEPS))

@@ -30,10 +30,16 @@ sdc  = ["constraints/wiq_cluster/mbist.sdc"]
 
 # ---------------------------------------------------------------- macros
 
-# The kit's register file model has other ports, so the project's own stands in.
+# The kit's register file models have other ports, so the project's own stand
+# in. The queue's register file is simulated with the rest of the top, which
+# is the partition's testbench.
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
 
 # ---------------------------------------------------------------- scan
 

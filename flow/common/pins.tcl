@@ -29,6 +29,15 @@ proc hold_pins_to_edge {edge begin end prefixes} {
   return [llength $names]
 }
 
+# Nearest track of the layer to a coordinate in microns, along x or y. The
+# router reaches no pin that lies between tracks.
+proc on_track {layer axis value} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  return [expr {double($origin + round(($value * $dbu - $origin) / $step) * $step) / $dbu}]
+}
+
 # Lays the named ports along an edge segment from (x0 y0) to (x1 y1), in the
 # order given, each at the centre of its share. Each pin reaches into the die
 # from the edge towards the side named by inward, so that inner edges of a
@@ -44,6 +53,11 @@ proc lay_pins_along {names layer x0 y0 x1 y1 inward} {
   foreach name $names {
     set x [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count + [lindex $shift 0]}]
     set y [expr {$y0 + ($i + 0.5) * ($y1 - $y0) / $count + [lindex $shift 1]}]
+    if {$inward in {north south}} {
+      set x [on_track $layer x $x]
+    } else {
+      set y [on_track $layer y $y]
+    }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
     incr i
   }

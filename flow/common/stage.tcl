@@ -2,6 +2,16 @@
 # stage.tcl  Opening, saving and reporting the stages of a level
 # -----------------------------------------------------------------------------
 
+# Options of the layout tool beyond OpenROAD's come from the tool's folder,
+# and without it every step keeps its plain form.
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+} else {
+  proc tree_options {max_skew} { return {} }
+  proc eco_setup_options {} { return {} }
+  proc eco_hold_options {} { return {} }
+}
+
 proc read_libraries {corner} {
   foreach library $::env(LIBS_[string toupper $corner]) {
     read_liberty $library
@@ -20,6 +30,35 @@ proc open_stage {stage {corner slow}} {
   read_db $::env(BUILD_DIR)/$stage.odb
 }
 
+# Setup and hold are repaired at the slow and fast corners together from the
+# clock tree on, each corner with its own libraries, SRAMs included.
+proc open_stage_corners {stage corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $::env(BUILD_DIR)/$stage.odb
+}
+
+# A stage behind the clock tree reads the constraints as the tree left them,
+# with the port budgets counted from the mean arrival at the registers.
+proc open_clocked_stage {stage corners} {
+  open_stage_corners $stage $corners
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_kit_rules
+}
+
+# Parasitics of the routed wires, handed to the timer through a SPEF file
+proc extract_for_timing {path} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $path
+  read_spef $path
+}
+
 proc save_stage {} {
   write_db  $::env(BUILD_DIR)/$::env(STAGE).odb
   write_def $::env(BUILD_DIR)/$::env(STAGE).def
@@ -35,6 +74,12 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Taps, fillers and decoupling cells are no logic, and the figures leave
+# them out.
+proc is_logic_cell {master} {
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}}]
+}
+
 # Standard-cell and macro area in square microns, taps and fill left out
 proc cell_areas {} {
   set standard 0.0
@@ -44,7 +89,7 @@ proc cell_areas {} {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro [expr {$macro + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[is_logic_cell $master]} {
       set standard [expr {$standard + $area}]
     }
   }
@@ -65,6 +110,16 @@ proc figure {name} {
   return [$property getValue]
 }
 
+# Worst setup and hold paths at each corner, for the run record
+proc report_corner_paths {corners} {
+  foreach corner $corners {
+    foreach {delay kind} {max setup min hold} {
+      report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
+        > $::env(BUILD_DIR)/reports/$::env(STAGE)_${kind}_$corner.txt
+    }
+  }
+}
+
 # Figures of the stage for the run table
 proc report_stage {} {
   set path $::env(BUILD_DIR)/reports/$::env(STAGE).txt
@@ -75,7 +130,7 @@ proc report_stage {} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {![is_logic_cell $master]} {
       continue
     }
     incr cells
@@ -84,6 +139,14 @@ proc report_stage {} {
     }
     if {[string match *_SL [$master getName]]} {
       incr slvt
+    }
+  }
+
+  set hold_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst hold_buffer] ne "NULL"} {
+      set master [$inst getMaster]
+      set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
 
@@ -96,15 +159,65 @@ proc report_stage {} {
   puts $report [format "%-24s %.1f" macro_area_um2 $macro]
   puts $report [format "%-24s %.1f" core_area_um2 $core]
   puts $report [format "%-24s %.1f" utilization_pct [expr {100.0 * ($standard + $macro) / $core}]]
+  puts $report [format "%-24s %.2f" hold_buffer_area_pct [expr {100.0 * $hold_area / $standard}]]
   if {[llength [all_clocks]] > 0} {
     puts $report [format "%-24s %.1f" setup_wns_ps [worst_slack -max]]
     puts $report [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $report [format "%-24s %.1f" hold_wns_ps [worst_slack -min]]
+    puts $report [format "%-24s %.1f" hold_tns_ps [total_negative_slack -min]]
   }
   close $report
 
   set report [open $path]
   puts [read $report]
   close $report
+}
+
+# Hold repair marks the cells that it adds, so that their share of the cell
+# area can be counted in every later stage.
+proc repair_hold {args} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold {*}$args
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      odb::dbBoolProperty_create $inst hold_buffer 1
+      incr added
+    }
+  }
+  puts "hold repair: $added cells added"
+}
+
+# Each switching port meets a buffer or inverter of its own, so that the top
+# sees the same driver and load at every pin. Inputs that reach any other
+# cell and outputs that any other cell drives get one, which repairs keep.
+proc buffer_bare_ports {cell skipped} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set buffer [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+      if {!$buffer && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set inst [insert_buffer -buffer_cell $cell -net [$net getName] \
+                  -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $inst
+      incr count
+    }
+  }
+  puts "ports: $count buffers at ports that met logic"
 }
 
 # Reads the constraints without their driving cells. A block's views are

@@ -67,9 +67,11 @@ if {[llength $partitions] != $plan(partitions)} {
   error "expected $plan(partitions) $plan(partition) instances, found [llength $partitions]"
 }
 
+# place_macro moves each macro by less than a track so that its pins lie on
+# the routing tracks, since the router reaches no pin between tracks.
 set x $plan(end_margin)
 foreach name $partitions {
-  place_macro -macro_name $name -location [list $x $plan(south_strip)] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $plan(south_strip)] -orientation R0
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $plan(channel)}]
 }
@@ -84,7 +86,7 @@ set x [on_sites [expr {$notch_west - $plan(memory_setback) - $row_width}]]
 set y [on_rows [expr {$notch_bottom + $plan(memory_rise)}]]
 foreach {first second} $memories {
   foreach name [list $first $second] orient $plan(memory_orients) {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     set x [expr {$x + $memory_width}]
   }

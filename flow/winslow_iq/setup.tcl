@@ -60,10 +60,19 @@ set plan(clock_pin)       clk
 
 # ---------------------------------------------------------------- power
 
-# M8 and M9 carry each rail from bumps 50 um apart, the two rails offset by
-# half a pitch.
+# Bump sites stand 50 um apart over the whole L, VDD and VSS alternating in
+# both directions, each a 16 um pad. M8 and M9 carry the rails in 1.6 um
+# straps, seven and a half pairs to each bump pitch.
 set plan(bump_pitch)      50.0
+set plan(bump_pad)        16.0
 set plan(bump_strap)      1.6
+set plan(bump_straps)     7.5
+
+# Straps below M8 as width, spacing between the rails and pitch of a pair, in
+# um. The M7 straps land on the partitions' M6 pins.
+set plan(grid_m5)         {0.12  0.072 1.8}
+set plan(grid_m6)         {0.288 0.096 5.4}
+set plan(grid_m7)         {0.544 4.856 10.8}
 
 # ---------------------------------------------------------------- scan
 
@@ -74,3 +83,55 @@ set plan(scan_excluded)   {u_tap.* u_reset_sync.*}
 # ---------------------------------------------------------------- placement
 
 set plan(density)         0.60
+
+# ---------------------------------------------------------------- clock tree
+
+# The trunk runs on M6 along the corridor from a root beside the clock pin to
+# a centre buffer between u_cluster1 and u_cluster2, then to one buffer
+# between each pair of partitions, and drops on M5 to a leaf buffer above each
+# partition's clock pin. Every branch of a level has the same length. The
+# trunk's height is a share of the corridor above the partitions.
+set plan(clock_port)         clk
+set plan(clock_layer)        M5
+set plan(trunk_layers)       M5-M6
+set plan(trunk_height)       0.35
+set plan(trunk_leaf_rise)    2.7
+set plan(trunk_buffer)       BUFx12f_ASAP7_75t_L
+set plan(trunk_rule)         clock_trunk
+set plan(clock_root_buffer)  BUFx12f_ASAP7_75t_L
+set plan(clock_buffers)      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set plan(clock_max_skew)     25
+set plan(memory_gate)        ICGx4_ASAP7_75t_R
+
+# The register tree is delayed at its root by buffers of this kind until its
+# mean latency meets the partitions' registers, within half a buffer.
+set plan(clock_delay_buffer) BUFx4_ASAP7_75t_L
+set plan(clock_delay_limit)  16
+
+# ---------------------------------------------------------------- repair
+
+# Slack kept in hand in ps at the slow and fast corners
+set plan(repair_corners)     {slow fast}
+set plan(setup_margin)       10
+set plan(hold_margin)        10
+set plan(slvt_share)         0.35
+set plan(hold_area_share)    0.08
+
+# ---------------------------------------------------------------- routing
+
+# Share of each layer's tracks that global routing holds back for the
+# detailed router.
+set plan(layer_adjustments)  {M2 0.40 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# Each threshold flavour is filled with its own cells, so that the implant
+# beside a cell stays its own.
+set plan(fillers)            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                              DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                              FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- ECO
+
+# Sign-off's parasitics files by repair corner, and the slack that an ECO
+# round aims for beyond zero.
+set plan(signoff_spef)       {slow SS fast FF}
+set plan(eco_setup_margin)   2
+set plan(eco_hold_margin)    2

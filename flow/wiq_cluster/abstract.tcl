@@ -7,10 +7,11 @@ source $::env(FLOW_DIR)/wiq_cluster/setup.tcl
 # One corner a session: with several loaded, every view would get the slow
 # clock-to-output.
 set corner $::env(CORNER)
-open_stage place $corner
+open_stage final $corner
+set ::clock_tree_built 1
 read_constraints_without_drivers $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(PARASITICS)
 
 # The model counts from the clock pin, so the top adds its own tree.
 set_clock_latency -source 0 [all_clocks]

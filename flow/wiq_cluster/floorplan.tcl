@@ -49,12 +49,36 @@ if {[llength $memories] != 2 * [llength $plan(memory_pairs)]} {
   error "expected [expr {2 * [llength $plan(memory_pairs)]}] $plan(memory) instances, found [llength $memories]"
 }
 
-set memory_width [microns [[[ord::get_db] findMaster $plan(memory)] getWidth]]
+# The SRAM's pins lie on M4 at a multiple of the track pitch from its origin.
+# It stands at the lowest height at or above the core's edge that puts them
+# on M4 tracks, since the router reaches no pin between tracks.
+proc height_on_tracks {master layer floor} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridPatternY 0] origin count step
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $tech_layer} {
+          set pin [expr {([$box yMin] + [$box yMax]) / 2}]
+          set lowest [expr {round($floor * $dbu)}]
+          set steps [expr {int(ceil(double($lowest + $pin - $origin) / $step))}]
+          return [expr {double($origin + $steps * $step - $pin) / $dbu}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no pin on $layer"
+}
+
+set memory_master [[ord::get_db] findMaster $plan(memory)]
+set memory_width  [microns [$memory_master getWidth]]
+set memory_y      [height_on_tracks $memory_master $plan(memory_pin_layer) $margin]
 set pairs [lmap {first second} $memories {list $first $second}]
 foreach share $plan(memory_pairs) names $pairs {
   set x [expr {$margin + round($share * $core_width / $plan(site_width)) * $plan(site_width)}]
   foreach name $names orient $plan(memory_orients) {
-    place_macro -macro_name $name -location [list $x $margin] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $memory_y] -orientation $orient -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     set x [expr {$x + $memory_width}]
   }

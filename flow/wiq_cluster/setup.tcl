@@ -23,6 +23,7 @@ set plan(row_height)   0.27
 set plan(memory)         fakeregfile_64x64
 set plan(memory_pairs)   {0.24 0.62}
 set plan(memory_orients) {R0 MY}
+set plan(memory_pin_layer) M4
 set plan(halo)           2.0
 
 # ---------------------------------------------------------------- layers
@@ -50,3 +51,59 @@ set plan(clock_pin)      {north 0.50 clk}
 # ---------------------------------------------------------------- placement
 
 set plan(density)        0.62
+set plan(port_buffer)    BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------- clock tree
+
+# The tree grows from clk at the middle of the north edge. Its wires are
+# estimated on M5, where the trunk runs, and its root nets take double width
+# and spacing.
+set plan(clock_port)         clk
+set plan(clock_layer)        M5
+set plan(clock_root_buffer)  BUFx12f_ASAP7_75t_L
+set plan(clock_buffers)      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set plan(clock_max_skew)     25
+set plan(clock_root_rule)    clock_root
+
+# The kit's width tables allow no double width on M3 to M6, only the minimum
+# or the next width up, so root nets take that one on M5 and M6, with double
+# spacing. On M4 they keep the minimum, since a wide M4 wire meets the via
+# stacks of the grid at every M5 strap.
+set plan(clock_root_widths)  {M2 *1 M3 *1 M4 *1 M5 0.120 M6 0.160}
+set plan(clock_root_spacing) *2
+
+# ---------------------------------------------------------------- repair
+
+# Slack kept in hand in ps. Hold inside the partition reads a few ps worse in
+# the flat timing of the top than alone, so hold keeps a margin too.
+set plan(repair_corners)     {slow fast}
+set plan(setup_margin)       10
+set plan(hold_margin)        10
+set plan(slvt_share)         0.35
+set plan(hold_area_share)    0.08
+
+# ---------------------------------------------------------------- routing
+
+# Share of each layer's tracks that global routing holds back for the
+# detailed router.
+set plan(layer_adjustments)  {M2 0.40 M3 0.30 M4 0.15 M5 0.15 M6 0.10}
+
+# Rows keep the implant of their cells' threshold, so each threshold needs
+# its own fillers.
+set plan(fillers)            {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+                              FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------- ECO
+
+# Sign-off's parasitics files by repair corner, and the slack that an ECO
+# round aims for beyond zero.
+set plan(signoff_spef)       {slow SS fast FF}
+set plan(eco_setup_margin)   2
+set plan(eco_hold_margin)    2
+
+# ---------------------------------------------------------------- power grid
+
+# Straps as width, spacing between the rails and pitch of a pair, in um. The
+# M6 straps are the supply pins that the top's M7 straps land on.
+set plan(grid_m5)            {0.12  0.072 1.8}
+set plan(grid_m6)            {0.288 0.096 2.7}

@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl  Global routing and repair of the top
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/winslow_iq/setup.tcl
+
+open_clocked_stage clock $plan(repair_corners)
+
+# ---------------------------------------------------------------- routing
+
+# The partitions take M1 to M6 under their outlines, so over them the top has
+# M7 alone, which runs north to south. Every east-west wire of the top runs
+# in the corridor or the south strip.
+foreach {layer share} $plan(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_routing_layers -signal $plan(signal_layers) -clock $plan(clock_layers)
+
+global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------- repair on routes
+
+# Slew, load and fanout were repaired at placement and behind the clock tree.
+# Repairing them again on global routes buffers about 15,000 nets that run
+# over the partitions against coupling, which no limit asks for, and adds a
+# third to the cell area.
+global_route -start_incremental
+repair_timing -setup -setup_margin $plan(setup_margin)
+repair_hold -hold_margin $plan(hold_margin)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+check_placement -verbose
+check_antennas -report_file $::env(BUILD_DIR)/reports/global_route_antennas.txt
+foreach corner $plan(repair_corners) {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > $::env(BUILD_DIR)/reports/global_route_paths_max_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > $::env(BUILD_DIR)/reports/global_route_paths_min_$corner.txt
+}
+report_stage
+save_stage

@@ -1,0 +1,108 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing ECO round on the routed cluster partition
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/wiq_cluster/setup.tcl
+
+open_clocked_stage route $plan(repair_corners)
+
+# ---------------------------------------------------------------- parasitics
+
+# Sign-off's extraction of its last run is read where there is one for each
+# corner, and the routed wires are extracted here otherwise.
+set spef_files {}
+foreach {corner name} $plan(signoff_spef) {
+  set path $::env(PARASITICS_DIR)/$name.spef
+  if {[file exists $path] && [file mtime $path] > [file mtime $::env(BUILD_DIR)/route.odb]} {
+    dict set spef_files $corner $path
+  }
+}
+if {[dict size $spef_files] == [llength $plan(repair_corners)]} {
+  dict for {corner path} $spef_files {
+    read_spef -corner $corner $path
+  }
+  puts "eco: parasitics of sign-off, [dict values $spef_files]"
+} else {
+  extract_for_timing $::env(BUILD_DIR)/route.spef
+  puts "eco: parasitics extracted from the routed database"
+}
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $hold_slack]
+
+# ---------------------------------------------------------------- round
+
+# Cells and the nets on their pins, to find what the repair touched
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $cells
+}
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before [cell_snapshot]
+
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $plan(eco_setup_margin) {*}[eco_setup_options]
+  }
+  repair_hold -hold_margin $plan(eco_hold_margin) {*}[eco_hold_options]
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins were added, removed or moved are routed again.
+  set after [cell_snapshot]
+  set touched {}
+  dict for {name cell} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+      lappend touched {*}[lindex $cell 2]
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      lappend touched {*}[lindex $cell 2]
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco_drc.txt -verbose 1
+  global_connect
+} else {
+  puts "eco: no violation, the routed database stays as it is"
+}
+
+save_stage
+
+extract_for_timing $::env(BUILD_DIR)/eco.spef
+report_stage
