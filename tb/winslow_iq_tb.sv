@@ -12,6 +12,7 @@ module winslow_iq_tb;
 
   localparam int    IDCODE_VALUE  = 32'h1575_1001;
   localparam int    BIST_LIMIT    = 2000;
+  localparam int    BIST_SHORTEST = 500;
   localparam int    MESSAGE_LIMIT = 25;
   localparam real   TCK_HALF_NS   = 10.0;
 
@@ -142,6 +143,7 @@ module winslow_iq_tb;
   wiq_group     offer;
   int           tag_stalls;
   int           live_count;
+  bit           tag_rotate;
 
   // traffic generators
   int           traffic;
@@ -259,9 +261,11 @@ module winslow_iq_tb;
     retiring = keep;
   endfunction
 
+  // The free list is a stack, so that discarded tags come back first. Rotation instead
+  // takes the tag freed longest ago, which brings every one of the 256 tags into use.
   function automatic int allocate_tag(int n);
     int t;
-    t = free_tags.pop_back();
+    t = tag_rotate ? free_tags.pop_front() : free_tags.pop_back();
     if (!tag_reusable(t, n))
       fail($sformatf("decode model reuses tag %0d before the renaming rule allows", t));
     return t;
@@ -620,6 +624,12 @@ module winslow_iq_tb;
       if (n >= reset_start + 4 && valid_seen !== 8'h00)
         fail("iss_valid high while rst_n is low");
     end
+
+    // The two-flop synchronizer holds the reset through the second edge after rst_n rises,
+    // and dec_ready is registered, so it can be high only after the third.
+    if (!reset_active && n < reset_release + 3 && ready_seen !== 1'b0)
+      fail($sformatf("dec_ready high %0d edges after rst_n rose, before the reset synchronizer released",
+                     n - reset_release));
 
     check_issue(n, valid_seen, bus_seen, issued);
     compare_model(n, valid_seen, bus_seen);
@@ -1061,6 +1071,7 @@ module winslow_iq_tb;
     issued_total   = 0;
     hold_report    = 0;
     tag_stalls     = 0;
+    tag_rotate     = 1'b0;
     foreach (distance_hits[d]) distance_hits[d] = 0;
     foreach (thr_shadow[k]) thr_shadow[k] = entries;
     decode_init();
@@ -1294,6 +1305,11 @@ module winslow_iq_tb;
     if (cycles < 0 || cycles > BIST_LIMIT)
       fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
 
+    // A March C- pass over the 64-word payload SRAMs takes about 650 cycles, so a much
+    // shorter one has left out elements
+    if (cycles >= 0 && cycles < BIST_SHORTEST)
+      fail($sformatf("BIST done after %0d cycles, too short for a full March C- pass", cycles));
+
     // functional again only after rst_n
     run_cycles(50);
     if (dec_ready !== 1'b0)
@@ -1426,6 +1442,7 @@ module winslow_iq_tb;
         break;
       end
     end
+    $display("resets: dec_ready first high %0d edges after rst_n rose", first_ready - reset_release);
     if (transfers_total == first_transfers)
       fail("the group offered through rst_n was not taken in the first cycle with dec_ready high");
     while (rp_busy > 0) next_cycle();
@@ -1760,6 +1777,98 @@ module winslow_iq_tb;
     $display("burst: %0d micro-ops to cluster 0 steered over %0d cycles, %0d hold cycles, dispatch buffer peak %0d",
              count, commit_last - commit_first + 1, int'(model.hold_cycles), model.part[0].max_buffer);
     $display("FIGURE burst_uops_per_cycle %0.3f", rate);
+    hold_report = 0;
+    window_gaps();
+    window_ages();
+  endtask
+
+  // Cluster 1 fills its window in order. The first and the twentieth micro-op wake early and
+  // the rest much later, so a group of two that arrives in between lands in the two gaps.
+  task automatic window_gaps();
+    group_desc_t d;
+    int          readers;
+    int          pairs;
+    drain(2000);
+    tapped_chain();
+
+    // twenty readers go to the neighbor, cluster 1; the first and the last read r42
+    readers = next_id();
+    for (int g = 0; g < 4; g++) begin
+      d = empty_group();
+      for (int s = 0; s < (g == 3 ? 2 : SLOTS); s++) begin
+        int r;
+        r = g * SLOTS + s;
+        put_slot(d, s, -1, (r == 0 || r == 19) ? 42 : 40, -1);
+      end
+      void'(push_group(d));
+    end
+
+    // pairs of readers of r40: two fill the window, the third waits for two free entries
+    pairs = next_id();
+    for (int g = 0; g < 3; g++) begin
+      d = empty_group();
+      put_slot(d, 0, -1, 40, -1);
+      put_slot(d, 1, -1, 40, -1);
+      void'(push_group(d));
+    end
+    drain(2000);
+    for (int id = readers; id < pairs + 6; id++)
+      expect_cluster(id, 1, "window gap reader");
+  endtask
+
+  // Chain of 24 in cluster 0 with three results, each read once by the chain itself: r42 at
+  // step 12, r41 at step 20 and r40 at step 22
+  task automatic tapped_chain();
+    group_desc_t d;
+    for (int g = 0; g < 4; g++) begin
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++) begin
+        int step;
+        step = g * SLOTS + s;
+        case (step)
+          0:       put_slot(d, s, 50, -1, -1);
+          12:      put_slot(d, s, 42, 50, -1);
+          13:      put_slot(d, s, 50, 42, -1);
+          20:      put_slot(d, s, 41, 50, -1);
+          21:      put_slot(d, s, 50, 41, -1);
+          22:      put_slot(d, s, 40, 50, -1);
+          23:      put_slot(d, s, 50, 40, -1);
+          default: put_slot(d, s, 50, 50, -1);
+        endcase
+      end
+      void'(push_group(d));
+    end
+  endtask
+
+  // After a flush cluster 1 fills its window in order. The fifteenth micro-op wakes first, a
+  // later one takes its place and then wakes together with the older twenty-first while all
+  // else waits, so select must grant the older one first.
+  task automatic window_ages();
+    group_desc_t d;
+    int          readers;
+    int          late;
+    drain(2000);
+    flush_at(0);
+    run_cycles(4);
+    tapped_chain();
+    readers = next_id();
+    for (int g = 0; g < 4; g++) begin
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++) begin
+        int r;
+        r = g * SLOTS + s;
+        put_slot(d, s, -1, r == 14 ? 42 : r == 20 ? 41 : 40, -1);
+      end
+      void'(push_group(d));
+    end
+    d = empty_group();
+    put_slot(d, 0, -1, 41, -1);
+    late = push_group(d);
+    drain(2000);
+    for (int id = readers; id <= late; id++)
+      expect_cluster(id, 1, "window age reader");
+    if (rec_shown[late] < rec_shown[readers + 20])
+      fail($sformatf("micro-op %0d shown before the older micro-op %0d that woke with it", late, readers + 20));
   endtask
 
   // ---------------------------------------------------------------- steering
@@ -1836,11 +1945,52 @@ module winslow_iq_tb;
              stat_follow1, stat_follow2, stat_neighbor, stat_wrap, stat_least, stat_tie);
     if (stat_follow1 == 0 || stat_follow2 == 0 || stat_neighbor == 0 || stat_wrap == 0 || stat_tie == 0)
       fail("steering cases not all reached");
+
+    // Every map entry counts a read-only commit. Each register is written, read once, and
+    // read again two groups later, when the group reads the count from the map itself.
+    begin
+      int producer[REGS];
+      int first[REGS];
+      int second[REGS];
+      for (int base = 0; base < REGS; base += SLOTS) begin
+        int width;
+        width = REGS - base < SLOTS ? REGS - base : SLOTS;
+        d = empty_group();
+        for (int j = 0; j < width; j++) begin
+          put_slot(d, j, base + j, -1, -1);
+          d.wb_delay[j] = 150;
+        end
+        a = push_group(d);
+        d = empty_group();
+        for (int j = 0; j < width; j++)
+          put_slot(d, j, -1, base + j, -1);
+        b = push_group(d);
+        d = empty_group();
+        put_slot(d, 0, -1, -1, -1);
+        void'(push_group(d));
+        d = empty_group();
+        for (int j = 0; j < width; j++)
+          put_slot(d, j, -1, -1, base + j);
+        c = push_group(d);
+        for (int j = 0; j < width; j++) begin
+          producer[base + j] = a + j;
+          first[base + j]    = b + j;
+          second[base + j]   = c + j;
+        end
+      end
+      drain(3000);
+      for (int r = 0; r < REGS; r++) begin
+        expect_cluster(first[r], rec_shown_cluster[producer[r]], $sformatf("first reader of register %0d", r));
+        expect_cluster(second[r], (rec_shown_cluster[producer[r]] + 1) % CLUSTERS,
+                       $sformatf("second reader of register %0d", r));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------- wakeup timing
 
   task automatic test_wakeup();
+    tag_rotate = 1'b1;
     wb_min = 2;
     wb_max = 40;
     wb_long_percent = 10;
