@@ -63,3 +63,14 @@ input_ns  = [0.0, 0.8]
 output_ns = [0.0, 0.7]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ---------------------------------------------------------------- goals
+
+# The partition is tested through the top's bench, whose figures it shares.
+[[goal]]
+figure = "bench_uops_per_cycle"
+min    = 6.0
+
+[[goal]]
+figure = "bench_bist_cycles"
+max    = 2000
