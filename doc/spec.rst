@@ -550,9 +550,34 @@ insertion delay, and the SRAM clock pins hang on the register trees.
 15 Sizes
 ========
 
-The sizes and margins of the layout are derived from the first synthesis and
-stated in the floorplan description of the flow. They are filled in at RTL
+The sizes below come from the first synthesis of both levels at
+``WINDOW_ENTRIES`` = 24 (run 05 in ``runs/``). They are fixed again at RTL
 freeze.
+
+=============================  ==============  ==============  ==============
+Figure                         Partition       Top (own)       Plan
+=============================  ==============  ==============  ==============
+Synthesized cells              24,448          31,602          22,000, 15,000
+Registers                      3,401           5,036
+Cell area after synthesis      3,370 um2       4,225 um2
+SRAMs                          4 x 64x64       12 x 32x46
+=============================  ==============  ==============  ==============
+
+The partition is larger than planned because the scoreboard, the crossbar and
+the input register do not shrink with the window. The top holds the 552-bit
+group five times and the map's twelve read ports. The whole design is about
+129,000 cells as synthesized against the planned 103,000.
+
+The partition's core is sized for 54% utilization of its synthesized cells and
+its four SRAMs at the planned aspect of 100:71. Its cells take 3,370 um2 and
+its SRAMs 936 um2, which give a core of 106.0 by 75.1 um and a die of 108.2 by
+77.2 um with a 1.08 um margin. The top's L is four partition widths, three
+channels of 10.8 um and two end margins of 8.1 um wide, and one partition
+height, a south strip of 8.1 um and a corridor of 45 um tall, below the notch.
+With the notch at 35% of the width and 45% of the height this gives an L of
+481.2 by 237.1 um, 2.03:1, with the notch from x = 312.8 um and y = 130.4 um.
+The corridor carries the group bus, the ring's wrap-around link and the
+relay, about 640 nets to ``u_cluster3`` on M4 and M6.
 
 16 Partition port budgets
 =========================
