@@ -84,6 +84,10 @@ set plan(scan_excluded)   {u_tap.* u_reset_sync.*}
 
 set plan(density)         0.60
 
+# ---------------------------------------------------------------- ports
+
+set plan(port_buffer)        BUFx2_ASAP7_75t_R
+
 # ---------------------------------------------------------------- clock tree
 
 # The trunk runs on M6 along the corridor from a root beside the clock pin to
