@@ -409,3 +409,11 @@ run-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def) flow/common/p
 	  $(PICTURE) -log $(BUILD)/$(level)/logs/run_picture.log flow/common/picture.tcl > /dev/null 2>&1 &&) true
 
 .PHONY: run-images
+
+# ---------------------------------------------------------------- sign-off inputs
+
+# The top's bump feed points, as the power grid stage writes them
+power-sources: $(BUILD)/$(TOP)/pdn.odb
+	cp $(BUILD)/$(TOP)/reports/power_sources.toml signoff/winslow_iq.power.toml
+
+.PHONY: power-sources

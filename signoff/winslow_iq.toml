@@ -2,7 +2,7 @@
 # winslow_iq.toml  Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/winslow_iq.limits.toml"
+include = ["signoff/winslow_iq.limits.toml", "signoff/winslow_iq.power.toml"]
 design  = "design.json"
 
 [files]
@@ -153,3 +153,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------- generated files
+
+# The bump feed points are written by the power grid stage and committed, so
+# that the configuration reads without a build.
+[[rebuilt]]
+committed = "signoff/winslow_iq.power.toml"
+built     = "build/winslow_iq/reports/power_sources.toml"
