@@ -359,7 +359,7 @@ check:     $(foreach level,$(LEVELS),$(level)-check) check-cases
 # Everything is built, while the stage targets above fail on the faults that
 # their logs show.
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/images/place.png) \
-     $(PARTITION)-routed $(PARTITION)-abstract
+     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -391,21 +391,24 @@ links: $(PARTITION)-links $(TOP)-links
 
 # ---------------------------------------------------------------- overview picture
 
-# The README's picture of the placed top, committed with the run that made it
+# The README's picture of the routed top, committed with the run that made it
 README_IMAGE = doc/images/winslow_iq.png
+README_STAGE ?= final
 
-readme-image: $(BUILD)/$(TOP)/place.def flow/common/picture.tcl
+readme-image: $(BUILD)/$(TOP)/$(README_STAGE).def flow/common/picture.tcl
 	@mkdir -p $(dir $(README_IMAGE)) $(BUILD)/$(TOP)/logs
 	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(TOP))" \
 	  $(PICTURE) -log $(BUILD)/$(TOP)/logs/readme_picture.log flow/common/picture.tcl > /dev/null 2>&1
 
 .PHONY: readme-image
 
-# Pictures for the run records, made from the newest placed DEF of each level
-run-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def) flow/common/picture.tcl
+# Pictures for the run records, made from each level's DEF of one stage
+RUN_STAGE ?= place
+
+run-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(RUN_STAGE).def) flow/common/picture.tcl
 	@mkdir -p runs/images
-	@$(foreach level,$(LEVELS),LEVEL=$(level) DEF_FILE=$(BUILD)/$(level)/place.def \
-	  IMAGE=$(abspath runs/images/$(level)_place.png) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(level))" \
+	@$(foreach level,$(LEVELS),LEVEL=$(level) DEF_FILE=$(BUILD)/$(level)/$(RUN_STAGE).def \
+	  IMAGE=$(abspath runs/images/$(level)_$(RUN_STAGE).png) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(level))" \
 	  $(PICTURE) -log $(BUILD)/$(level)/logs/run_picture.log flow/common/picture.tcl > /dev/null 2>&1 &&) true
 
 .PHONY: run-images
@@ -417,3 +420,18 @@ power-sources: $(BUILD)/$(TOP)/pdn.odb
 	cp $(BUILD)/$(TOP)/reports/power_sources.toml signoff/winslow_iq.power.toml
 
 .PHONY: power-sources
+
+# ---------------------------------------------------------------- sign-off
+
+# Both levels from a clean checkout to GDS, sign-off of the partition and then
+# the top, which reads the partition's run, and the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+signoff: all
+	@failed=0; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
+	$(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	test $$failed -eq 0
+
+.PHONY: signoff

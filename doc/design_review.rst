@@ -103,14 +103,16 @@ R7     ``test=review``: every isolated micro-op reaches select within the
        bound; the bench asserts seven cycles.
 R8     ``test=review``: entries turned over every cycle by two chains. Loop 2
        has +53 ps at the partition's placement (run 05).
-R9     Scan shift simulation passed on the placed netlists with ``rst_n``
-       held inactive (run 04). Routed netlists are not simulated yet.
-R10    Open: the own IR script reads 0.80% on the routed partition and 9.3%
-       on the top's placement estimate.
-R11    The top reached global route with no overflow. The floorplan check
-       holds pin sides and the corridor.
-R12    The wrap-around link misses by 20 ps at placement before repair (run
-       05). Flat timing after routing is open.
+R9     Scan shift simulation passed through all 24 chains of the routed
+       netlists with ``rst_n`` held inactive (run 07).
+R10    At the specification's condition the partition reads 0.30% against
+       0.6% and the top 1.39% against 2.4% (runs 06, 07). Sign-off's figure
+       at the workload with the SRAM Liberty's power is 0.121% in the
+       partition and 3.21% at the top, which is open.
+R11    The top routed with no global-route overflow (run 07). The floorplan
+       check holds pin sides and the corridor.
+R12    Flat timing of the routed levels: the wrap-around link has +176.6 ps
+       of setup and +258.4 ps of fast hold slack (run 07).
 S1     ``test=workload`` as R1, with 8-bit tags.
 S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
        writeback of an old producer leaves the new producer pending.

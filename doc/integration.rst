@@ -60,7 +60,7 @@ domain is given in the block specification, section 10.
 
 The macro has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, with
 ``scan_en`` as the shift enable and ``test_mode`` held high in shift and
-capture. Chains are 916 or 917 flops long, and chains 0 to 13 invert their
+capture. Chains are 774 or 775 flops long, and chains 0 to 13 invert their
 data, because the scan flops have only an inverting output. Chains 0 to 19
 pass through one partition each, with a lockup latch where they enter and
 leave it. The chain order is a hand-off view, made by ``make scan-views``.

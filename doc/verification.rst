@@ -105,5 +105,3 @@ The following are not checked by any run:
   untested, as the surviving BIST mutant shows.
 * Counter wrap at 2\ :sup:`32`.
 * The exact ``rp_ack`` latency after a request.
-* Scan shift through the routed netlists. The shift simulation has run on the
-  placed netlists only.

@@ -25,4 +25,6 @@ Run   Commit      Level        Stage             WNS       TNS        Hold WNS  
 05    439311a     wiq_cluster  global placement  +53       0          --        --        --     3,764      trial netlist placed
 05    439311a     wiq_cluster  route             +24       0          +5.4      0         --     4,132      first routed partition
 05    439311a     winslow_iq   global placement  -42       -429       --        --        --     5,967      trial netlist placed
+06    832aebe     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS
+07    4073a95     winslow_iq   route, extracted  +49.6     0          +3.6      0         --     6,200      first whole sign-off
 ====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================

@@ -138,8 +138,8 @@ reason = "the registered AND of every controller's done bit enters tck through t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.fail*"]
-reason = "the fail bits stop changing before done rises, and the TAP captures them only while its synchronized done is high"
+from   = ["u_mbist.fail*", "u_cluster*.bist_fail"]
+reason = "the fail bits of every controller stop changing before done rises, and the TAP captures them only while its synchronized done is high"
 
 # ---------------------------------------------------------------- scan
 
@@ -150,7 +150,7 @@ reason = "lockup latches where a scan chain passes between the top and a partiti
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_cluster*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 

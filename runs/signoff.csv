@@ -1,0 +1,18 @@
+name,figure,value
+wiq_cluster,bench_bist_cycles,692
+wiq_cluster,bench_burst_uops_per_cycle,2.286
+wiq_cluster,bench_issue_uops_per_cycle,6
+wiq_cluster,bench_r5_uops_per_cycle,6
+wiq_cluster,bench_uops_per_cycle,6
+wiq_cluster,cell_area_um2,4098.38
+wiq_cluster,core_area_um2,7956.51
+wiq_cluster,die_area_um2,8352.27
+wiq_cluster,excepted_endpoints,0
+wiq_cluster,exceptions,10
+wiq_cluster,hold_slack_ns,0.00975
+wiq_cluster,period_ns,1.1111
+wiq_cluster,power_mw,17.1631
+wiq_cluster,setup_slack_ns,0.010552
+wiq_cluster,synth_cells,24444
+wiq_cluster,timed_endpoints,29568
+wiq_cluster,wire_length_um,241267
