@@ -2,9 +2,9 @@
 .. 06_partition_signoff.rst  Routed partition and its sign-off run
 .. ----------------------------------------------------------------------------
 
-======================================
+=======================================
 Run 06: partition routed and signed off
-======================================
+=======================================
 
 ``make wiq_cluster-routed wiq_cluster-abstract`` built the partition from
 commit ``832aebe`` through detailed placement, clock tree, global and

@@ -29,14 +29,14 @@ tracks rather than on exact site multiples.
 
 The stage figures at the slow corner are listed below.
 
-=============  ========  ========  ========  ======  ===========  ============
-Stage          Cells     WNS (ps)  Hold      SLVT    Hold cells   Utilization
-=============  ========  ========  ========  ======  ===========  ============
-clock          46,536    -169.9    --        4.7%    2.39%        42.9%
-global route   48,203    +39.8     +10.0     5.9%    4.49%        43.2%
-route          48,203    +36.0     +11.7     5.9%    4.49%        43.2%
-ECO, extracted 48,203    +49.6     +3.6      5.9%    4.49%        43.2%
-=============  ========  ========  ========  ======  ===========  ============
+===============  ========  ========  ========  ======  ===========  ============
+Stage            Cells     WNS (ps)  Hold      SLVT    Hold cells   Utilization
+===============  ========  ========  ========  ======  ===========  ============
+clock            46,536    -169.9    --        4.7%    2.39%        42.9%
+global route     48,203    +39.8     +10.0     5.9%    4.49%        43.2%
+route            48,203    +36.0     +11.7     5.9%    4.49%        43.2%
+ECO, extracted   48,203    +49.6     +3.6      5.9%    4.49%        43.2%
+===============  ========  ========  ========  ======  ===========  ============
 
 Flat timing of both levels' final netlists and parasitics in one session
 (``make flat-timing``) passed in all four modes: in func, setup +21.1 ps at
