@@ -16,6 +16,47 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // Stuck-at fault
+  // Off unless +sram_fault names part of this instance's path, so that a
+  // BIST run can show one failing macro. The faulty bit reads its stuck value.
+  bit    fault_on;
+  int    fault_word;
+  int    fault_bit;
+  bit    fault_value;
+  string fault_target;
+  string instance_path;
+
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    fault_on      = 1'b0;
+    fault_word    = 0;
+    fault_bit     = 0;
+    fault_value   = 1'b1;
+    instance_path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_target)) begin
+      fault_on = fault_target.len() > 0 && path_contains(instance_path, fault_target);
+      void'($value$plusargs("sram_fault_word=%d", fault_word));
+      void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", fault_value));
+    end
+    if (fault_on) begin
+      if (fault_word < 0 || fault_word >= 64 || fault_bit < 0 || fault_bit >= 64) begin
+        $error("%m: stuck-at fault at word %0d bit %0d lies outside the 64x64 array", fault_word, fault_bit);
+        fault_on = 1'b0;
+      end else begin
+        $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_word, fault_value);
+      end
+    end
+  end
+
   // Write port
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -29,6 +70,9 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (fault_on && raddr_in == 6'(fault_word)) begin
+        rdata_out[fault_bit] <= fault_value;
+      end
     end
   end
 
