@@ -68,6 +68,8 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bist_fault +sram_fault=u_queue.g_bank[7] +sram_fault_word=19 +sram_fault_bit=33 +sram_fault_value=0",
+      "+test=bist_fault +sram_fault=u_cluster2.u_issue.g_column[1] +sram_fault_word=42 +sram_fault_bit=61 +sram_fault_value=1",
       "+test=flush",
       "+test=resets",
       "+test=regport",

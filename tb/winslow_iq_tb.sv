@@ -845,6 +845,51 @@ module winslow_iq_tb;
     reset_release = cycle;
   endtask
 
+  // ---------------------------------------------------------------- register port timing
+
+  // rp_ack changes at the second rising clk edge after the edge that first samples a change
+  // of rp_req: two synchronizer flops, then the access cycle. This holds for a request and
+  // for its release, also in the first cycle after reset. A change is timed when rst_n is
+  // high at all three edges.
+  localparam int RP_ACK_EDGE = 2;
+
+  real  rp_edge_time;
+  int   rp_edges;
+  logic rp_level;
+  int   rp_change_edge;
+  bit   rp_change_timed;
+  int   rp_timed;
+  int   rp_timed_edge;
+
+  always @(posedge clk) begin
+    rp_edge_time = $realtime;
+    rp_edges++;
+    if (rp_req !== rp_level) begin
+      rp_level        = rp_req;
+      rp_change_edge  = rp_edges;
+      rp_change_timed = ticking && rst_n === 1'b1;
+    end
+    else if (rst_n !== 1'b1)
+      rp_change_timed = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    int after;
+    after = rp_edges - rp_change_edge;
+    if (rp_change_timed && after < RP_ACK_EDGE && rp_ack !== !rp_level)
+      fail($sformatf("rp_ack %s at edge %0d after rp_req was first sampled %s, expected at edge %0d",
+                     rp_level ? "rose" : "fell", after, rp_level ? "high" : "low", RP_ACK_EDGE));
+    if (rp_change_timed && after == RP_ACK_EDGE) begin
+      if (rp_ack !== rp_level)
+        fail($sformatf("rp_ack still %b at edge %0d after rp_req was first sampled %s",
+                       rp_ack, RP_ACK_EDGE, rp_level ? "high" : "low"));
+      else if (rp_level) begin
+        rp_timed++;
+        rp_timed_edge = rp_change_edge;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- register port driver
 
   int  rp_busy;
@@ -853,16 +898,26 @@ module winslow_iq_tb;
     return rng.range(300, 7900) / 1000.0;
   endfunction
 
-  task automatic rp_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
+  // A change of rp_req is kept 20 ps clear of every rising clk edge, so that the edge that
+  // first samples it is never a race.
+  task automatic rp_delay(real delay);
+    #(delay);
+    if ($realtime - rp_edge_time < 0.02 || rp_edge_time + period_ns - $realtime < 0.02)
+      #(0.05);
+  endtask
+
+  // lead sets the delay before rp_req rises, a random skew where it is negative
+  task automatic rp_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result,
+                           input real lead = -1.0);
     rp_busy++;
     rp_write = write;
     rp_addr  = address;
     rp_wdata = data;
-    #(rp_skew());
+    rp_delay(lead < 0.0 ? rp_skew() : lead);
     rp_req = 1'b1;
     wait (rp_ack === 1'b1);
     result = rp_rdata;
-    #(rp_skew());
+    rp_delay(rp_skew());
     rp_req = 1'b0;
     wait (rp_ack === 1'b0);
     #(rp_skew());
@@ -870,13 +925,14 @@ module winslow_iq_tb;
   endtask
 
   // Register access while the clock keeps ticking
-  task automatic rp_run(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
+  task automatic rp_run(input bit write, input int address, input logic [31:0] data, output logic [31:0] result,
+                        input real lead = -1.0);
     logic [31:0] value;
     bit          done;
     done = 1'b0;
     fork
       begin
-        rp_access(write, address, data, value);
+        rp_access(write, address, data, value, lead);
         done = 1'b1;
       end
     join_none
@@ -1031,6 +1087,13 @@ module winslow_iq_tb;
     test_mode      = 1'b0;
     scan_in        = '0;
     rp_busy        = 0;
+    rp_edges       = 0;
+    rp_edge_time   = 0.0;
+    rp_level       = 1'b0;
+    rp_change_edge = -10;
+    rp_change_timed = 1'b0;
+    rp_timed       = 0;
+    rp_timed_edge  = -10;
     ticking        = 1'b0;
     reset_request  = 1'b0;
     offer_busy     = 1'b0;
@@ -1319,6 +1382,86 @@ module winslow_iq_tb;
     drain(3000);
   endtask
 
+  // ---------------------------------------------------------------- BIST against a faulty SRAM
+
+  localparam int QUEUE_SRAMS = 12;
+  localparam int ALL_SRAMS   = 28;
+
+  // SRAM model of each fail bit, numbered as in the specification
+  function automatic string sram_path(int index);
+    if (index < QUEUE_SRAMS)
+      return $sformatf("winslow_iq_tb.dut.u_queue.g_bank[%0d].u_sram.u_memory", index);
+    return $sformatf("winslow_iq_tb.dut.u_cluster%0d.u_issue.g_column[%0d].u_payload.u_memory",
+                     (index - QUEUE_SRAMS) / COLUMNS, (index - QUEUE_SRAMS) % COLUMNS);
+  endfunction
+
+  // The SRAM models take a stuck-at fault where +sram_fault names part of their path.
+  // Every other macro must pass and the run must finish within the limit.
+  task automatic test_bist_fault();
+    string       target;
+    logic [27:0] expected;
+    logic [28:0] value;
+    int          start_cycle;
+    int          done_cycle;
+    int          cycles;
+    int          reads;
+    expected = '0;
+    target   = "";
+    void'($value$plusargs("sram_fault=%s", target));
+    for (int i = 0; i < ALL_SRAMS; i++)
+      if (target.len() > 0 && path_contains(sram_path(i), target))
+        expected[i] = 1'b1;
+    if (expected == '0) begin
+      fail($sformatf("+sram_fault=%s names no SRAM", target));
+      return;
+    end
+
+    tap_done = 1'b0;
+    fork
+      begin
+        tap_reset_by_pin();
+        tap_check_ir(4'b1000);
+        tap_mbist_read(1'b0, value);
+        if (value !== 29'h0)
+          fail($sformatf("MBIST register reads %h before a run", value));
+        tap_mbist_start(start_cycle);
+
+        // Read while the run goes on, after the controllers have met the fault. The start
+        // bit stays set, and the fail bits must read zero until done.
+        tap_idle(12);
+        tap_mbist_read(1'b1, value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("BIST done %0d cycles after the start, too early for a full pass", cycle - start_cycle));
+        else if (value[28:1] !== 28'h0)
+          fail($sformatf("fail bits %h read before done", value[28:1]));
+
+        // A poll that sees done writes fail[0] into the start bit, so a fault in macro 0
+        // starts a second pass, which ends in the same result.
+        tap_mbist_wait(start_cycle, BIST_LIMIT + 1000, 1'b0, done_cycle);
+        reads = 0;
+        do begin
+          tap_mbist_read(1'b0, value);
+          reads++;
+          if (value[0] !== 1'b1 && value[28:1] !== 28'h0)
+            fail($sformatf("fail bits %h read before done", value[28:1]));
+        end while (value[0] !== 1'b1 && reads < 4);
+        tap_done = 1'b1;
+      end
+    join_none
+    while (!tap_done)
+      next_cycle();
+
+    cycles = done_cycle < 0 ? -1 : done_cycle - start_cycle;
+    $display("bist_fault: %s, fail bits %h, expected %h, done seen %0d cycles after the start",
+             target, value[28:1], expected, cycles);
+    if (cycles < 0 || cycles > BIST_LIMIT)
+      fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
+    if (value[0] !== 1'b1)
+      fail("BIST done bit low in the final read");
+    else if (value[28:1] !== expected)
+      fail($sformatf("BIST fail bits %h, expected %h for the fault in %s", value[28:1], expected, target));
+  endtask
+
   // ---------------------------------------------------------------- flush
 
   task automatic flush_at(int delay);
@@ -1546,6 +1689,8 @@ module winslow_iq_tb;
     logic [31:0] value;
     int          values[$];
     int          held_writes;
+    int          first_edge;
+    int          timed;
     for (int v = 0; v < 6; v++)
       values.push_back(v);
     values.push_back(entries + 1);
@@ -1609,6 +1754,20 @@ module winslow_iq_tb;
     set_thresholds(entries);
     for (int a = 4; a <= 10; a++)
       rp_run(1'b0, a, 0, value);
+
+    // request raised in the first cycle after reset
+    apply_rst(6);
+    while (dec_ready !== 1'b1 && cycle - reset_release < 50)
+      next_cycle();
+    if (dec_ready !== 1'b1)
+      fail("dec_ready did not rise after rst_n");
+    first_edge = rp_edges + 1;
+    timed      = rp_timed;
+    rp_run(1'b0, 9, 0, value, 0.1);
+    if (rp_timed != timed + 1 || rp_timed_edge != first_edge)
+      fail($sformatf("request of the first cycle after reset not timed (edge %0d, expected %0d)", rp_timed_edge, first_edge));
+    else
+      $display("regport: request of the first cycle after reset acknowledged at edge %0d", RP_ACK_EDGE);
   endtask
 
   // ---------------------------------------------------------------- review findings
@@ -2011,20 +2170,24 @@ module winslow_iq_tb;
     bench_init();
     bench_reset();
     case (test_name)
-      "workload":  test_workload();
-      "bist":      test_bist();
-      "flush":     test_flush();
-      "resets":    test_resets();
-      "regport":   test_regport();
-      "review":    test_review();
-      "burst":     test_burst();
-      "steering":  test_steering();
-      "wakeup":    test_wakeup();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "flush":      test_flush();
+      "resets":     test_resets();
+      "regport":    test_regport();
+      "review":     test_review();
+      "burst":      test_burst();
+      "steering":   test_steering();
+      "wakeup":     test_wakeup();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     run_cycles(4);
     $display("run %s: %0d cycles, %0d groups, %0d micro-ops sent, %0d shown, %0d tag stalls",
              test_name, cycle, transfers_total, uops_total, issued_total, tag_stalls);
+    $display("run %s: %0d register-port requests acknowledged at edge %0d", test_name, rp_timed, RP_ACK_EDGE);
+    if (rp_timed == 0)
+      fail("no register-port request was timed");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -42,6 +42,15 @@ package wiq_bench_pkg;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------- strings
+
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // ---------------------------------------------------------------- group description
 
   // Register names of one group before renaming; -1 marks an unused field
