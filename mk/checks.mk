@@ -298,9 +298,27 @@ bist-run-case:
 
 .PHONY: bist bist-cases bist-run-case
 
+# ================================================================ counter wrap
+
+# The event counters wrap at 2^32, which no testbench run can reach. The unit
+# bench loads each counter of the register port near the top and counts it
+# across, reading it through the handshake.
+WRAP_DIR   = $(CHECKS_DIR)/wrap
+WRAP_BENCH = rtl/wiq_pkg.sv rtl/wiq_sync.sv rtl/wiq_regport.sv tests/unit/wiq_regport_wrap_tb.sv
+
+counter-wrap: $(WRAP_BENCH)
+	@mkdir -p $(WRAP_DIR)
+	@$(SIMULATOR) $(SIMULATOR_OPTIONS) --top wiq_regport_wrap_tb $(WRAP_BENCH) > $(WRAP_DIR)/rtl.log 2>&1; \
+	  status=$$?; grep -E '^BENCH|^counter' $(WRAP_DIR)/rtl.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(WRAP_DIR)/rtl.log; then \
+	    grep -q '^BENCH' $(WRAP_DIR)/rtl.log || tail -15 $(WRAP_DIR)/rtl.log; echo "FAIL  counter-wrap"; exit 1; fi; \
+	  echo "PASS  counter-wrap"
+
+.PHONY: counter-wrap
+
 # ================================================================ all checks
 
-CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist
+CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist counter-wrap
 CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases
 
 checks:
