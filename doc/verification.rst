@@ -28,12 +28,33 @@ the bench were written from the specification, not from the RTL.
 The partition is tested where it stands, through the top's bench, in all four
 copies.
 
+A monitor times every register-port handshake in every run. ``rp_ack`` must
+change at the second rising ``clk`` edge after the edge that first samples a
+change of ``rp_req``, for a request and for its release alike (block
+specification, section 11), so a synchronizer or handshake that gains or loses
+a cycle fails the run. A change is timed when ``rst_n`` is high at all three
+edges. The driver keeps ``rp_req`` 20 ps clear of every rising edge, so that
+the sampling edge is never a race, and each run must time at least one
+request.
+
+The SRAM models can take a stuck-at fault for the BIST runs. It is off unless
+the plusargs below name the instance, and every other run leaves them out.
+
+=======================  ===============================================  =======
+Plusarg                  Meaning                                          Default
+=======================  ===============================================  =======
+``+sram_fault=PATH``     faulty models are those whose instance path      none
+                         contains ``PATH``
+``+sram_fault_word=N``   word of the stuck bit                            0
+``+sram_fault_bit=N``    bit of the stuck bit                             0
+``+sram_fault_value=V``  value that the bit reads                         1
+=======================  ===============================================  =======
+
 2 Runs
 ======
 
 The runs and the figures that they print are listed below, from sign-off's
-bench check at commit ``9f6bf5a`` and the added tests of the following
-commit.
+bench check at commit ``9f6bf5a`` and the tests added since.
 
 ================  ===============================================================
 Run               Checks
@@ -44,12 +65,19 @@ Run               Checks
 ``bist``          IDCODE, BYPASS, MBIST start and done through the TAP
                   (``FIGURE bist_cycles`` 692), no group taken and no issue
                   during BIST
+``bist_fault``    BIST through the TAP with one SRAM model stuck at a bit: the
+                  fail bit of exactly that SRAM is set and the other 27 are
+                  clear, done within 2,000 cycles, and the fail bits read zero
+                  in mid-run. The top faults queue SRAM 7 (bank 3, upper half)
+                  and payload SRAM 21 (partition 2, column 1), the partition's
+                  bench payload SRAM 15 (partition 0, column 3)
 ``flush``         flush with every stage occupied, two flushes in a row, reuse
                   of the discarded tags, occupancy back to zero
 ``resets``        ``rst_n`` and ``trst_n`` each alone in mid-traffic and during
                   BIST, an access in the first cycle after each
 ``regport``       threshold clamp, counter reads and clears during traffic, a
-                  threshold write while a group is held
+                  threshold write while a group is held, a request raised in
+                  the first cycle after reset
 ``review``        design review R3, R5, R7 and R8, and the second review's case
                   on the read count
 ``burst``         one-cluster burst (``FIGURE burst_uops_per_cycle`` 2.286),
@@ -59,7 +87,15 @@ Run               Checks
 ``wakeup``        the three wakeup distances, tags used in rotation
 ================  ===============================================================
 
-The nine runs take about 7 s together in Verilator.
+The top's eleven runs take 9.4 s together in Verilator and the partition's ten
+8.8 s, as sign-off's bench check measured them.
+
+The counters wrap at 2\ :sup:`32`, which no run can reach: a counter gains at
+most six events a cycle, so a wrap needs about 7 x 10\ :sup:`8` cycles. A
+unit bench of the register port (``make counter-wrap``) loads each of the
+seven counters near the top, counts it across through its event inputs and
+reads it through the handshake. It checks the wrap of the counter and of the
+read, which adds the events of the cycle before the access.
 
 3 Coverage and mutants
 ======================
@@ -88,8 +124,9 @@ specification allows:
   they woke, for any reset length.
 * ``wiq_mbist``, the read enable inverted against ``running`` (at both
   levels). The controller then compares nothing and sets done a cycle late.
-  With fault-free SRAM models the fail bits stay zero, and the bench cannot
-  place a fault in an SRAM.
+  With fault-free SRAM models the fail bits stay zero. The ``bist_fault``
+  runs, added since, expect a fail bit that such a controller cannot set. The
+  mutant check has not been run again with them.
 * ``wiq_dispatch_buffer``, two stuck row selects. Each fires only where the
   row already takes the right data, or needs seven micro-ops in the buffer as
   a group of five or six arrives, which the threshold and the pipeline's
@@ -98,10 +135,12 @@ specification allows:
 4 Known gaps
 ============
 
-The following are not checked by any run:
+The following are not checked, or only in part:
 
-* A BIST run against a faulty SRAM. No run shows a fail bit set, so the
-  per-macro mapping of the fail bits and the controllers' compares are
-  untested, as the surviving BIST mutant shows.
-* Counter wrap at 2\ :sup:`32`.
-* The exact ``rp_ack`` latency after a request.
+* Counter wrap at 2\ :sup:`32` at the block's ports. It is checked only in the
+  unit bench, on counters loaded near the top (section 2).
+* The fail-bit mapping of the 25 SRAMs that no run faults. Any of them can be
+  checked with ``test=bist_fault`` and ``+sram_fault``.
+* The ``rp_ack`` latency of a request that is made during reset. The block
+  specification says only that it is served after the reset ends, so the
+  monitor does not time it.
