@@ -68,6 +68,7 @@ SLVT_PRICE   = 0.04
 ABSTRACT_DIR  = $(BUILD)/$(PARTITION)/abstract
 ABSTRACT_LEF  = $(ABSTRACT_DIR)/$(PARTITION).lef
 abstract_lib  = $(ABSTRACT_DIR)/$(PARTITION)_$(1).lib
+ABSTRACT_CLOCK = $(ABSTRACT_DIR)/$(PARTITION)_clock.txt
 VIEW_CORNERS  = slow typical fast
 
 black_boxes_$(PARTITION) =
@@ -269,14 +270,14 @@ $(BUILD)/$(PARTITION)/stamps/abstract.sha: $(FINAL).odb $(FINAL).spef flow/$(PAR
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
 
 define view_rule
-$(call abstract_lib,$(1)) $(if $(filter slow,$(1)),$(ABSTRACT_LEF)) &: $(BUILD)/$(PARTITION)/stamps/abstract.sha
+$(call abstract_lib,$(1)) $(if $(filter slow,$(1)),$(ABSTRACT_LEF) $(ABSTRACT_CLOCK)) &: $(BUILD)/$(PARTITION)/stamps/abstract.sha
 	@mkdir -p $(ABSTRACT_DIR)
 	$$(call run_layout,$(PARTITION),abstract,CORNER=$(1) VIEW_DIR=$(ABSTRACT_DIR) PARASITICS=$(FINAL).spef,_$(1))
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
-$(PARTITION)-abstract: $(ABSTRACT_LEF) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+$(PARTITION)-abstract: $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
 
 # ---------------------------------------------------------------- top from placement to routing
 
@@ -284,8 +285,7 @@ $(PARTITION)-abstract: $(ABSTRACT_LEF) $(foreach corner,$(VIEW_CORNERS),$(call a
 # the partition's views of every corner.
 TOP_STAGES     = $(PARTITION_STAGES)
 TOP_FINAL      = $(BUILD)/$(TOP)/final
-top_views      = $(ABSTRACT_LEF) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
-top_eco_environment = PARASITICS_DIR=$(SIGNOFF_OUT)/$(TOP)/parasitics
+top_views      = $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
 
 # private, so that the stages before it keep their own thread count
 $(BUILD)/$(TOP)/route.odb $(BUILD)/$(TOP)/route.def: private THREADS = $(ROUTE_THREADS)

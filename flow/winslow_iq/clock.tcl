@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/winslow_iq/setup.tcl
 
 open_stage_corners detail_place $plan(repair_corners)
 read_sdc $::env(SDC_FILE)
+
+# Latencies are balanced at nominal delays, as the partition's insertion
+# delay is measured.
+unset_timing_derate
 set_kit_rules
 set_wire_rc -clock -layer $plan(clock_layer)
 
@@ -47,43 +51,33 @@ proc pin_centre {iterm} {
 # ---------------------------------------------------------------- latencies
 
 # Latency of the partitions' registers is the trunk's arrival at the clock
-# pin plus the insertion delay that the partition's view states at that slew,
-# taken as the middle of its shortest and longest clock tree path.
-proc clock_tree_path {library type slew} {
-  set file [open $library]
-  set text [read $file]
-  close $file
-  set table_pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
-  if {![regexp $table_pattern $text -> template values]} {
-    error "no $type in $library"
-  }
-  set index_pattern [string map [list TEMPLATE $template] \
-    {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}]
-  if {![regexp $index_pattern $text -> indices]} {
-    error "no template $template in $library"
-  }
-  set indices [split $indices ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $indices]} {incr i} {
-    if {$slew <= [lindex $indices $i] || $i == [llength $indices] - 1} {
-      set x0 [lindex $indices [expr {$i - 1}]]
-      set x1 [lindex $indices $i]
-      set y0 [lindex $values [expr {$i - 1}]]
-      set y1 [lindex $values $i]
-      return [expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}]
-    }
+# pin plus the partition's mean insertion delay at that pin's slew, from the
+# table measured on its routed database when its views were written.
+set partition_library [lsearch -inline -glob $::env(LIBS_SLOW) *$plan(partition)_slow.lib]
+set insertion_file [open [file join [file dirname $partition_library] $plan(partition)_clock.txt]]
+set insertion_table {}
+foreach line [split [read $insertion_file] \n] {
+  if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)} $line -> slew mean]} {
+    lappend insertion_table $slew $mean
   }
 }
+close $insertion_file
+if {[llength $insertion_table] < 4} {
+  error "no insertion table beside $partition_library"
+}
 
-set partition_library [lsearch -inline -glob $::env(LIBS_SLOW) *$plan(partition)_slow.lib]
+proc partition_insertion {slew} {
+  set table $::insertion_table
+  for {set i 2} {$i < [llength $table] - 2 && $slew > [lindex $table $i]} {incr i 2} {}
+  lassign [lrange $table [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
 
 proc partition_latency {} {
   set total 0.0
   foreach index {0 1 2 3} {
     set pin [get_pins u_cluster$index/$::plan(clock_port)]
-    set slew [get_property $pin slew_max]
-    set inside [expr {([clock_tree_path $::partition_library min_clock_tree_path $slew] \
-                     + [clock_tree_path $::partition_library max_clock_tree_path $slew]) / 2}]
+    set inside [partition_insertion [get_property $pin slew_max]]
     set total [expr {$total + [get_property $pin arrival_max_rise] + $inside}]
   }
   return [expr {$total / 4}]
@@ -158,8 +152,8 @@ puts "clock: [llength $memory_pins] SRAM clock pins and [llength $partition_pins
 clock_tree_synthesis \
   -root_buf   $plan(clock_root_buffer) \
   -buf_list   $plan(clock_buffers) \
-  -max_skew   $plan(clock_max_skew) \
-  -apply_ndr  none
+  -apply_ndr  none \
+  {*}[tree_options $plan(clock_max_skew)]
 
 foreach pin $memory_pins {
   lassign $pin iterm net
@@ -329,6 +323,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew > $::env(BUILD_DIR)/reports/clock_skew_before_repair.txt
+
+# ---------------------------------------------------------------- reset bypass
+
+# Setup repair may remap the reset's test bypass into gates that leave the
+# raw rst_n unblocked by test_mode = 0 and masked only by the synchronizer's
+# output, which every crossing search takes as a path around the
+# synchronizer. The bypass keeps the gates of synthesis.
+proc logic_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend loads {*}[logic_loads [[$inst findITerm Y] getNet]]
+    } elseif {![[$inst getMaster] isSequential]} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+set bypass [logic_loads [[$block findBTerm rst_n] getNet]]
+foreach inst [get_cells u_reset_sync.second_stage*] {
+  set output [[[$block findInst [get_full_name $inst]] findITerm QN] getNet]
+  lappend bypass {*}[logic_loads $output]
+}
+foreach inst [lsort -unique $bypass] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "clock: [llength [lsort -unique $bypass]] cells of the reset bypass kept: [lmap inst [lsort -unique $bypass] {$inst getName}]"
 
 # ---------------------------------------------------------------- repair
 

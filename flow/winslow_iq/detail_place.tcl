@@ -20,7 +20,8 @@ repair_design
 # Every switching input meets a buffer of its own. Repair buffers the inputs
 # whose paths it times and leaves those that only a bound constrains, such as
 # the register port's asynchronous inputs and the reset, and later repairs
-# take out a buffer that gains no slack, so these are kept by dont_touch.
+# take out a buffer that gains no slack, so these and the buffers that repair
+# put at a port already are kept by dont_touch.
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -36,6 +37,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength $logic] > 0} {
     insert_buffer -buffer_cell $plan(port_buffer) -net [$net getName] -buffer_name port_buffer -net_name port_net
     lappend port_buffers [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  } else {
+    lappend port_buffers {*}[lmap iterm [$net getITerms] {$iterm getInst}]
   }
 }
 foreach inst $port_buffers {

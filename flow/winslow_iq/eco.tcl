@@ -6,34 +6,9 @@ source $::env(FLOW_DIR)/winslow_iq/setup.tcl
 
 open_clocked_stage route $plan(repair_corners)
 
-# ---------------------------------------------------------------- parasitics
+# ---------------------------------------------------------------- routed nets again
 
-# Sign-off's extraction of its last run is read where there is one for each
-# corner, and the routed wires are extracted here otherwise.
-set spef_files {}
-foreach {corner name} $plan(signoff_spef) {
-  set path $::env(PARASITICS_DIR)/$name.spef
-  if {[file exists $path] && [file mtime $path] > [file mtime $::env(BUILD_DIR)/route.odb]} {
-    dict set spef_files $corner $path
-  }
-}
-if {[dict size $spef_files] == [llength $plan(repair_corners)]} {
-  dict for {corner path} $spef_files {
-    read_spef -corner $corner $path
-  }
-  puts "eco: parasitics of sign-off, [dict values $spef_files]"
-} else {
-  extract_for_timing $::env(BUILD_DIR)/route.spef
-  puts "eco: parasitics extracted from the routed database"
-}
-
-set setup_slack [worst_slack -max]
-set hold_slack  [worst_slack -min]
-puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $hold_slack]
-
-# ---------------------------------------------------------------- round
-
-# Cells and the nets on their pins, to find what the repair touched
+# Cells and the nets on their pins, to find what an edit touched
 proc cell_snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -48,16 +23,9 @@ proc cell_snapshot {} {
   return $cells
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set before [cell_snapshot]
-
-  global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin $plan(eco_setup_margin) {*}[eco_setup_options]
-  }
-  repair_hold -hold_margin $plan(eco_hold_margin) {*}[eco_hold_options]
-
-  # Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization, and the nets whose pins
+# were added, removed or moved are routed again.
+proc route_changes {before extra_nets report} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -72,9 +40,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets whose pins were added, removed or moved are routed again.
   set after [cell_snapshot]
-  set touched {}
+  set touched $extra_nets
   dict for {name cell} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
       lappend touched {*}[lindex $cell 2]
@@ -96,8 +63,153 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "eco: $rerouted nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco_drc.txt -verbose 1
+  detailed_route -output_drc $report -verbose 1
   global_connect
+}
+
+# ---------------------------------------------------------------- parasitics
+
+# The round reads its own extraction of the routed wires, so that make gives
+# the same database whether or not sign-off has run.
+extract_for_timing $::env(BUILD_DIR)/route.spef
+
+# ---------------------------------------------------------------- clock balance
+
+# The clock stage balances the register tree against the partitions on
+# placement estimates, and the routed trunk, matched in length, comes out
+# later than estimated. On the extracted routes, delay buffers at the root of
+# the later side's tree bring the two means within half a buffer.
+set block [ord::get_db_block]
+set partition_library [lsearch -inline -glob $::env(LIBS_SLOW) *$plan(partition)_slow.lib]
+set insertion_file [open [file join [file dirname $partition_library] $plan(partition)_clock.txt]]
+set insertion_table {}
+foreach line [split [read $insertion_file] \n] {
+  if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)} $line -> slew mean]} {
+    lappend insertion_table $slew $mean
+  }
+}
+close $insertion_file
+
+proc partition_insertion {slew} {
+  set table $::insertion_table
+  for {set i 2} {$i < [llength $table] - 2 && $slew > [lindex $table $i]} {incr i 2} {}
+  lassign [lrange $table [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match BUF* $name] || [string match ICG* $name]} {
+      set output [$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_below [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc clock_means {root} {
+  set registers [sinks_below $root]
+  set total 0.0
+  foreach iterm $registers {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  set partitions 0.0
+  foreach index {0 1 2 3} {
+    set pin [get_pins u_cluster$index/$::plan(clock_port)]
+    set partitions [expr {$partitions + [get_property $pin arrival_max_rise] \
+                          + [partition_insertion [get_property $pin slew_max]]}]
+  }
+  return [list [expr {$total / max([llength $registers], 1)}] [expr {$partitions / 4}]]
+}
+
+# The register tree's root is the net below the last delay buffer at the port.
+set register_root [[$block findBTerm $plan(clock_port)] getNet]
+set step 0.0
+while {1} {
+  set next ""
+  foreach iterm [$register_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clock_delay* [$inst getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      set step [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival $iterm]}]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  set register_root $next
+}
+
+unset_timing_derate
+lassign [clock_means $register_root] register_mean partition_mean
+set gap [expr {$partition_mean - $register_mean}]
+set delays [expr {$step > 0.0 ? min(round($gap / $step), $plan(clock_delay_limit)) : 0}]
+puts [format "eco: partitions %.1f ps, registers %.1f ps, gap %.1f ps; %d delay buffers of about %.1f ps" \
+  $partition_mean $register_mean $gap $delays $step]
+
+if {$delays != 0} {
+  global_route -start_incremental
+  set before [cell_snapshot]
+  set touched {}
+  for {set index 0} {$index < abs($delays)} {incr index} {
+    if {$delays > 0} {
+      set loads [lmap iterm [$register_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } else {
+      set loads [list [[$block findInst clock_trunk_root] findITerm A]]
+    }
+    set net [[lindex $loads 0] getNet]
+    lappend touched [$net getName]
+    set location [[[lindex $loads 0] getInst] getLocation]
+    insert_buffer -buffer_cell $plan(clock_delay_buffer) \
+      -load_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      -location [list [microns [lindex $location 0]] [expr {[microns [lindex $location 1]] + 2 * $plan(row_height)}]] \
+      -buffer_name clock_delay_eco -net_name clock_delay_eco
+    set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    if {$delays > 0} {
+      set register_root [[$buffer findITerm Y] getNet]
+    }
+  }
+  route_changes $before $touched $::env(BUILD_DIR)/reports/eco_clock_drc.txt
+  extract_for_timing $::env(BUILD_DIR)/eco_clock.spef
+  lassign [clock_means $register_root] register_mean partition_mean
+  puts [format "eco: partitions %.1f ps, registers %.1f ps after the delay buffers" $partition_mean $register_mean]
+}
+
+# Derates again for the timing round
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $hold_slack]
+
+# ---------------------------------------------------------------- timing round
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  set before [cell_snapshot]
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $plan(eco_setup_margin) {*}[eco_setup_options]
+  }
+  repair_hold -hold_margin $plan(eco_hold_margin) {*}[eco_hold_options]
+  route_changes $before {} $::env(BUILD_DIR)/reports/eco_drc.txt
 } else {
   puts "eco: no violation, the routed database stays as it is"
 }

@@ -17,6 +17,28 @@ read_spef $::env(PARASITICS)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(VIEW_DIR)/$::env(LEVEL)_$corner.lib
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(LEVEL).lef
+if {$corner ne "slow"} {
+  exit
 }
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(LEVEL).lef
+
+# ---------------------------------------------------------------- insertion delay
+
+# The top balances its own trees to the mean arrival at the registers, which
+# the model's clock tree paths do not give, since they carry the derates and
+# span the fastest and slowest register. The mean is tabled against the slew
+# at the clock pin.
+unset_timing_derate
+set insertion [open $::env(VIEW_DIR)/$::env(LEVEL)_clock.txt w]
+puts $insertion "# slew_ps  mean_ps  min_ps  max_ps  registers"
+foreach slew {5 10 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  puts $insertion [format "%6.1f %8.2f %7.2f %7.2f %6d" $slew \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+close $insertion
