@@ -30,13 +30,13 @@ close $limits
 # extraction rules' figures.
 set upper_layers {M8 8.4e-3 M9 8.9e-3}
 
-# The top's M7 straps land on each partition's M6 supply pins every 10.8 um
+# The top's M7 straps land on each partition's M6 supply pins every 5.4 um
 # per rail, so the partition is fed at that pitch along each pin.
-set pin_feed_pitch 10.8
+set pin_feed_pitch 5.4
 
-# Each bump feeds its rail at the crossings of that rail's 1.6 um M8 and M9
+# Each bump feeds its rail at the crossings of that rail's 2 um M8 and M9
 # straps under its pad, each a square of the strap's width.
-set bump_size 1.6
+set bump_size 2.0
 
 # Centres of the vias from M6 up to M7 of a net inside a box, in database units
 proc landing_sites {net x0 y0 x1 y1} {

@@ -29,12 +29,14 @@ set plan(row_height)      0.27
 
 # Twelve queue SRAMs in back-to-back pairs, pins facing out, in one row in the
 # west arm that ends short of the notch's inner corner. The gap between pairs
-# keeps rows long enough for taps and room for the pin buffers.
+# keeps rows long enough for taps and room for the pin buffers. The row stops
+# 35 um short of the corner, whose nearest VSS bumps the notch removes, since
+# the SRAMs' current sets the top's IR drop there.
 set plan(memory)          fakeregfile_32x46
 set plan(memory_orients)  {R0 MY}
 set plan(memory_gap)      16.2
 set plan(memory_rise)     5.4
-set plan(memory_setback)  10.8
+set plan(memory_setback)  35.1
 set plan(halo)            2.0
 
 # ---------------------------------------------------------------- layers
@@ -61,18 +63,20 @@ set plan(clock_pin)       clk
 # ---------------------------------------------------------------- power
 
 # Bump sites stand 50 um apart over the whole L, VDD and VSS alternating in
-# both directions, each a 16 um pad. M8 and M9 carry the rails in 1.6 um
-# straps, seven and a half pairs to each bump pitch.
+# both directions, each a 16 um pad. M8 and M9 carry the rails in 2 um
+# straps, the widest M8 takes, seven and a half pairs to each bump pitch.
 set plan(bump_pitch)      50.0
 set plan(bump_pad)        16.0
-set plan(bump_strap)      1.6
+set plan(bump_strap)      2.0
 set plan(bump_straps)     7.5
 
 # Straps below M8 as width, spacing between the rails and pitch of a pair, in
-# um. The M7 straps land on the partitions' M6 pins.
+# um. The M7 straps land on the partitions' M6 pins. M7 takes a pair every
+# 5.4 um to carry the queue SRAMs' current down from M8, and M6 stays at 5.4,
+# since a denser M6 left shorts in the corridor.
 set plan(grid_m5)         {0.12  0.072 1.8}
 set plan(grid_m6)         {0.288 0.096 5.4}
-set plan(grid_m7)         {0.544 4.856 10.8}
+set plan(grid_m7)         {0.544 2.156 5.4}
 
 # ---------------------------------------------------------------- scan
 
@@ -134,8 +138,6 @@ set plan(fillers)            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_A
 
 # ---------------------------------------------------------------- ECO
 
-# Sign-off's parasitics files by repair corner, and the slack that an ECO
-# round aims for beyond zero.
-set plan(signoff_spef)       {slow SS fast FF}
+# Slack that an ECO round aims for beyond zero
 set plan(eco_setup_margin)   2
 set plan(eco_hold_margin)    2
