@@ -106,4 +106,68 @@ run_check flat {
       }
     }
   }
+
+  # ---------------------------------------------------------------- clock arrivals
+
+  # The port budgets count from the mean arrival at each level's registers,
+  # so the partitions' means must lie within 30 ps of the top's, and the
+  # top's own registers within 30 ps of each other. Arrivals are nominal, at
+  # the slow corner, and taken last since the derates go.
+  if {$mode ne "func"} {
+    return
+  }
+  if {!$trees} {
+    judge flat/clock/top_skew 0 "no clock tree at both levels; $context"
+    judge flat/clock/balance 0 "no clock tree at both levels; $context"
+    return
+  }
+  set clock_limit 30.0
+  unset_timing_derate
+  array set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeregfile* $cell]} {
+      set group sram
+    } elseif {[regexp {^(u_cluster[0-3])/} $name -> cluster]} {
+      set group $cluster
+    } else {
+      set group top
+    }
+    lappend arrivals($group) $arrival
+  }
+  foreach group [concat top $clusters] {
+    if {![info exists arrivals($group)]} {
+      judge flat/clock/balance 0 "no register clock arrival in $group; $context"
+      return
+    }
+    set list $arrivals($group)
+    set mean($group) [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    set low($group)  [tcl::mathfunc::min {*}$list]
+    set high($group) [tcl::mathfunc::max {*}$list]
+  }
+  set skew [expr {$high(top) - $low(top)}]
+  judge flat/clock/top_skew [expr {$skew <= $clock_limit}] \
+    [format "%s over %d of the top's registers, %.1f to %.1f ps (limit %.0f); %s" \
+      [ns $skew] [llength $arrivals(top)] $low(top) $high(top) $clock_limit $context]
+  set worst 0.0
+  set detail {}
+  foreach cluster $clusters {
+    set offset [expr {$mean($cluster) - $mean(top)}]
+    lappend detail [format "%s %+.1f (%.1f to %.1f)" $cluster $offset $low($cluster) $high($cluster)]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  judge flat/clock/balance [expr {abs($worst) <= $clock_limit}] \
+    [format "partition register means against the top's %.1f ps: %s (limit %.0f); %s" \
+      $mean(top) [join $detail ", "] $clock_limit $context]
+  if {[info exists arrivals(sram)]} {
+    puts [format "note  flat/clock/sram  %d SRAM clock pins of the top from %.1f to %.1f ps" \
+      [llength $arrivals(sram)] [tcl::mathfunc::min {*}$arrivals(sram)] [tcl::mathfunc::max {*}$arrivals(sram)]]
+  }
 }

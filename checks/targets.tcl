@@ -11,9 +11,9 @@ set partition wiq_cluster
 
 # ---------------------------------------------------------------- targets
 
-# Hold buffers, SLVT share and partition utilization are the specification's
-# (sections Targets and Floorplan and power). The clock targets are derived
-# in runs/CHECKS_NOTES.txt.
+# Hold buffers, SLVT share and partition utilization are the specification's,
+# and the clock targets are derived in its section on floorplan, clocking and
+# power.
 set target(hold_area)        0.08
 set target(slvt)             0.35
 set target(utilization)      0.54
@@ -21,8 +21,6 @@ set target(tolerance)        0.01
 set target(top_free_fill)    0.54
 set target(partition_skew)   25.0
 set target(partition_insert) 250.0
-set target(top_skew)         30.0
-set target(balance)          30.0
 
 run_check targets {
   file mkdir $out_dir
@@ -108,6 +106,11 @@ run_check targets {
 
   # ---------------------------------------------------------------- clock
 
+  # The top's skew and its balance against the partitions' registers are
+  # judged by flat timing, which reads the trees of both levels.
+  if {$level ne $partition} {
+    return
+  }
   if {![stage_has_tree $stage]} {
     judge targets/clock_skew 0 "no clock tree at stage $stage"
     judge targets/clock_insertion 0 "no clock tree at stage $stage"
@@ -146,47 +149,8 @@ run_check targets {
   set figures [format "%d registers, arrival %.1f to %.1f ps, mean %.1f; slow corner, %s; stage %s" \
     [llength $arrivals] $earliest $latest $mean $parasitics $stage]
 
-  if {$level eq $partition} {
-    judge targets/clock_skew [expr {$skew <= $target(partition_skew)}] \
-      [format "skew %.1f ps (limit %.0f), %s" $skew $target(partition_skew) $figures]
-    judge targets/clock_insertion [expr {$mean <= $target(partition_insert)}] \
-      [format "insertion %.1f ps (limit %.0f), %s" $mean $target(partition_insert) $figures]
-    set clock_file [open $out_dir/clock.txt w]
-    puts $clock_file [format "insertion_mean_ps %.2f" $mean]
-    puts $clock_file [format "insertion_min_ps %.2f" $earliest]
-    puts $clock_file [format "insertion_max_ps %.2f" $latest]
-    puts $clock_file "stage $stage"
-    close $clock_file
-    return
-  }
-
-  judge targets/clock_skew [expr {$skew <= $target(top_skew)}] \
-    [format "skew %.1f ps over the top's own registers (limit %.0f), %s" $skew $target(top_skew) $figures]
-
-  # Each partition's registers see the top's arrival at its clock pin plus
-  # the partition's own insertion from its last run.
-  set clock_file [open $::env(PARTITION_CLOCK)]
-  set clock_text [read $clock_file]
-  close $clock_file
-  if {![regexp {insertion_mean_ps\s+(\S+)} $clock_text -> inside]} {
-    error "no partition insertion in $::env(PARTITION_CLOCK)"
-  }
-  regexp {stage\s+(\S+)} $clock_text -> inside_stage
-  set worst 0.0
-  set detail {}
-  foreach inst [get_cells u_cluster*] {
-    set name [get_full_name $inst]
-    set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set offset [expr {$pin_arrival + $inside - $mean}]
-    lappend detail [format "%s %+.1f" $name $offset]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-  }
-  if {[llength $detail] == 0} {
-    error "no partition instance"
-  }
-  judge targets/clock_insertion [expr {abs($worst) <= $target(balance)}] \
-    [format "partition registers against the top's mean %.1f ps: %s (pin arrival plus %.1f ps inside, partition stage %s; limit %.0f); stage %s" \
-      $mean [join $detail ", "] $inside $inside_stage $target(balance) $stage]
+  judge targets/clock_skew [expr {$skew <= $target(partition_skew)}] \
+    [format "skew %.1f ps (limit %.0f), %s" $skew $target(partition_skew) $figures]
+  judge targets/clock_insertion [expr {$mean <= $target(partition_insert)}] \
+    [format "insertion %.1f ps (limit %.0f), %s" $mean $target(partition_insert) $figures]
 }

@@ -481,6 +481,11 @@ the payload SRAMs, partition ``k`` column ``j`` at ``12+4k+j``. The fail bits
 are captured only while the synchronized done bit is high, and read zero
 otherwise.
 
+Every update of the MBIST register writes the start bit from bit 0, so a
+test program must shift all 29 bits and put the start value it wants in bit
+0. A poll that shifts fewer bits updates the start bit from a captured fail
+bit, and a failing queue SRAM 0 then restarts BIST and clears the result.
+
 12.2 Memory BIST
 ----------------
 
@@ -546,6 +551,29 @@ for each 32x46 SRAM as estimates.
 double width and spacing drives one clock pin on each partition's north edge
 through matched branches. The top's own trees are balanced to the partitions'
 insertion delay, and the SRAM clock pins hang on the register trees.
+
+The clock targets below follow from the port budgets of section 16, which
+count from the mean clock arrival at a level's registers. Arrivals are taken
+at the slow corner without derates, on extracted parasitics.
+
+==========================  =======  ============================================
+Target                      Limit    Reason
+==========================  =======  ============================================
+Partition register skew     25 ps    the bound that the partition's tree is built
+                                     to, inside the 30 ps that a port path allows
+Partition insertion delay   250 ps   the tree below a partition's clock pin is not
+                                     common to paths between levels, so the 5%
+                                     early and late derates cost a tenth of it;
+                                     25 ps of that gives 250 ps
+Top register skew           30 ps    the clock mismatch ``K`` of section 16.1
+Partition balance           30 ps    each partition's register mean within ``K``
+                                     of the mean of the top's registers
+==========================  =======  ============================================
+
+The partition's mean insertion delay is measured on its routed database,
+against the slew at its clock pin, when its views are written. The top's
+clock stage adds delay buffers at the root of its register tree until the two
+means meet within half a buffer.
 
 15 Sizes
 ========

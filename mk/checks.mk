@@ -149,7 +149,6 @@ define targets_run
 	  if [ -z "$$stage" ]; then echo "FAIL  targets  $(1) has no database"; exit 1; fi; \
 	  $(call check_environment,$(1)) STAGE=$$stage DESIGN=$(CHECK_BUILD)/$(1)/$$stage.odb \
 	  SPEF=$(CHECK_BUILD)/$(1)/$$stage.spef OUT_DIR=$(TARGETS_DIR)/$(1)$(3) \
-	  PARTITION_CLOCK=$(TARGETS_DIR)/$(PARTITION)/clock.txt \
 	  FAULT=$(2) $(LAYOUT) $(CHECK_SCRIPTS)/targets.tcl > $(TARGETS_DIR)/$(1)$(3).log 2>&1; \
 	  $(call show_check,$(TARGETS_DIR)/$(1)$(3).log)
 endef
@@ -157,7 +156,7 @@ endef
 targets-$(PARTITION):
 	$(call targets_run,$(PARTITION))
 
-# The top reads the partition's insertion delay from the partition's last run.
+# The top has no clock items here, since flat timing judges its trees.
 targets-$(TOP):
 	$(call targets_run,$(TOP))
 
