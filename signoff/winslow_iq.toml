@@ -149,10 +149,10 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the top and a partition"
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_cluster*/scan_in*"]
+hold   = { scan_en = 0, "u_cluster*/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the partitions' scan_in pins, which synthesis ties low and each partition reads only while scan_en is high"
 
 # ---------------------------------------------------------------- generated files
 
