@@ -333,6 +333,60 @@ $(TOP)-routed: $(TOP_FINAL).def $(TOP_FINAL).gds $(TOP_FINAL).spef
 
 .PHONY: $(foreach stage,$(TOP_STAGES),$(TOP)-$(stage)) $(TOP)-extract $(TOP)-gds $(TOP)-routed
 
+# ---------------------------------------------------------------- hand-off views
+
+# Each level's GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of
+# each mode, written out flat. The top's views, like the partition's, come a
+# corner a session from constraints without driving cells.
+HANDOFF_DIR   = $(BUILD)/handoff
+MODES         = func shift capture mbist
+TOP_VIEW_DIR  = $(HANDOFF_DIR)/$(TOP)
+top_view_lib  = $(TOP_VIEW_DIR)/$(TOP)_$(1).lib
+
+$(BUILD)/$(TOP)/stamps/abstract.sha: $(TOP_FINAL).odb $(TOP_FINAL).spef flow/$(TOP)/setup.tcl \
+                                     flow/$(TOP)/abstract.tcl $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
+
+define top_view_rule
+$(call top_view_lib,$(1)) $(if $(filter slow,$(1)),$(TOP_VIEW_DIR)/$(TOP).lef) &: $(BUILD)/$(TOP)/stamps/abstract.sha
+	@mkdir -p $(TOP_VIEW_DIR)
+	$$(call run_layout,$(TOP),abstract,CORNER=$(1) VIEW_DIR=$(abspath $(TOP_VIEW_DIR)) PARASITICS=$(TOP_FINAL).spef,_$(1))
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rule,$(corner))))
+
+define mode_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb constraints/$(1)/$(2).sdc constraints/$(1)/common.sdc \
+                                    flow/common/mode_sdc.tcl
+	@mkdir -p $$(@D)
+	@$(call stage_environment,$(1),final) MODE_SDC=constraints/$(1)/$(2).sdc SDC_OUT=$$@ \
+	  $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/$(1)/logs/sdc_$(2).log flow/common/mode_sdc.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/sdc_$(2).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc_rule,$(level),$(mode)))))
+
+handoff_name = $(HANDOFF_DIR)/$(1)/$(if $(filter final.%,$(notdir $(2))),$(1)$(suffix $(2)),$(notdir $(2)))
+
+define handoff_copy
+$(call handoff_name,$(1),$(2)): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+PARTITION_HANDOFF = $(FINAL).gds $(FINAL).v $(FINAL).spef $(ABSTRACT_LEF) \
+                    $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+TOP_HANDOFF       = $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef
+$(foreach file,$(PARTITION_HANDOFF),$(eval $(call handoff_copy,$(PARTITION),$(file))))
+$(foreach file,$(TOP_HANDOFF),$(eval $(call handoff_copy,$(TOP),$(file))))
+
+handoff: $(foreach file,$(PARTITION_HANDOFF),$(call handoff_name,$(PARTITION),$(file))) \
+         $(foreach file,$(TOP_HANDOFF),$(call handoff_name,$(TOP),$(file))) \
+         $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(call top_view_lib,$(corner))) \
+         $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+
+.PHONY: handoff
+
 # ---------------------------------------------------------------- checks
 
 # Each case breaks one floorplan rule in the placed partition as loaded, and
@@ -359,7 +413,7 @@ check:     $(foreach level,$(LEVELS),$(level)-check) check-cases
 # Everything is built, while the stage targets above fail on the faults that
 # their logs show.
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/images/place.png) \
-     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed
+     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed handoff
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
