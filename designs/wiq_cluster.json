@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_cluster0.u_issue.g_column[3] +sram_fault_word=63 +sram_fault_bit=0 +sram_fault_value=0",
+      "+test=bist_fault +sram_fault=u_cluster0.*g_column[3] +sram_fault_word=63 +sram_fault_bit=0 +sram_fault_value=0",
       "+test=flush",
       "+test=resets",
       "+test=regport",

@@ -44,11 +44,34 @@ package wiq_bench_pkg;
 
   // ---------------------------------------------------------------- strings
 
-  function automatic bit path_contains(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
+  function automatic int find_from(string path, string part, int start);
+    for (int i = start; i + part.len() <= path.len(); i++)
       if (path.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+        return i;
+    return -1;
+  endfunction
+
+  // Matches as the SRAM models do: a * stands for any text.
+  function automatic bit path_contains(string path, string pattern);
+    int    position;
+    int    piece_start;
+    int    found;
+    string piece;
+    position    = 0;
+    piece_start = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        piece = i > piece_start ? pattern.substr(piece_start, i - 1) : "";
+        if (piece.len() > 0) begin
+          found = find_from(path, piece, position);
+          if (found < 0)
+            return 1'b0;
+          position = found + piece.len();
+        end
+        piece_start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // ---------------------------------------------------------------- group description

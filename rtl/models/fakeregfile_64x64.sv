@@ -17,7 +17,7 @@ module fakeregfile_64x64 (
   logic [63:0] memory [64];
 
   // Stuck-at fault
-  // Off unless +sram_fault names part of this instance's path, so that a
+  // Off unless +sram_fault matches part of this instance's path, so that a
   // BIST run can show one failing macro. The faulty bit reads its stuck value.
   bit    fault_on;
   int    fault_word;
@@ -26,13 +26,38 @@ module fakeregfile_64x64 (
   string fault_target;
   string instance_path;
 
-  function automatic bit path_contains(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++) begin
+  function automatic int find_from(string path, string part, int start);
+    for (int i = start; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+        return i;
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  // A * in the pattern stands for any text, so that one pattern names the
+  // macro in the RTL and in a flattened netlist, whose instance names differ.
+  function automatic bit path_contains(string path, string pattern);
+    int    position;
+    int    piece_start;
+    int    found;
+    string piece;
+    position    = 0;
+    piece_start = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        piece = i > piece_start ? pattern.substr(piece_start, i - 1) : "";
+        if (piece.len() > 0) begin
+          found = find_from(path, piece, position);
+          if (found < 0) begin
+            return 1'b0;
+          end
+          position = found + piece.len();
+        end
+        piece_start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin
