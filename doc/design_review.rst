@@ -9,9 +9,9 @@ Design review findings
 1 Findings
 ==========
 
-The plan was read against the block implementation specification by reviewers
-who had no part in it. Each finding below gives the failing case, its
-severity, the change made and the test or run that covers it. Runs are named
+The findings below came from a review of the plan against the block
+implementation specification. Each gives the failing case, its severity, the
+change made and the test or run that covers it. Runs are named
 by the testbench's plusargs (``test=workload`` and so on), and layout runs by
 their record in ``runs/``. The results of each are given in section 3.
 
@@ -82,7 +82,7 @@ S3     The read count counts a reader that followed         medium    Settled fr
 =========
 
 The result of each covering test or run is listed below, from the testbench
-at commit ``9f6bf5a`` and the layout runs named.
+at the frozen RTL (commit ``9f6bf5a``) and the layout runs named.
 
 =====  =========================================================================
 ID     Result
@@ -104,15 +104,16 @@ R7     ``test=review``: every isolated micro-op reaches select within the
 R8     ``test=review``: entries turned over every cycle by two chains. Loop 2
        has +53 ps at the partition's placement (run 05).
 R9     Scan shift simulation passed through all 24 chains of the routed
-       netlists with ``rst_n`` held inactive (run 07).
-R10    At the specification's condition the partition reads 0.30% against
-       0.6% and the top 1.39% against 2.4% (runs 06, 07). Sign-off's figure
-       at the workload with the SRAM Liberty's power is 0.121% in the
-       partition and 3.21% at the top, which is open.
-R11    The top routed with no global-route overflow (run 07). The floorplan
-       check holds pin sides and the corridor.
-R12    Flat timing of the routed levels: the wrap-around link has +176.6 ps
-       of setup and +258.4 ps of fast hold slack (run 07).
+       netlists with ``rst_n`` held inactive (runs 07 and 08).
+R10    At the specification's condition the partition reads 0.26% against
+       0.6% and the top 1.08% against 2.4% (run 08). Sign-off's figure at
+       the workload with the SRAM Liberty's power is 0.121% in the partition
+       and 2.10% at the top (run 08), after the top's M7 was doubled and its
+       queue SRAMs moved 35 um from the notch corner.
+R11    The top routed with no global-route overflow (runs 07 and 08). The
+       floorplan check holds pin sides and the corridor.
+R12    Flat timing of the routed levels: the wrap-around link has +211.8 ps
+       of setup and +251.9 ps of fast hold slack (run 08).
 S1     ``test=workload`` as R1, with 8-bit tags.
 S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
        writeback of an old producer leaves the new producer pending.

@@ -75,8 +75,21 @@ applied after a BIST run before functional traffic.
 5 Hand-off views
 ================
 
-``make`` builds each level's views into ``build/``: the routed database and
-DEF, the GDS with the partitions merged at the top, the netlist, the SPEF of
-each corner, the LEF abstract and the Liberty view of each corner, and the
-constraints of each mode from ``constraints/``. The SRAMs are black boxes in
-the GDS. None of these views is committed.
+``make`` (or ``make handoff`` once both levels are routed) gathers each
+level's views under ``build/handoff/LEVEL/``, as listed below. The SRAMs are
+black boxes in the GDS. None of these views is committed.
+
+=================================  ============================================
+File                               Content
+=================================  ============================================
+``LEVEL.gds``                      layout, the partitions merged at the top
+``LEVEL.v``                        final netlist
+``LEVEL.spef``                     extracted parasitics of the routed level
+``LEVEL.lef``                      abstract with pins and obstructions
+``LEVEL_slow.lib`` and so on       timing model at the slow, typical and fast
+                                   corners, one session a corner, from
+                                   constraints without driving cells
+``LEVEL_MODE.sdc``                 constraints of each mode, written out flat
+=================================  ============================================
+
+The chain order of each level is ``build/LEVEL/scan_chains.txt``.

@@ -578,14 +578,13 @@ means meet within half a buffer.
 15 Sizes
 ========
 
-The sizes below come from the first synthesis of both levels at
-``WINDOW_ENTRIES`` = 24 (run 05 in ``runs/``). They are fixed again at RTL
-freeze.
+The sizes below come from the synthesis of the frozen RTL (commit
+``9f6bf5a``) at ``WINDOW_ENTRIES`` = 24, in run 08 in ``runs/``.
 
 =============================  ==============  ==============  ==============
 Figure                         Partition       Top (own)       Plan
 =============================  ==============  ==============  ==============
-Synthesized cells              24,448          31,602          22,000, 15,000
+Synthesized cells              24,444          31,641          22,000, 15,000
 Registers                      3,401           5,036
 Cell area after synthesis      3,370 um2       4,225 um2
 SRAMs                          4 x 64x64       12 x 32x46
@@ -604,6 +603,17 @@ channels of 10.8 um and two end margins of 8.1 um wide, and one partition
 height, a south strip of 8.1 um and a corridor of 45 um tall, below the notch.
 With the notch at 35% of the width and 45% of the height this gives an L of
 481.2 by 237.1 um, 2.03:1, with the notch from x = 312.8 um and y = 130.4 um.
+
+Both outlines are fixed at RTL freeze as listed below.
+
+============  =====================  =============================  ============
+Level         Die                    Core                           Die area
+============  =====================  =============================  ============
+Partition     108.162 x 77.220 um    106.002 x 75.060 um            8,352 um2
+Top           481.248 x 237.060 um,  1.08 um inside the die         96,122 um2
+              notch from (312.822,
+              130.410)
+============  =====================  =============================  ============
 The corridor carries the group bus, the ring's wrap-around link and the
 relay, about 640 nets to ``u_cluster3`` on M4 and M6.
 

@@ -101,19 +101,20 @@ read, which adds the events of the cycle before the access.
 ======================
 
 Sign-off's coverage and mutant checks give the figures below, for the bench
-at commit ``9f6bf5a`` and again with the tests for the survivors added. A
-mutant that a proof shows to change no output is replaced by another draw.
+at commit ``9f6bf5a``, again with the tests for the survivors added, and at
+the top once more with the ``bist_fault`` runs (run 08). A mutant that a proof
+shows to change no output is replaced by another draw.
 
 ===========  ==========  ===========  ====================  ====================
 Level        Lines       Branches     Caught, all           Caught, control
 ===========  ==========  ===========  ====================  ====================
-winslow_iq   98.9%       94.7%        26, then 28 of 30     17, then 19 of 20
+winslow_iq   98.9%       94.7%        26, then 28 of 30     17, 19, then 20 of 20
 wiq_cluster  99.4%       99.0%        26, then 28 of 30     18, then 19 of 20
 ===========  ==========  ===========  ====================  ====================
 
-The added tests caught seven of the twelve survivors. Three remain at each
-level, and they change nothing that a port can show under stimulus that the
-specification allows:
+The added tests caught seven of the twelve survivors, and the ``bist_fault``
+runs one more at the top. The others change nothing that a port can show
+under stimulus that the specification allows:
 
 * ``wiq_steer_compare``, bit 2 of the in-group read count inverted. The
   mutated count is zero exactly when the true count is zero, and steering
@@ -122,11 +123,12 @@ specification allows:
 * ``wiq_tag_relay``, the relayed valid bits not reset. Each partition's own
   reset acts one edge after the relayed grants reach it and clears whatever
   they woke, for any reset length.
-* ``wiq_mbist``, the read enable inverted against ``running`` (at both
-  levels). The controller then compares nothing and sets done a cycle late.
-  With fault-free SRAM models the fail bits stay zero. The ``bist_fault``
-  runs, added since, expect a fail bit that such a controller cannot set. The
-  mutant check has not been run again with them.
+* ``wiq_mbist``, the read enable inverted against ``running``. The
+  controller then compares nothing and sets done a cycle late. With
+  fault-free SRAM models the fail bits stay zero, so it survived until the
+  ``bist_fault`` runs, which expect a fail bit that such a controller cannot
+  set. The top's mutant check of run 08 catches it (all 20 control mutants
+  caught).
 * ``wiq_dispatch_buffer``, two stuck row selects. Each fires only where the
   row already takes the right data, or needs seven micro-ops in the buffer as
   a group of five or six arrives, which the threshold and the pipeline's
