@@ -101,19 +101,19 @@ read, which adds the events of the cycle before the access.
 ======================
 
 Sign-off's coverage and mutant checks give the figures below, for the bench
-at commit ``9f6bf5a``, again with the tests for the survivors added, and at
-the top once more with the ``bist_fault`` runs (run 08). A mutant that a proof
+at commit ``9f6bf5a``, again with the tests for the survivors added, and once
+more at both levels with the ``bist_fault`` runs (run 08). A mutant that a proof
 shows to change no output is replaced by another draw.
 
 ===========  ==========  ===========  ====================  ====================
 Level        Lines       Branches     Caught, all           Caught, control
 ===========  ==========  ===========  ====================  ====================
 winslow_iq   98.9%       94.7%        26, then 28 of 30     17, 19, then 20 of 20
-wiq_cluster  99.4%       99.0%        26, then 28 of 30     18, then 19 of 20
+wiq_cluster  99.4%       99.0%        26, then 28 of 30     18, 19, then 20 of 20
 ===========  ==========  ===========  ====================  ====================
 
 The added tests caught seven of the twelve survivors, and the ``bist_fault``
-runs one more at the top. The others change nothing that a port can show
+runs one more at each level. The others change nothing that a port can show
 under stimulus that the specification allows:
 
 * ``wiq_steer_compare``, bit 2 of the in-group read count inverted. The
@@ -127,8 +127,8 @@ under stimulus that the specification allows:
   controller then compares nothing and sets done a cycle late. With
   fault-free SRAM models the fail bits stay zero, so it survived until the
   ``bist_fault`` runs, which expect a fail bit that such a controller cannot
-  set. The top's mutant check of run 08 catches it (all 20 control mutants
-  caught).
+  set. The mutant checks of run 08 catch it at both levels (all 20 control
+  mutants caught).
 * ``wiq_dispatch_buffer``, two stuck row selects. Each fires only where the
   row already takes the right data, or needs seven micro-ops in the buffer as
   a group of five or six arrives, which the threshold and the pipeline's

@@ -173,4 +173,9 @@ Before this run, the partition was run again with the testbench's new
 SRAM by its RTL path, which the flattened netlist renames, so no fault was
 armed. The SRAM models now take a wildcard, and the partition's runs name
 ``u_cluster0.*g_column[3]`` (commit ``a8ddc67``). The top's run was made
-before that change; its patterns have no wildcard and match as before.
+before that change; its patterns have no wildcard and match as before. The
+top's design, bench and netlist checks were run again on the final files
+(``signoff run --only design,bench,gatesim``): 14 of 14, 15 of 15 and 22 of
+22 items passed. The partition's whole run was then repeated on the final
+files (commit ``a8ddc67``) and gave SIGNOFF PASS again, with the same slack,
+IR and power figures and all 20 control mutants caught.

@@ -27,7 +27,7 @@ Run   Commit      Level        Stage             WNS       TNS        Hold WNS  
 05    439311a     winslow_iq   global placement  -42       -429       --        --        --     5,967      trial netlist placed
 06    832aebe     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS
 07    4073a95     winslow_iq   route, extracted  +49.6     0          +3.6      0         --     6,200      first whole sign-off
-08    fc4c1f8     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS again
+08    a8ddc67     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS again
 08    fc4c1f8     winslow_iq   sign-off          +33.8     0          +5.6      0         0      6,434      SIGNOFF PASS
 ====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
 
