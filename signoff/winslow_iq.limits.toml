@@ -73,3 +73,10 @@ min    = 6.0
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 2000
+
+# outline fixed at RTL freeze: the L's bounding box, 481.248 x 237.060 um,
+# built from four partitions at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 112900
+max    = 115200

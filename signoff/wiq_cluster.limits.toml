@@ -27,3 +27,11 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# ---------------------------------------------------------------- goals
+
+# outline fixed at RTL freeze: 108.162 x 77.220 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 8270
+max    = 8440
