@@ -315,10 +315,43 @@ counter-wrap: $(WRAP_BENCH)
 
 .PHONY: counter-wrap
 
+# ================================================================ L outline of the top's abstract
+
+ABSTRACT_CHECK_DIR = $(CHECKS_DIR)/abstract
+TOP_ABSTRACT_LEF  ?= $(CHECK_BUILD)/handoff/$(TOP)/$(TOP).lef
+
+define abstract_run
+	@mkdir -p $(ABSTRACT_CHECK_DIR)/$(1)
+	@test -f $(TOP_ABSTRACT_LEF) || { echo "FAIL  abstract  no $(TOP_ABSTRACT_LEF)"; exit 1; }
+	@LEVEL=$(TOP) CHECK_DIR=$(CHECK_SCRIPTS) ABSTRACT_LEF=$(TOP_ABSTRACT_LEF) OUT_DIR=$(ABSTRACT_CHECK_DIR)/$(1) \
+	  $(if $(2),FAULT=$(2)) $(LAYOUT) $(CHECK_SCRIPTS)/abstract_outline.tcl > $(ABSTRACT_CHECK_DIR)/$(1).log 2>&1; \
+	  $(call show_check,$(ABSTRACT_CHECK_DIR)/$(1).log)
+endef
+
+abstract-outline:
+	$(call abstract_run,check)
+
+# Each case edits the LEF's text before it is read back, and the check must
+# fail on the item that the case names.
+ABSTRACT_CASES = $(wildcard tests/cases/abstract_*.tcl)
+
+abstract-outline-cases:
+	@failed=0; for case in $(ABSTRACT_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory abstract-outline-run-case CASE=$$case NAME=$$name \
+	    > /dev/null 2>&1; \
+	  $(call expect_failure,$(ABSTRACT_CHECK_DIR)/$$name.log,$$case) || failed=1; \
+	done; exit $$failed
+
+abstract-outline-run-case:
+	$(call abstract_run,$(NAME),$(CASE))
+
+.PHONY: abstract-outline abstract-outline-cases abstract-outline-run-case
+
 # ================================================================ all checks
 
-CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist counter-wrap
-CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases
+CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist counter-wrap abstract-outline
+CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases abstract-outline-cases
 
 checks:
 	@passed=0; failed=0; for check in $(CHECKS); do \

@@ -41,13 +41,14 @@ proc on_track {layer axis value} {
 # Lays the named ports along an edge segment from (x0 y0) to (x1 y1), in the
 # order given, each at the centre of its share. Each pin reaches into the die
 # from the edge towards the side named by inward, so that inner edges of a
-# polygon die take pins too.
-proc lay_pins_along {names layer x0 y0 x1 y1 inward} {
+# polygon die take pins too, and may stop short of the edge by setback.
+proc lay_pins_along {names layer x0 y0 x1 y1 inward {setback 0}} {
   set width  [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   set length 0.2
   set size   [expr {$inward in {north south} ? [list $width $length] : [list $length $width]}]
-  set shift  [dict get [list north [list 0 [expr {$length / 2}]] south [list 0 [expr {-$length / 2}]] \
-                             east  [list [expr {$length / 2}] 0] west  [list [expr {-$length / 2}] 0]] $inward]
+  set depth  [expr {$length / 2 + $setback}]
+  set shift  [dict get [list north [list 0 $depth] south [list 0 [expr {-$depth}]] \
+                             east  [list $depth 0] west  [list [expr {-$depth}] 0]] $inward]
   set count  [llength $names]
   set i 0
   foreach name $names {

@@ -43,13 +43,15 @@ judge partitions/corridor [expr {$notch_bottom - $partition_top >= $plan(corrido
 
 # ---------------------------------------------------------------- notch pins
 
-# The group's pins on the notch's inner edges, the clock at its inner corner
+# The group's pins along the notch's inner edges, the clock at its inner corner
 set misplaced {}
 set names [ports_with_prefix $plan(notch_pins)]
 foreach name $names {
   set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  set on_lower [expr {[um [$box yMax]] == $notch_bottom && [um [$box xMin]] >= $notch_west}]
-  set on_west  [expr {[um [$box xMax]] == $notch_west && [um [$box yMin]] >= $notch_bottom}]
+  set on_lower [expr {abs([um [$box yMax]] + $plan(notch_pin_setback) - $notch_bottom) < 0.001 \
+                      && [um [$box xMin]] >= $notch_west}]
+  set on_west  [expr {abs([um [$box xMax]] + $plan(notch_pin_setback) - $notch_west) < 0.001 \
+                      && [um [$box yMin]] >= $notch_bottom}]
   if {!$on_lower && !$on_west} {
     lappend misplaced $name
   }

@@ -107,7 +107,7 @@ tapcell -distance 25 \
 # bit order, first west to east along the notch's lower edge, then south to
 # north along its west edge, each edge taking its share by length.
 lay_pins_along [list $plan(clock_pin)] $plan(pin_layer_ns) \
-  $notch_west $notch_bottom [expr {$notch_west + 2.0}] $notch_bottom south
+  $notch_west $notch_bottom [expr {$notch_west + 2.0}] $notch_bottom south $plan(notch_pin_setback)
 
 set group_pins [ports_with_prefix $plan(notch_pins)]
 set group_pins [lsort -dictionary $group_pins]
@@ -115,9 +115,9 @@ set lower_edge [expr {$die_width - $notch_west - 3.0}]
 set west_edge  [expr {$die_height - $notch_bottom - 3.0}]
 set lower_count [expr {round([llength $group_pins] * $lower_edge / ($lower_edge + $west_edge))}]
 lay_pins_along [lrange $group_pins 0 [expr {$lower_count - 1}]] $plan(pin_layer_ns) \
-  [expr {$notch_west + 2.0}] $notch_bottom [expr {$die_width - 1.0}] $notch_bottom south
+  [expr {$notch_west + 2.0}] $notch_bottom [expr {$die_width - 1.0}] $notch_bottom south $plan(notch_pin_setback)
 lay_pins_along [lrange $group_pins $lower_count end] $plan(pin_layer_ew) \
-  $notch_west [expr {$notch_bottom + 2.0}] $notch_west [expr {$die_height - 1.0}] west
+  $notch_west [expr {$notch_bottom + 2.0}] $notch_west [expr {$die_height - 1.0}] west $plan(notch_pin_setback)
 
 foreach {edge begin end prefixes} $plan(pins) {
   set span [expr {$edge in {north south} ? $die_width : $die_height}]

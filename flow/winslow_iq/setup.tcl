@@ -60,6 +60,10 @@ set plan(pins) {
 set plan(notch_pins)      {dec_valid dec_ready dec_slot_valid dec_uop}
 set plan(clock_pin)       clk
 
+# The router takes the notch as a wide obstruction, so a pin there keeps the
+# wide-metal spacing of 72 nm from its edge. Pins stop two track pitches short.
+set plan(notch_pin_setback) 0.096
+
 # ---------------------------------------------------------------- power
 
 # Bump sites stand 50 um apart over the whole L, VDD and VSS alternating in
