@@ -200,11 +200,6 @@ previous_route          = global_route
 previous_eco            = route
 previous_final          = eco
 
-# The ECO round reads the parasitics of the last sign-off run where they
-# exist, and extracts its own otherwise.
-SIGNOFF_OUT     ?= build/signoff
-eco_environment  = PARASITICS_DIR=$(SIGNOFF_OUT)/$(PARTITION)/parasitics
-
 # Detailed routing alone takes more threads.
 ROUTE_THREADS ?= 8
 $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(PARTITION)/route.def: THREADS = $(ROUTE_THREADS)
@@ -216,7 +211,7 @@ $(BUILD)/$(PARTITION)/stamps/$(1).sha: $(BUILD)/$(PARTITION)/$(previous_$(1)).od
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
 $(BUILD)/$(PARTITION)/$(1).odb $(BUILD)/$(PARTITION)/$(1).def &: $(BUILD)/$(PARTITION)/stamps/$(1).sha
-	$$(call run_layout,$(PARTITION),$(1),$($(1)_environment))
+	$$(call run_layout,$(PARTITION),$(1))
 
 $(PARTITION)-$(1): $(BUILD)/$(PARTITION)/$(1).odb
 	$$(call scan_log,$(BUILD)/$(PARTITION)/logs/$(1).log)
@@ -296,7 +291,7 @@ $(BUILD)/$(TOP)/stamps/$(1).sha: $(BUILD)/$(TOP)/$(previous_$(1)).odb flow/$(TOP
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
 $(BUILD)/$(TOP)/$(1).odb $(BUILD)/$(TOP)/$(1).def &: $(BUILD)/$(TOP)/stamps/$(1).sha
-	$$(call run_layout,$(TOP),$(1),$(top_$(1)_environment))
+	$$(call run_layout,$(TOP),$(1))
 
 $(TOP)-$(1): $(BUILD)/$(TOP)/$(1).odb
 	$$(call scan_log,$(BUILD)/$(TOP)/logs/$(1).log)
@@ -335,8 +330,8 @@ $(TOP)-routed: $(TOP_FINAL).def $(TOP_FINAL).gds $(TOP_FINAL).spef
 
 # ---------------------------------------------------------------- hand-off views
 
-# Each level's GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of
-# each mode, written out flat. The top's views, like the partition's, come a
+# Each level's routed database and DEF, GDS, LEF, Liberty at each corner,
+# netlist, SPEF and the SDC of each mode, written out flat. The top's views, like the partition's, come a
 # corner a session from constraints without driving cells.
 HANDOFF_DIR   = $(BUILD)/handoff
 MODES         = func shift capture mbist
@@ -374,9 +369,9 @@ $(call handoff_name,$(1),$(2)): $(2)
 	cp $$< $$@
 endef
 
-PARTITION_HANDOFF = $(FINAL).gds $(FINAL).v $(FINAL).spef $(ABSTRACT_LEF) \
+PARTITION_HANDOFF = $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(FINAL).spef $(ABSTRACT_LEF) \
                     $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
-TOP_HANDOFF       = $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef
+TOP_HANDOFF       = $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef
 $(foreach file,$(PARTITION_HANDOFF),$(eval $(call handoff_copy,$(PARTITION),$(file))))
 $(foreach file,$(TOP_HANDOFF),$(eval $(call handoff_copy,$(TOP),$(file))))
 
@@ -451,7 +446,7 @@ README_STAGE ?= final
 
 readme-image: $(BUILD)/$(TOP)/$(README_STAGE).def flow/common/picture.tcl
 	@mkdir -p $(dir $(README_IMAGE)) $(BUILD)/$(TOP)/logs
-	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=720 MACRO_LEFS="$(macro_lefs_$(TOP))" \
+	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=1000 OVERVIEW=1 MACRO_LEFS="$(macro_lefs_$(TOP))" \
 	  $(PICTURE) -log $(BUILD)/$(TOP)/logs/readme_picture.log flow/common/picture.tcl > /dev/null 2>&1
 
 .PHONY: readme-image
@@ -478,14 +473,22 @@ power-sources: $(BUILD)/$(TOP)/pdn.odb
 # ---------------------------------------------------------------- sign-off
 
 # Both levels from a clean checkout to GDS, sign-off of the partition and then
-# the top, which reads the partition's run, and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# the top, which reads the partition's run, and the project's own checks,
+# which read only the build and run beside the top's sign-off. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 12
+OWN_LOG       = $(BUILD)/checks/own.log
+
 signoff: all
-	@failed=0; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) || failed=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
-	$(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || failed=1; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
+	@mkdir -p $(dir $(OWN_LOG)); failed=0; \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	( status=0; \
+	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	wait $$own || failed=1; \
+	echo "---- own checks: $(OWN_LOG)"; cat $(OWN_LOG); \
 	test $$failed -eq 0
 
 .PHONY: signoff

@@ -2,35 +2,45 @@
 # ci.mk  Checks of every landing
 # -----------------------------------------------------------------------------
 
-# Each step is a target of its own. A failing step fails the run, and the
-# steps after it still run and are counted.
-
 include tools/equivalence.mk
 
 SIGNOFF     ?= signoff
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-# The function steps run alone, so sign-off may use most of the machine.
-SIGNOFF_JOBS ?= 12
-CI_SIGNOFF   = $(BUILD)/signoff-ci
+# The steps run in four streams side by side, each stream's steps in order,
+# and share the machine's cores: sign-off's jobs in the two function streams
+# and the layout tool's threads in the partition's stream.
+TOP_FUNCTION_JOBS       ?= 6
+PARTITION_FUNCTION_JOBS ?= 4
+CI_SIGNOFF = $(BUILD)/signoff-ci
+CI_LOGS    = $(BUILD)/ci/logs
 
-CI_STEPS = lock \
-           function-$(TOP) function-$(PARTITION) \
-           flow-$(PARTITION) equivalence-$(PARTITION) \
-           plan-$(PARTITION) scan-$(PARTITION) \
-           early-$(PARTITION) early-$(TOP)
+CI_STREAMS = "function-$(TOP)" \
+             "function-$(PARTITION)" \
+             "flow-$(PARTITION) equivalence-$(PARTITION) plan-$(PARTITION) scan-$(PARTITION) early-$(PARTITION)" \
+             "early-$(TOP)"
+CI_STEPS = lock $(foreach stream,$(CI_STREAMS),$(subst ",,$(stream)))
 
+# Each step is a target of its own. A failing step fails the run, and the
+# steps after it still run and are counted. Logs are shown in step order.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*; start=$$(date +%s); \
+	run_step() { \
+	  if $(MAKE) --no-print-directory ci-$$1 > $(CI_LOGS)/$$1.log 2>&1; then echo passed > $(CI_LOGS)/$$1.status; \
+	  else echo FAILED > $(CI_LOGS)/$$1.status; fi; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$1.time; }; \
+	run_step lock; \
+	for stream in $(CI_STREAMS); do \
+	  ( for step in $$stream; do run_step $$step; done ) & \
+	done; wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "---- $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    passed=$$((passed + 1)); echo "---- $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "---- $$step FAILED"; \
-	  fi; \
+	  echo "---- $$step"; cat $(CI_LOGS)/$$step.log; \
+	  status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo FAILED); \
+	  echo "---- $$step $$status, done at $$(cat $(CI_LOGS)/$$step.time 2>/dev/null)"; \
+	  if [ "$$status" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	mkdir -p $(BUILD)/ci; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
@@ -42,10 +52,11 @@ ci-lock:
 # ---------------------------------------------------------------- bench
 
 ci-function-$(TOP):
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_SIGNOFF)-$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION) -j $(TOP_FUNCTION_JOBS) --out $(CI_SIGNOFF)-$(TOP)
 
 ci-function-$(PARTITION):
-	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_SIGNOFF)-$(PARTITION)
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(PARTITION_FUNCTION_JOBS) \
+	  --out $(CI_SIGNOFF)-$(PARTITION)
 
 # ---------------------------------------------------------------- partition flow
 

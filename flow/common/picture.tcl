@@ -18,6 +18,22 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# An overview drops the signal wires too and shows no layer above M1, so that
+# partitions and SRAMs stand out.
+set options {}
+if {[info exists ::env(OVERVIEW)] && $::env(OVERVIEW)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ne "M1"} {
+      lappend options -display_option [list Layers/[$layer getName] false]
+    }
+  }
+}
+
 # Cells smaller than a pixel are not drawn, so a row must take one at least,
 # unless a small overview is asked for by its width in pixels.
 set die [[ord::get_db_block] getDieArea]
@@ -27,4 +43,4 @@ if {[info exists ::env(PIXELS)]} {
 } else {
   set resolution [expr {min($width_um / 1600.0, 0.25)}]
 }
-save_image -resolution $resolution $::env(IMAGE)
+save_image -resolution $resolution {*}$options $::env(IMAGE)

@@ -8,24 +8,9 @@ open_clocked_stage route $plan(repair_corners)
 
 # ---------------------------------------------------------------- parasitics
 
-# Sign-off's extraction of its last run is read where there is one for each
-# corner, and the routed wires are extracted here otherwise.
-set spef_files {}
-foreach {corner name} $plan(signoff_spef) {
-  set path $::env(PARASITICS_DIR)/$name.spef
-  if {[file exists $path] && [file mtime $path] > [file mtime $::env(BUILD_DIR)/route.odb]} {
-    dict set spef_files $corner $path
-  }
-}
-if {[dict size $spef_files] == [llength $plan(repair_corners)]} {
-  dict for {corner path} $spef_files {
-    read_spef -corner $corner $path
-  }
-  puts "eco: parasitics of sign-off, [dict values $spef_files]"
-} else {
-  extract_for_timing $::env(BUILD_DIR)/route.spef
-  puts "eco: parasitics extracted from the routed database"
-}
+# The round reads its own extraction of the routed wires, so that make gives
+# the same database whether or not sign-off has run.
+extract_for_timing $::env(BUILD_DIR)/route.spef
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]

@@ -95,9 +95,7 @@ set plan(fillers)            {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_AS
 
 # ---------------------------------------------------------------- ECO
 
-# Sign-off's parasitics files by repair corner, and the slack that an ECO
-# round aims for beyond zero.
-set plan(signoff_spef)       {slow SS fast FF}
+# Slack that an ECO round aims for beyond zero
 set plan(eco_setup_margin)   2
 set plan(eco_hold_margin)    2
 
