@@ -424,6 +424,7 @@ include mk/ci.mk
 # ---------------------------------------------------------------- own checks
 
 include mk/checks.mk
+include mk/failbits.mk
 
 # ---------------------------------------------------------------- named paths
 
@@ -485,6 +486,7 @@ signoff: all
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed=1; \
 	wait $$own || failed=1; \

@@ -70,7 +70,8 @@ Run               Checks
                   clear, done within 2,000 cycles, and the fail bits read zero
                   in mid-run. The top faults queue SRAM 7 (bank 3, upper half)
                   and payload SRAM 21 (partition 2, column 1), the partition's
-                  bench payload SRAM 15 (partition 0, column 3)
+                  bench payload SRAM 15 (partition 0, column 3). Every SRAM is
+                  faulted in turn by ``make fail-bits`` (section 3)
 ``flush``         flush with every stage occupied, two flushes in a row, reuse
                   of the discarded tags, occupancy back to zero
 ``resets``        ``rst_n`` and ``trst_n`` each alone in mid-traffic and during
@@ -97,7 +98,83 @@ seven counters near the top, counts it across through its event inputs and
 reads it through the handshake. It checks the wrap of the counter and of the
 read, which adds the events of the cycle before the access.
 
-3 Coverage and mutants
+3 MBIST fail bits
+=================
+
+``make fail-bits`` runs ``test=bist_fault`` once for every SRAM, with a stuck
+bit armed in that SRAM's model alone. A run passes when the MBIST register
+reads done with exactly that SRAM's fail bit set and the other 27 clear, when
+exactly one model reports the fault at the instance and cell that the run
+named, and when the bench passes. The expected bit of every SRAM is taken from
+``tests/fail_bits.txt``, which follows the block specification (section 12.1)
+and not the RTL, so a swapped bit fails. Even bits are faulted at word 0, data
+bit 0, stuck at 1, and odd bits at the last word and the top data bit, stuck
+at 0, so that both ends of each SRAM's share of the read bus are used.
+
+Every SRAM runs on the benches below. The netlists are the final ones of both
+levels under ``CHECK_BUILD``, read with the kit's cell models and without
+timing, as in ``make bist``. Any other stage fails the target.
+
+=================  ============================================================  ====
+Bench              Design under test                                             Runs
+=================  ============================================================  ====
+RTL                RTL of both levels                                            28
+Top netlist        final netlists of the top and of the partition                28
+Partition netlist  the top's RTL with the partition's final netlist in all four  16
+                   copies
+=================  ============================================================  ====
+
+The partition's own bench is the top's testbench, which holds the partition
+in all four copies and reads all 28 fail bits through the top's TAP. The
+partition's netlist holds only its four payload SRAMs, so its runs cover bits
+12 to 27. The queue SRAMs are RTL there and are covered by the RTL runs.
+
+The results at commit ``e3f2d6c`` are listed below. All 72 runs passed. The
+target runs six simulations at once, each on one thread, and took 49 s and
+61 s of wall time in two runs.
+
+=================================================  ===  ====  ===========  =================
+SRAM instance                                      Bit  RTL   Top netlist  Partition netlist
+=================================================  ===  ====  ===========  =================
+u_queue.g_bank[0].u_sram.u_memory                  0    pass  pass         not run
+u_queue.g_bank[1].u_sram.u_memory                  1    pass  pass         not run
+u_queue.g_bank[2].u_sram.u_memory                  2    pass  pass         not run
+u_queue.g_bank[3].u_sram.u_memory                  3    pass  pass         not run
+u_queue.g_bank[4].u_sram.u_memory                  4    pass  pass         not run
+u_queue.g_bank[5].u_sram.u_memory                  5    pass  pass         not run
+u_queue.g_bank[6].u_sram.u_memory                  6    pass  pass         not run
+u_queue.g_bank[7].u_sram.u_memory                  7    pass  pass         not run
+u_queue.g_bank[8].u_sram.u_memory                  8    pass  pass         not run
+u_queue.g_bank[9].u_sram.u_memory                  9    pass  pass         not run
+u_queue.g_bank[10].u_sram.u_memory                 10   pass  pass         not run
+u_queue.g_bank[11].u_sram.u_memory                 11   pass  pass         not run
+u_cluster0.u_issue.g_column[0].u_payload.u_memory  12   pass  pass         pass
+u_cluster0.u_issue.g_column[1].u_payload.u_memory  13   pass  pass         pass
+u_cluster0.u_issue.g_column[2].u_payload.u_memory  14   pass  pass         pass
+u_cluster0.u_issue.g_column[3].u_payload.u_memory  15   pass  pass         pass
+u_cluster1.u_issue.g_column[0].u_payload.u_memory  16   pass  pass         pass
+u_cluster1.u_issue.g_column[1].u_payload.u_memory  17   pass  pass         pass
+u_cluster1.u_issue.g_column[2].u_payload.u_memory  18   pass  pass         pass
+u_cluster1.u_issue.g_column[3].u_payload.u_memory  19   pass  pass         pass
+u_cluster2.u_issue.g_column[0].u_payload.u_memory  20   pass  pass         pass
+u_cluster2.u_issue.g_column[1].u_payload.u_memory  21   pass  pass         pass
+u_cluster2.u_issue.g_column[2].u_payload.u_memory  22   pass  pass         pass
+u_cluster2.u_issue.g_column[3].u_payload.u_memory  23   pass  pass         pass
+u_cluster3.u_issue.g_column[0].u_payload.u_memory  24   pass  pass         pass
+u_cluster3.u_issue.g_column[1].u_payload.u_memory  25   pass  pass         pass
+u_cluster3.u_issue.g_column[2].u_payload.u_memory  26   pass  pass         pass
+u_cluster3.u_issue.g_column[3].u_payload.u_memory  27   pass  pass         pass
+=================================================  ===  ====  ===========  =================
+
+The target writes this table to ``build/checks/fail_bits/fail_bits.txt`` and
+fails on a missed bit, a missing log, a bench failure or a result line that it
+cannot read. ``make fail-bits-cases`` runs the bad inputs in ``tests/cases``.
+One swaps the expected bits of bank 3's halves, so that the map disagrees
+with a correct design, and the other swaps partitions 1 and 2 in the top's fail
+bus, so that the RTL disagrees with a correct map. Both cases are caught, on
+bits 6 and 7 and on bits 16 to 23.
+
+4 Coverage and mutants
 ======================
 
 Sign-off's coverage and mutant checks give the figures below, for the bench
@@ -134,15 +211,15 @@ under stimulus that the specification allows:
   a group of five or six arrives, which the threshold and the pipeline's
   latency never allow.
 
-4 Known gaps
+5 Known gaps
 ============
 
 The following are not checked, or only in part:
 
 * Counter wrap at 2\ :sup:`32` at the block's ports. It is checked only in the
   unit bench, on counters loaded near the top (section 2).
-* The fail-bit mapping of the 25 SRAMs that no run faults. Any of them can be
-  checked with ``test=bist_fault`` and ``+sram_fault``.
+* The fail-bit runs of every SRAM (section 3) are outside CI and sign-off,
+  which fault three SRAMs. Each SRAM is faulted at one bit only.
 * The ``rp_ack`` latency of a request that is made during reset. The block
   specification says only that it is served after the reset ends, so the
   monitor does not time it.
