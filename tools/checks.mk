@@ -8,3 +8,6 @@ XCHECK_OPTIONS = --seed 1
 
 # The BIST run on the netlists starts from unknown registers too.
 BIST_OPTIONS   = --seed 1
+
+# The fail-bit runs go six at once, so each also builds on one thread.
+FAIL_BITS_OPTIONS = --build-threads 1
