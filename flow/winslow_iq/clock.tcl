@@ -101,11 +101,12 @@ proc register_latency {} {
 
 # ---------------------------------------------------------------- register trees
 
-# The tree builder would gather the partitions and the queue SRAMs on one
-# macro tree, clocked apart from the registers. The partitions' clock pins
-# move to the trunk below, and each SRAM's clock pins leave their wrapper's
-# clock gate for the build and return to it after, so that the SRAMs follow
-# the register tree through the gate.
+# The tree builder would gather the partitions on a macro tree, clocked
+# apart from the registers, so their clock pins move to the trunk below. The
+# queue SRAMs stay on their wrappers' clock gates through the build, which
+# then balances each gate with the SRAM behind it, as it does the registers'
+# gates. Gates hung higher on the tree after the build loaded the buffers of
+# whole register branches and made them late.
 set clock_net [[$block findBTerm $plan(clock_port)] getNet]
 set partitions {}
 set memory_pins {}
@@ -118,7 +119,6 @@ foreach inst [$block getInsts] {
       set net [$iterm getNet]
       if {[[$iterm getMTerm] getName] in {rclk wclk} && $net ne "NULL"} {
         lappend memory_pins [list $iterm $net]
-        $iterm disconnect
       }
     }
   }
@@ -147,7 +147,7 @@ foreach inst $partitions {
   $iterm disconnect
   lappend partition_pins [pin_centre $iterm]
 }
-puts "clock: [llength $memory_pins] SRAM clock pins and [llength $partition_pins] partition clock pins off the tree build"
+puts "clock: [llength $partition_pins] partition clock pins off the tree build, [llength $memory_pins] SRAM clock pins behind their gates"
 
 clock_tree_synthesis \
   -root_buf   $plan(clock_root_buffer) \
@@ -155,44 +155,7 @@ clock_tree_synthesis \
   -apply_ndr  none \
   {*}[tree_options $plan(clock_max_skew)]
 
-foreach pin $memory_pins {
-  lassign $pin iterm net
-  $iterm connect $net
-}
 set register_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-
-# The tree reaches each SRAM's gate as it reaches a register, so the SRAM's
-# clock comes later by the gate's delay. Each gate's clock pin climbs the
-# tree, one buffer at a time, while that brings the SRAM closer to the mean
-# of the registers.
-proc iterm_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set register_mean [register_latency]
-set climbs 0
-foreach pin $memory_pins {
-  set iterm [lindex $pin 0]
-  set gate_clock [[[[$iterm getNet] getFirstOutput] getInst] findITerm CLK]
-  while {1} {
-    set driver [[$gate_clock getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    set stage [expr {[iterm_arrival $driver] - [iterm_arrival $input]}]
-    if {[iterm_arrival $iterm] - $register_mean <= $stage / 2} {
-      break
-    }
-    $gate_clock disconnect
-    $gate_clock connect [$input getNet]
-    estimate_parasitics -placement
-    incr climbs
-  }
-}
-puts "clock: SRAM clock gates moved up the register tree by $climbs buffers"
 
 # ---------------------------------------------------------------- partition trunk
 
@@ -267,7 +230,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The earlier side is delayed at its root, one buffer at a time, until the
-# two means lie within half a buffer's delay.
+# two means lie within half a buffer's delay. Routed, the trunk comes out
+# about 30 ps later than estimated here and the registers 10 to 17 ps, so the
+# register side stops short of the partitions rather than passing them, and
+# the ECO round adds a buffer where routing leaves a whole one missing.
 set balance [open $::env(BUILD_DIR)/reports/clock_balance.txt w]
 set delays 0
 while {1} {
@@ -276,7 +242,7 @@ while {1} {
   set gap [expr {$partition_mean - $register_mean}]
   puts $balance [format "partitions %.1f ps, registers %.1f ps, gap %.1f ps after %d delay buffers" \
     $partition_mean $register_mean $gap $delays]
-  if {$delays > 0 && abs($gap) <= $step / 2 || $delays >= $plan(clock_delay_limit)} {
+  if {$delays > 0 && ($gap >= 0 ? $gap < $step : -$gap <= $step / 2) || $delays >= $plan(clock_delay_limit)} {
     break
   }
   if {$gap > 0} {

@@ -192,6 +192,131 @@ if {$delays != 0} {
   puts [format "eco: partitions %.1f ps, registers %.1f ps after the delay buffers" $partition_mean $register_mean]
 }
 
+# ---------------------------------------------------------------- register skew
+
+# Routed, the arms of the register tree drift apart from the tree builder's
+# estimate, the west arm up to 18 ps later and the east up to 8 ps earlier.
+# Until the registers lie within the aim, the highest buffer above the
+# earliest register whose registers all lie early moves to the slower
+# threshold flavour, or else the highest above the latest register whose
+# registers all lie late moves to the faster one. The swap keeps the cell's
+# outline and pins, so no wire changes, and a swap that widens the skew is
+# taken back.
+set skew_limit 30.0
+set skew_aim   [expr {$skew_limit - 4.0}]
+
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Buffers of the register tree above a clock pin, lowest first
+proc tree_buffers_above {pin_name} {
+  set pin  [get_pins $pin_name]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set buffers {}
+  while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend buffers $inst
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+proc threshold_swap {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+proc arrival_range {arrivals} {
+  set values [dict values $arrivals]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set tried {}
+set swaps 0
+while {$swaps < 24} {
+  set arrivals [register_arrivals]
+  lassign [arrival_range $arrivals] low high
+  puts [format "eco: register skew %.1f ps, %.1f to %.1f ps, after %d threshold swaps" \
+    [expr {$high - $low}] $low $high $swaps]
+  if {$high - $low <= $skew_aim} {
+    break
+  }
+  set below [dict create]
+  foreach {pin arrival} $arrivals {
+    foreach inst [tree_buffers_above $pin] {
+      dict lappend below [$inst getName] $arrival
+    }
+    if {$arrival == $low} {
+      set earliest $pin
+    }
+    if {$arrival == $high} {
+      set latest $pin
+    }
+  }
+
+  set choice {}
+  foreach {pin direction} [list $earliest slower $latest faster] {
+    foreach inst [lreverse [tree_buffers_above $pin]] {
+      set name [$inst getName]
+      if {$name in $tried || [regexp {^clock_(trunk|leaf|delay)} $name]} {
+        continue
+      }
+      set spread [dict get $below $name]
+      if {$direction eq "slower" && [tcl::mathfunc::max {*}$spread] > $high - $skew_aim / 2
+          || $direction eq "faster" && [tcl::mathfunc::min {*}$spread] < $low + $skew_aim / 2} {
+        continue
+      }
+      set master [threshold_swap [[$inst getMaster] getName] $direction]
+      if {$master ne ""} {
+        set choice [list $inst $master]
+        break
+      }
+    }
+    if {$choice ne ""} {
+      break
+    }
+  }
+  if {$choice eq ""} {
+    break
+  }
+
+  lassign $choice inst master
+  set previous [[$inst getMaster] getName]
+  lappend tried [$inst getName]
+  replace_cell [$inst getName] $master
+  lassign [arrival_range [register_arrivals]] new_low new_high
+  if {$new_high - $new_low >= $high - $low} {
+    replace_cell [$inst getName] $previous
+    puts [format "eco: %s kept as %s, %s gave %.1f ps" [$inst getName] $previous $master [expr {$new_high - $new_low}]]
+  } else {
+    puts [format "eco: %s from %s to %s" [$inst getName] $previous $master]
+    incr swaps
+  }
+}
+
 # Derates again for the timing round
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -202,7 +327,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $h
 
 # ---------------------------------------------------------------- timing round
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < $plan(eco_hold_margin)} {
   global_route -start_incremental
   set before [cell_snapshot]
   if {$setup_slack < 0} {

@@ -142,6 +142,8 @@ set plan(fillers)            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_A
 
 # ---------------------------------------------------------------- ECO
 
-# Slack that an ECO round aims for beyond zero
+# Slack that an ECO round aims for beyond zero. Sign-off read the decode
+# inputs' fast-corner hold 2.6 ps below the flow's extraction in run 08, so
+# hold keeps more in hand.
 set plan(eco_setup_margin)   2
-set plan(eco_hold_margin)    2
+set plan(eco_hold_margin)    8
