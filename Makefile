@@ -331,8 +331,9 @@ $(TOP)-routed: $(TOP_FINAL).def $(TOP_FINAL).gds $(TOP_FINAL).spef
 # ---------------------------------------------------------------- hand-off views
 
 # Each level's routed database and DEF, GDS, LEF, Liberty at each corner,
-# netlist, SPEF and the SDC of each mode, written out flat. The top's views, like the partition's, come a
-# corner a session from constraints without driving cells.
+# netlist, SPEF, the SDC of each mode and the scan chain order. The top's
+# views, like the partition's, come a corner a session from constraints
+# without driving cells.
 HANDOFF_DIR   = $(BUILD)/handoff
 MODES         = func shift capture mbist
 TOP_VIEW_DIR  = $(HANDOFF_DIR)/$(TOP)
@@ -378,7 +379,8 @@ $(foreach file,$(TOP_HANDOFF),$(eval $(call handoff_copy,$(TOP),$(file))))
 handoff: $(foreach file,$(PARTITION_HANDOFF),$(call handoff_name,$(PARTITION),$(file))) \
          $(foreach file,$(TOP_HANDOFF),$(call handoff_name,$(TOP),$(file))) \
          $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(call top_view_lib,$(corner))) \
-         $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+         $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)) \
+         $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_chains.txt)
 
 .PHONY: handoff
 

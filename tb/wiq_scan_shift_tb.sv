@@ -105,6 +105,32 @@ module wiq_scan_shift_tb;
   int errors;
   int checked [TOP_CHAINS];
   int markers [TOP_CHAINS];
+  int peeked  [TOP_CHAINS];
+
+  // ---------------------------------------------------------------- elements
+
+  // Scan flops of the chain order file by chain, position and polarity
+  wiq_scan_peeks peeks ();
+
+  int position_bits;
+  int passes;
+
+  // A flop's address holds its chain and the Gray code of its position, so
+  // that the streams of the address passes change seldom. Each pass shifts
+  // one address bit into every flop, and a last pass shifts zeros, so that
+  // any two flops of the file, or one with the wrong polarity, read
+  // differently in at least one pass.
+  function automatic int address(int chain, int position);
+    return (chain << position_bits) | (position ^ (position >> 1));
+  endfunction
+
+  // Bit of the stream that reaches the flop at a position
+  function automatic logic stream(int chain, int position, int pass);
+    if (pass == passes - 1) begin
+      return 1'b0;
+    end
+    return logic'((address(chain, position) >> pass) & 1);
+  endfunction
 
   initial begin
     // Shift mode with the reset port inactive; the TAP stays in reset.
@@ -156,15 +182,59 @@ module wiq_scan_shift_tb;
       end
     end
 
+    // Elements: once longest cycles of a pass are shifted, the flop at
+    // position p holds the bit shifted in at cycle longest-p, complemented
+    // where its polarity is 1. It is read through QN while the clock is high.
+    begin
+      int   wrong;
+      int   chain;
+      int   position;
+      bit   polarity;
+      logic value;
+      logic expected;
+      position_bits = $clog2(longest + 1);
+      passes        = position_bits + $clog2(TOP_CHAINS) + 1;
+      for (int index = 0; index < peeks.COUNT; index++) begin
+        peeks.peek(index, chain, position, polarity, value);
+        peeked[chain]++;
+      end
+      wrong = 0;
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int cycle = 0; cycle < longest; cycle++) begin
+          @(negedge clk);
+          for (int chain = 0; chain < TOP_CHAINS; chain++) begin
+            scan_in[chain] = stream(chain, longest - cycle, pass);
+          end
+        end
+        @(posedge clk);
+        #1.0;
+        for (int index = 0; index < peeks.COUNT; index++) begin
+          peeks.peek(index, chain, position, polarity, value);
+          expected = ~(stream(chain, position, pass) ^ polarity);
+          if (value !== expected) begin
+            if (wrong < 20) begin
+              $display("pass %0d chain %0d position %0d: QN %b, expected %b", pass, chain, position, value,
+                       expected);
+            end
+            wrong++;
+          end
+        end
+      end
+      $display("elements  %0d scan flops of the chain order file, %0d passes, %0d wrong values", peeks.COUNT,
+               passes, wrong);
+      errors += wrong;
+    end
+
     for (int chain = 0; chain < TOP_CHAINS; chain++) begin
-      $display("chain %2d  length %4d  inverting %0d  checked %3d  marker %s", chain, length[chain],
-               inverting[chain], checked[chain], markers[chain] == 1 ? "seen" : "MISSED");
-      if (markers[chain] != 1) begin
+      $display("chain %2d  length %4d  inverting %0d  checked %3d  marker %s  peeked %4d", chain, length[chain],
+               inverting[chain], checked[chain], markers[chain] == 1 ? "seen" : "MISSED", peeked[chain]);
+      if (markers[chain] != 1 || peeked[chain] != length[chain]) begin
         errors++;
       end
     end
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d cycles", TOP_CHAINS, longest + TAIL);
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops in order, %0d cycles", TOP_CHAINS, peeks.COUNT,
+               longest + TAIL + passes * (longest + 1));
     end else begin
       $error("SCAN SHIFT FAIL: %0d mismatches", errors);
     end
