@@ -1,0 +1,355 @@
+.. ----------------------------------------------------------------------------
+.. test_mode.rst  Test modes, scan chains and memory BIST
+.. ----------------------------------------------------------------------------
+
+==========================
+Winslow-IQ test datasheet
+==========================
+
+1 Design
+========
+
+Winslow-IQ is tested by full scan on ``clk`` and by memory BIST. Every
+``clk`` flop of the top ``winslow_iq`` and of its four partitions
+``u_cluster0`` to ``u_cluster3`` is on one of 24 scan chains, except the
+two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
+controllers, one at the top and one in each partition, which are started and
+read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
+
+Figures marked run 08 are those of the signed-off databases as recorded in
+the run records. Figures marked run 09 were measured on the final databases
+and netlists of both levels.
+
+2 Test pins and modes
+=====================
+
+The test pins are listed below.
+
+===================  =========  ===================================================
+Pin                  Direction  Function
+===================  =========  ===================================================
+``clk``              input      core clock, also the shift and capture clock
+``rst_n``            input      reset of the ``clk`` domain, active low
+``scan_en``          input      selects the scan input of every scan flop
+``test_mode``        input      takes the logic's reset from ``rst_n`` past the
+                                synchronizer
+``scan_in[23:0]``    input      scan input of chain ``c`` at bit ``c``
+``scan_out[23:0]``   output     scan output of chain ``c`` at bit ``c``
+``tck``              input      TAP clock
+``trst_n``           input      TAP reset, active low, asynchronous
+``tms``              input      TAP mode select, sampled on the rising ``tck`` edge
+``tdi``              input      TAP data input, sampled on the rising ``tck`` edge
+``tdo``              output     TAP data output, changes on the falling ``tck`` edge
+===================  =========  ===================================================
+
+The four modes and the pin values in each are given below, from the block
+specification, section 13, and the mode constraints. Shift runs at 100 MHz
+and capture at 900 MHz.
+
+=============  ==================  ===================  ===================  ==================
+Pin            func                shift                capture              mbist
+=============  ==================  ===================  ===================  ==================
+``clk``        1.1111 ns, 900 MHz  10 ns, 100 MHz       1.1111 ns, 900 MHz   1.1111 ns, 900 MHz
+``tck``        20 ns, 50 MHz       20 ns, TAP in reset  20 ns, TAP in reset  20 ns, 50 MHz
+``scan_en``    0                   1                    0                    0
+``test_mode``  0                   1                    1                    0
+``rst_n``      functional reset    1                    set by the pattern   1 during the run
+``trst_n``     free                0                    0                    1
+BIST active    0                   free                 free                 1
+=============  ==================  ===================  ===================  ==================
+
+``tck`` is asynchronous to ``clk``. In func and mbist ``rst_n`` is asserted
+asynchronously and released through the two-flop synchronizer. In shift and
+capture ``test_mode`` takes the reset of the logic straight from ``rst_n``,
+which is then timed on ``clk`` with a 500 ps input delay. BIST active is the
+top controller's active register, which the func and mbist constraints hold
+at 0 and 1.
+
+3 Scan chains
+=============
+
+3.1 Chains
+----------
+
+There are 24 chains of 774 and 775 flops with 40 lockup latches (run 08).
+The final databases hold 18,590 scan flops on the chains, 4,986 in the top
+and 3,401 in each partition (run 09). Each partition has five segments of its
+own, and segment ``i`` of partition ``k`` runs in chain ``5k+i``. Chains 20
+to 23 stay in the top. The chains of the final databases are listed below
+(run 09).
+
+======  ===============  ================  ======  =========  =======  ===================
+Chain   Scan input       Scan output       Length  Inverting  Lockups  Partition segment
+======  ===============  ================  ======  =========  =======  ===================
+0-3     ``scan_in[c]``   ``scan_out[c]``   775     yes        2        ``u_cluster0``, 680
+4       ``scan_in[4]``   ``scan_out[4]``   775     yes        2        ``u_cluster0``, 681
+5-8     ``scan_in[c]``   ``scan_out[c]``   775     yes        2        ``u_cluster1``, 680
+9       ``scan_in[9]``   ``scan_out[9]``   775     yes        2        ``u_cluster1``, 681
+10-13   ``scan_in[c]``   ``scan_out[c]``   775     yes        2        ``u_cluster2``, 680
+14      ``scan_in[14]``  ``scan_out[14]``  774     no         2        ``u_cluster2``, 681
+15-18   ``scan_in[c]``   ``scan_out[c]``   774     no         2        ``u_cluster3``, 680
+19      ``scan_in[19]``  ``scan_out[19]``  774     no         2        ``u_cluster3``, 681
+20-23   ``scan_in[c]``   ``scan_out[c]``   774     no         0        none
+======  ===============  ================  ======  =========  =======  ===================
+
+The kit's scan flop (SDFH) has only an inverting output, so every flop
+inverts the bit. The chains of 775 flops invert and those of 774 do not
+(run 09). A chain of length ``L`` shows at ``scan_out`` the bit shifted in
+``L`` cycles earlier, complemented where the chain inverts. A bit is applied
+to ``scan_in`` before the rising ``clk`` edge that shifts it in.
+
+3.2 Lockup latches
+------------------
+
+A lockup latch stands wherever a chain enters or leaves a partition, beside
+the partition's pin, 40 in all (run 08). Each is open while ``clk`` is low and
+is clocked from the clock port without inversion, so a bit launched at a
+rising edge is held until the next falling edge, half a period after either
+clock tree captures. Placement puts DLLx1 cells. Timing repair resized some
+of them, and the final top holds 29 DLLx1, 8 DLLx2 and 3 DLLx3 (run 09). A
+lockup latch adds no shift cycle. No lockup is placed between clock branches
+inside a level, which share one tree.
+
+3.3 Chain order file
+--------------------
+
+The order of every chain is written from the final database of each level
+by ``make handoff``, or alone by ``make chain-order SCAN_STAGE=final``. The
+files are listed below.
+
+====================================================  ============================================
+File                                                  Content
+====================================================  ============================================
+``build/handoff/winslow_iq/winslow_iq_chains.txt``    the 24 chains of the chip, partition flops
+                                                      under their full names
+``build/handoff/wiq_cluster/wiq_cluster_chains.txt``  the partition's five segments, from its own
+                                                      final database
+====================================================  ============================================
+
+Each chain starts with a header line and ends with ``end``. The lines between
+list every flop and lockup latch in shift order from the scan input, as
+below.
+
+=================================================  ==============================================
+Line                                               Meaning
+=================================================  ==============================================
+``chain C scan_in[C] scan_out[C] length L``        chain ``C``, its ports, ``L`` flops, and 1 where
+``inverting I``                                    ``scan_out`` shows the complement
+``flop P Q NAME``                                  flop at position ``P``, counted from 1 at the
+                                                   scan input, with polarity ``Q``
+``lockup - Q NAME``                                lockup latch, with polarity ``Q``
+=================================================  ==============================================
+
+The polarity is 1 where the scan data input of the cell (SI of a flop, D of a
+latch) sees the complement of the bit shifted in at ``scan_in``. After ``n`` shift cycles the flop at position
+``P`` holds bit ``n-P`` of the shifted stream, complemented where its
+polarity is 1. A flop in a partition is named ``u_clusterK/NAME``, with
+``NAME`` as in the partition's netlist, for example
+``u_cluster0/u_window.g_entry[17].u_entry.header[4]$_DFF_P_``.
+
+The writer fails, and writes no file, where a chain does not run from
+``scan_in[c]`` to ``scan_out[c]``, where its length, inversion or order
+differs from the chain view of placement, or where a partition segment
+differs from the partition's own file. The shift simulation on the final
+netlists takes the lengths and inversions from this file. It then shifts
+16 patterns, one for each bit of a flop's chain and Gray-coded position and
+one of zeros, and reads each of the 18,590 flops back at the position and
+polarity that the file gives. Any two flops of the file, or a flop with the
+wrong polarity, read differently in at least one pattern (run 09).
+
+4 Clock gates in test
+=====================
+
+Every clock gate is a kit ICG cell whose test enable is driven by
+``scan_en`` or ``test_mode``, at each level. Every gate is therefore open in
+shift and capture, and follows its enable in func and mbist. The top holds
+93 clock gates and each partition 47 (run 09). Of the top's, 24 are the
+ICGx4 cells that clock the read and write ports of the 12 queue SRAMs. Each
+partition gates the ports of its four payload SRAMs in the same way.
+
+The SRAMs are not on the chains. Their port clocks run in shift and capture,
+with the read and write enables that the logic gives, so their contents are
+not set by the chains.
+
+5 What is not scanned
+=====================
+
+The flops off the chains are listed below (run 09). No partition flop is off
+the chains.
+
+=========================  =====  ============================================
+Block                      Flops  Reason
+=========================  =====  ============================================
+TAP, ``u_tap``             48     clocked by ``tck`` and reset by ``trst_n``,
+                                  while every chain shifts on ``clk``. It stays
+                                  in reset through shift and capture.
+Reset synchronizer,        2      reset asynchronously by ``rst_n``, and
+``u_reset_sync``                  bypassed in ``test_mode``, so nothing that
+                                  capture sees depends on it
+=========================  =====  ============================================
+
+The TAP's 48 flops include its own two-flop synchronizer of BIST done. The
+two synchronizers on ``clk``, of the register-port request and of the BIST
+start level, are scanned, and neither ends a chain.
+
+6 Constraints for pattern generation
+====================================
+
+Patterns must hold the conditions below. The shift simulation holds those
+of shift.
+
+* ``test_mode`` is 1 in shift and capture, and ``scan_en`` is 1 in shift and
+  0 in capture.
+* ``rst_n`` is held high (inactive) during shift. In capture it acts as a
+  synchronous reset of the logic and can be driven by the pattern.
+* ``trst_n`` is held low in shift and capture. The TAP then stays in reset
+  whatever ``tck`` does, and holds the BIST start level, which enters the
+  scanned start synchronizer, and ``tdo`` at 0.
+* ``clk`` shifts at 10 ns. The scan inputs have a 2 ns input delay and the
+  scan outputs a 2 ns output delay on ``clk`` in shift.
+* Capture pulses ``clk`` at 1.1111 ns. Every other port keeps its functional
+  budget, and the scan ports take a 500 ps delay.
+* The SRAM read data is unknown to the pattern, because the SRAMs are
+  clocked during shift (section 4).
+* BIST active is free in shift and capture. Its register is on a chain and
+  is loaded by the pattern like any other flop.
+
+7 TAP
+=====
+
+7.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz, with ``trst_n`` as its
+asynchronous reset. The instruction register is 4 bits and captures
+``0001``. Its codes are listed below.
+
+===========  ======  ============================================================
+Instruction  Code    Data register
+===========  ======  ============================================================
+IDCODE       0001    32 bits, ``0x15751001``, selected after reset
+MBIST        1000    29 bits, captures ``{fail[27:0], done}``, bit 0 updates the
+                     start bit
+BYPASS       1111    1 bit, captures 0. Every other code selects it too.
+===========  ======  ============================================================
+
+Registers shift from ``tdi`` toward bit 0, which is the bit on ``tdo``. The
+instruction and the start bit are updated on the falling ``tck`` edge in
+Update-IR and Update-DR. ``tdo`` is 0 outside Shift-IR and Shift-DR, since
+the block has no output enable pin.
+
+7.2 MBIST data register
+-----------------------
+
+The MBIST register's bits are given below.
+
+=========  ======================  ==============================================
+Bit        Captured                Updated
+=========  ======================  ==============================================
+0          ``done``                start bit of BIST
+1 to 28    ``fail[0]`` to          not used
+           ``fail[27]``
+=========  ======================  ==============================================
+
+Done is the top's done flop, synchronized into ``tck`` by two flops, and is
+high when all five controllers have finished. The fail bits are 1 for a
+failing SRAM. They are captured only while the synchronized done is high and
+read zero otherwise.
+
+Every update of the MBIST register writes the start bit from bit 0. A test
+program must shift all 29 bits, with the start value that it wants in bit 0.
+A poll that shifts fewer bits writes the start bit from a captured fail bit.
+A one-bit poll writes it from ``fail[0]``, and a failing queue SRAM 0 then
+restarts BIST and clears the result (block specification, section 12.1).
+
+8 BIST procedure
+================
+
+BIST runs in mode mbist with the block idle, because groups in flight are
+lost. While BIST is active the block takes no group (``dec_ready`` low) and
+shows no issue (``iss_valid`` low). The steps are listed below, with the
+``tck`` cycles of each as counted from Run-Test/Idle.
+
+====  ================================================  ==========  =============================
+Step  Action                                            tck cycles  clk cycles
+====  ================================================  ==========  =============================
+1     reset the TAP, ``trst_n`` low and then high with  1 or more   none
+      ``tms`` high, then ``tms`` low to Run-Test/Idle
+2     load MBIST: ``tms`` 1, 1, 0, 0, then ``1000``     10          none
+      from its bit 0 with ``tms`` high on the last
+      bit, then ``tms`` 1, 0
+3     write the start bit 0: ``tms`` 1, 0, 0, then 29   34          none
+      bits with bit 0 at 0, ``tms`` high on the last,
+      then ``tms`` 1, 0
+4     write the start bit 1 in the same way             34          3 to the start pulse
+5     wait in Run-Test/Idle                             at least    about 650 for a full pass
+                                                        112         (block specification,
+                                                                    section 12.2), limit 2,000
+6     read: 29 bits with bit 0 at 1, then check bit 0   34          none
+      for done and bits 1 to 28 for the fail bits
+7     apply ``rst_n`` before functional traffic         none        6 in the bench
+====  ================================================  ==========  =============================
+
+Step 3 is needed because a start bit still set in the TAP does not start a
+new run. The start bit is written on the falling ``tck`` edge of Update-DR
+and crosses into ``clk`` through a two-flop synchronizer. Its rising edge
+gives a start pulse on the third ``clk`` edge, which starts the top's
+controller, and each partition registers the pulse once more, so that its
+controller starts a cycle later. A pass writes and reads the 64-word payload
+SRAMs in 640 ``clk`` cycles and the 32-word queue SRAMs in 320. The 112
+``tck`` cycles of step 5 cover the limit of 2,000 ``clk`` cycles at 900 MHz.
+Done crosses into ``tck`` through a two-flop synchronizer, within the three
+``tck`` edges that step 6 takes from Run-Test/Idle to its capture. The bench
+measured 692 ``clk`` cycles from the update of the start bit to the first
+capture that shows done, polling as it went (run 08). Step 6 can be repeated
+as a poll, each time with all 29 bits.
+
+After a run the SRAMs hold zeros, and the BIST active register stays set,
+holding ``dec_ready`` low, until ``rst_n``. The result must be read before
+``rst_n``, since ``rst_n`` clears done and the fail bits. ``trst_n`` alone
+clears neither, and does not stop a run. The bench applies ``rst_n`` for 6
+``clk`` cycles after a run and then checks functional traffic (step 7).
+
+9 Fail-bit map
+==============
+
+The fail bits map to the 28 SRAMs as below, from the block specification,
+section 12.1, and the RTL. Queue bank ``b`` holds slot ``b`` of each queued
+group, its lower half (bits 45:0) in queue SRAM ``2b`` and its upper half
+(bits 91:46) in queue SRAM ``2b+1``. Payload SRAM ``j`` of a partition holds
+its window column ``j``. Fail bit ``i`` is bit ``i+1`` of the MBIST register.
+Instance names are those of the final netlists, with a partition's under
+``u_clusterK/``.
+
+====  ===  =====================================================  =====================  =====================
+Fail  Bit  SRAM instance                                          Content                Shown by
+====  ===  =====================================================  =====================  =====================
+0     1    ``u_queue.g_bank[0].u_sram.u_memory``                  bank 0, lower half     fail-bit runs, run 09
+1     2    ``u_queue.g_bank[1].u_sram.u_memory``                  bank 0, upper half     fail-bit runs, run 09
+2     3    ``u_queue.g_bank[2].u_sram.u_memory``                  bank 1, lower half     fail-bit runs, run 09
+3     4    ``u_queue.g_bank[3].u_sram.u_memory``                  bank 1, upper half     fail-bit runs, run 09
+4     5    ``u_queue.g_bank[4].u_sram.u_memory``                  bank 2, lower half     fail-bit runs, run 09
+5     6    ``u_queue.g_bank[5].u_sram.u_memory``                  bank 2, upper half     fail-bit runs, run 09
+6     7    ``u_queue.g_bank[6].u_sram.u_memory``                  bank 3, lower half     fail-bit runs, run 09
+7     8    ``u_queue.g_bank[7].u_sram.u_memory``                  bank 3, upper half     fail-bit runs, run 09
+8     9    ``u_queue.g_bank[8].u_sram.u_memory``                  bank 4, lower half     fail-bit runs, run 09
+9     10   ``u_queue.g_bank[9].u_sram.u_memory``                  bank 4, upper half     fail-bit runs, run 09
+10    11   ``u_queue.g_bank[10].u_sram.u_memory``                 bank 5, lower half     fail-bit runs, run 09
+11    12   ``u_queue.g_bank[11].u_sram.u_memory``                 bank 5, upper half     fail-bit runs, run 09
+12    13   ``u_cluster0/u_issue.g_column[0].u_payload.u_memory``  partition 0, column 0  fail-bit runs, run 09
+13    14   ``u_cluster0/u_issue.g_column[1].u_payload.u_memory``  partition 0, column 1  fail-bit runs, run 09
+14    15   ``u_cluster0/u_issue.g_column[2].u_payload.u_memory``  partition 0, column 2  fail-bit runs, run 09
+15    16   ``u_cluster0/u_issue.g_column[3].u_payload.u_memory``  partition 0, column 3  fail-bit runs, run 09
+16    17   ``u_cluster1/u_issue.g_column[0].u_payload.u_memory``  partition 1, column 0  fail-bit runs, run 09
+17    18   ``u_cluster1/u_issue.g_column[1].u_payload.u_memory``  partition 1, column 1  fail-bit runs, run 09
+18    19   ``u_cluster1/u_issue.g_column[2].u_payload.u_memory``  partition 1, column 2  fail-bit runs, run 09
+19    20   ``u_cluster1/u_issue.g_column[3].u_payload.u_memory``  partition 1, column 3  fail-bit runs, run 09
+20    21   ``u_cluster2/u_issue.g_column[0].u_payload.u_memory``  partition 2, column 0  fail-bit runs, run 09
+21    22   ``u_cluster2/u_issue.g_column[1].u_payload.u_memory``  partition 2, column 1  fail-bit runs, run 09
+22    23   ``u_cluster2/u_issue.g_column[2].u_payload.u_memory``  partition 2, column 2  fail-bit runs, run 09
+23    24   ``u_cluster2/u_issue.g_column[3].u_payload.u_memory``  partition 2, column 3  fail-bit runs, run 09
+24    25   ``u_cluster3/u_issue.g_column[0].u_payload.u_memory``  partition 3, column 0  fail-bit runs, run 09
+25    26   ``u_cluster3/u_issue.g_column[1].u_payload.u_memory``  partition 3, column 1  fail-bit runs, run 09
+26    27   ``u_cluster3/u_issue.g_column[2].u_payload.u_memory``  partition 3, column 2  fail-bit runs, run 09
+27    28   ``u_cluster3/u_issue.g_column[3].u_payload.u_memory``  partition 3, column 3  fail-bit runs, run 09
+====  ===  =====================================================  =====================  =====================
