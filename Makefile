@@ -478,19 +478,20 @@ power-sources: $(BUILD)/$(TOP)/pdn.odb
 # Both levels from a clean checkout to GDS, sign-off of the partition and then
 # the top, which reads the partition's run, and the project's own checks,
 # which read only the build and run beside the top's sign-off. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. Sign-off records its
+# figures in runs/signoff.csv, to be committed with the run's record.
 SIGNOFF_JOBS ?= 12
 OWN_LOG       = $(BUILD)/checks/own.log
 
 signoff: all
 	@mkdir -p $(dir $(OWN_LOG)); failed=0; \
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	wait $$own || failed=1; \
 	echo "---- own checks: $(OWN_LOG)"; cat $(OWN_LOG); \
 	test $$failed -eq 0
