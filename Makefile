@@ -449,7 +449,7 @@ README_STAGE ?= final
 
 readme-image: $(BUILD)/$(TOP)/$(README_STAGE).def flow/common/picture.tcl
 	@mkdir -p $(dir $(README_IMAGE)) $(BUILD)/$(TOP)/logs
-	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=1000 OVERVIEW=1 MACRO_LEFS="$(macro_lefs_$(TOP))" \
+	@LEVEL=$(TOP) DEF_FILE=$< IMAGE=$(abspath $(README_IMAGE)) PIXELS=1400 OVERVIEW=1 MACRO_LEFS="$(macro_lefs_$(TOP))" \
 	  $(PICTURE) -log $(BUILD)/$(TOP)/logs/readme_picture.log flow/common/picture.tcl > /dev/null 2>&1
 
 .PHONY: readme-image

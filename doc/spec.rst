@@ -572,8 +572,12 @@ Partition balance           30 ps    each partition's register mean within ``K``
 
 The partition's mean insertion delay is measured on its routed database,
 against the slew at its clock pin, when its views are written. The top's
-clock stage adds delay buffers at the root of its register tree until the two
-means meet within half a buffer.
+clock stage adds delay buffers at the root of its register tree until the
+registers' mean lies less than one buffer short of the partitions', and the
+ECO stage adds the rest on the extracted routes. The ECO stage also trims the
+routed register skew by moving single tree buffers to the next threshold
+flavour, which keeps their outlines and wires. The queue SRAMs' clock gates
+stay on the register tree where the tree builder balances them.
 
 15 Sizes
 ========

@@ -129,9 +129,10 @@ in all four copies and reads all 28 fail bits through the top's TAP. The
 partition's netlist holds only its four payload SRAMs, so its runs cover bits
 12 to 27. The queue SRAMs are RTL there and are covered by the RTL runs.
 
-The results at commit ``e3f2d6c`` are listed below. All 72 runs passed. The
-target runs six simulations at once, each on one thread, and took 49 s and
-61 s of wall time in two runs.
+The results of run 09, the release run of commit ``8b133ac``, are listed
+below. All 72 runs passed on the final netlists of both levels. The target
+runs six simulations at once, each on one thread, and takes about a minute of
+wall time. ``make signoff`` runs it with the other own checks.
 
 =================================================  ===  ====  ===========  =================
 SRAM instance                                      Bit  RTL   Top netlist  Partition netlist
@@ -218,8 +219,9 @@ The following are not checked, or only in part:
 
 * Counter wrap at 2\ :sup:`32` at the block's ports. It is checked only in the
   unit bench, on counters loaded near the top (section 2).
-* The fail-bit runs of every SRAM (section 3) are outside CI and sign-off,
-  which fault three SRAMs. Each SRAM is faulted at one bit only.
+* The fail-bit runs of every SRAM (section 3) are outside CI, whose bench
+  runs fault three SRAMs, and run with ``make signoff``. Each SRAM is faulted
+  at one bit only.
 * The ``rp_ack`` latency of a request that is made during reset. The block
   specification says only that it is served after the reset ends, so the
   monitor does not time it.

@@ -9,27 +9,33 @@ Runs
 Each run that decided something has a record in this folder, failed runs
 too. The table below gives the stage each run reached and its main figures at
 the slow corner (SS, 0.63 V, 100 C), with 5% derates and 33 ps setup
-uncertainty. Slack is in ps, area is standard-cell area in um2, and overflow
-and DRC counts are from global and detailed routing. A dash marks a figure
-that the stage does not give.
+uncertainty. Slack is in ps and area is standard-cell area in um2. Overflow
+is global routing's count of overflowed gcell edges, of its first pass up to
+run 08 and of its last pass, after repair, from run 09 on. Router DRC is the count of markers that
+detailed routing leaves (after the ECO round where there is one). Sign-off
+DRC is the count of sign-off's deck, which samples windows of a large die. A
+dash marks a figure that the stage does not give or that was not recorded.
 
-====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
-Run   Commit      Level        Stage             WNS       TNS        Hold WNS  Overflow  DRC    Area       Decided
-====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
-01    b472687     wiq_cluster  synthesis         +1        0          --        --        --     --         ``WINDOW_ENTRIES`` 24
-01    b472687     winslow_iq   synthesis         -44       -326       --        --        --     5,153      loop 1 restructured
-02    a661626     wiq_cluster  global placement  +78       0          --        --        --     --         outline from 54%
-02    a661626     winslow_iq   global placement  -21       -42        --        --        --     --         partition input budget
-03    8095935     winslow_iq   global placement  -177      -3,728     --        --        --     5,911      writeback match registered
-04    8095935     both         global placement  +23/-20   --         --        --        --     --         24 chains, 40 lockups
-05    439311a     wiq_cluster  global placement  +53       0          --        --        --     3,764      trial netlist placed
-05    439311a     wiq_cluster  route             +24       0          +5.4      0         --     4,132      first routed partition
-05    439311a     winslow_iq   global placement  -42       -429       --        --        --     5,967      trial netlist placed
-06    832aebe     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS
-07    4073a95     winslow_iq   route, extracted  +49.6     0          +3.6      0         --     6,200      first whole sign-off
-08    a8ddc67     wiq_cluster  sign-off          +10.6     0          +9.75     0         0      4,098      SIGNOFF PASS again
-08    fc4c1f8     winslow_iq   sign-off          +33.8     0          +5.6      0         0      6,434      SIGNOFF PASS
-====  ==========  ===========  ================  ========  =========  ========  ========  =====  =========  ==========================
+====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
+Run   Commit      Level        Stage             WNS       TNS        Hold WNS  Overflow  Router  Sign-off  Area       Decided
+                                                                                          DRC     DRC
+====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
+01    b472687     wiq_cluster  synthesis         +1        0          --        --        --      --        --         ``WINDOW_ENTRIES`` 24
+01    b472687     winslow_iq   synthesis         -44       -326       --        --        --      --        5,153      loop 1 restructured
+02    a661626     wiq_cluster  global placement  +78       0          --        --        --      --        --         outline from 54%
+02    a661626     winslow_iq   global placement  -21       -42        --        --        --      --        --         partition input budget
+03    8095935     winslow_iq   global placement  -177      -3,728     --        --        --      --        5,911      writeback match registered
+04    8095935     both         global placement  +23/-20   --         --        --        --      --        --         24 chains, 40 lockups
+05    439311a     wiq_cluster  global placement  +53       0          --        --        --      --        3,764      trial netlist placed
+05    439311a     wiq_cluster  route             +24       0          +5.4      0         --      --        4,132      first routed partition
+05    439311a     winslow_iq   global placement  -42       -429       --        --        --      --        5,967      trial netlist placed
+06    832aebe     wiq_cluster  sign-off          +10.6     0          +9.75     0         0       0         4,098      SIGNOFF PASS
+07    4073a95     winslow_iq   route, extracted  +49.6     0          +3.6      0         1,122   --        6,200      first whole sign-off
+08    a8ddc67     wiq_cluster  sign-off          +10.6     0          +9.75     0         0       0         4,098      SIGNOFF PASS again
+08    fc4c1f8     winslow_iq   sign-off          +33.8     0          +5.6      0         1,122   0         6,434      SIGNOFF PASS
+09    8b133ac     wiq_cluster  sign-off          +10.6     0          +9.75     1         0       0         4,098      SIGNOFF PASS, release run
+09    8b133ac     winslow_iq   sign-off          +30.2     0          +7.0      10        0       0         6,360      SIGNOFF PASS, release 1.0
+====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
 
 RTL freeze
 ==========

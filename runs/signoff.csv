@@ -4,19 +4,19 @@ winslow_iq,bench_burst_uops_per_cycle,2.286
 winslow_iq,bench_issue_uops_per_cycle,6
 winslow_iq,bench_r5_uops_per_cycle,6
 winslow_iq,bench_uops_per_cycle,6
-winslow_iq,cell_area_um2,6433.61
+winslow_iq,cell_area_um2,6360.28
 winslow_iq,core_area_um2,112538
 winslow_iq,die_area_um2,114085
 winslow_iq,excepted_endpoints,3100
 winslow_iq,exceptions,24
-winslow_iq,hold_slack_ns,0.005623
+winslow_iq,hold_slack_ns,0.00702
 winslow_iq,max_delays_ns,1.1111
 winslow_iq,period_ns,1.1111
-winslow_iq,power_mw,156.202
-winslow_iq,setup_slack_ns,0.033812
+winslow_iq,power_mw,155.846
+winslow_iq,setup_slack_ns,0.030165
 winslow_iq,synth_cells,31641
 winslow_iq,timed_endpoints,56795
-winslow_iq,wire_length_um,808220
+winslow_iq,wire_length_um,807031
 wiq_cluster,bench_bist_cycles,692
 wiq_cluster,bench_burst_uops_per_cycle,2.286
 wiq_cluster,bench_issue_uops_per_cycle,6
