@@ -618,6 +618,7 @@ Top           481.248 x 237.060 um,  1.08 um inside the die         96,122 um2
               notch from (312.822,
               130.410)
 ============  =====================  =============================  ============
+
 The corridor carries the group bus, the ring's wrap-around link and the
 relay, about 640 nets to ``u_cluster3`` on M4 and M6.
 
