@@ -227,7 +227,11 @@ LEF abstract                      obstructions over the box    the L, notch free
 6 Not run or not met
 ====================
 
-* Sign-off's release bars (``--release``) were not run.
+* ``make signoff`` does not run sign-off's release bars. They were run after
+  it in the same clone, ``signoff run --release`` with its own output folder:
+  SIGNOFF PASS at the partition (28 passed, 25 min) and at the top (30
+  passed, 82 min), with the record check passing against the figures just
+  recorded.
 * The DRC deck sampled windows (236 of 1,176 at the top, 36 of 88 at the
   partition) and does not judge 16 rules that stock blocks also break.
 * The flow's merged constraints time ``scan_en`` into the partitions at the
