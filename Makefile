@@ -59,6 +59,13 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS THREADS DONT_USE_CELLS
 rtl_sources = $(wildcard $(RTL_DIR)/*.sv)
 RTL_FILES   = $(filter %_pkg.sv,$(rtl_sources)) $(filter-out %_pkg.sv,$(rtl_sources))
 
+# The own checks read their sources from these folders, which a release's
+# patched copy can take over without touching the flow's inputs.
+CHECK_RTL_DIR   ?= $(RTL_DIR)
+BENCH_DIR       ?= tb
+MODEL_DIR       ?= model
+CHECK_RTL_FILES  = $(patsubst $(RTL_DIR)/%,$(CHECK_RTL_DIR)/%,$(RTL_FILES))
+
 # The merged constraints of the modes drive the flow.
 sdc_file = constraints/$(1)/flow.sdc
 
@@ -380,7 +387,7 @@ handoff: $(foreach file,$(PARTITION_HANDOFF),$(call handoff_name,$(PARTITION),$(
          $(foreach file,$(TOP_HANDOFF),$(call handoff_name,$(TOP),$(file))) \
          $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(call top_view_lib,$(corner))) \
          $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)) \
-         $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_chains.txt)
+         $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_chains.txt) eco-handoff
 
 .PHONY: handoff
 
@@ -410,7 +417,7 @@ check:     $(foreach level,$(LEVELS),$(level)-check) check-cases
 # Everything is built, while the stage targets above fail on the faults that
 # their logs show.
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/images/place.png) \
-     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed handoff
+     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed handoff eco
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -427,6 +434,7 @@ include mk/ci.mk
 
 include mk/checks.mk
 include mk/failbits.mk
+include mk/eco.mk
 
 # ---------------------------------------------------------------- named paths
 
@@ -475,25 +483,36 @@ power-sources: $(BUILD)/$(TOP)/pdn.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels from a clean checkout to GDS, sign-off of the partition and then
-# the top, which reads the partition's run, and the project's own checks,
-# which read only the build and run beside the top's sign-off. Every step
-# runs, and the target fails if any of them failed. Sign-off records its
-# figures in runs/signoff.csv, to be committed with the run's record.
-SIGNOFF_JOBS ?= 12
-OWN_LOG       = $(BUILD)/checks/own.log
+# Both levels and the release 1.1 ECO from a clean checkout to GDS, sign-off
+# of the partition, and then of the top of 1.0 and of the ECO top side by
+# side, each of which reads the partition's run. The project's own checks of
+# both releases read only the build and run beside them. Every step runs,
+# and the target fails if any of them failed. Sign-off records its figures
+# in runs/signoff.csv, to be committed with the run's record. The ECO top
+# starts a little later, so that the two runs do not write the record at
+# once.
+SIGNOFF_JOBS     ?= 12
+TOP_SIGNOFF_JOBS ?= 7
+RECORD_STAGGER   ?= 600
+OWN_LOG           = $(BUILD)/checks/own.log
+ECO_OWN_LOG       = $(BUILD)/checks-eco/own.log
 
 signoff: all
-	@mkdir -p $(dir $(OWN_LOG)); failed=0; \
+	@mkdir -p $(dir $(OWN_LOG)) $(dir $(ECO_OWN_LOG)); failed=0; \
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
+	  $(MAKE) --no-print-directory -k eco-checks > $(ECO_OWN_LOG) 2>&1 || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --record & top=$$!; \
+	sleep $(RECORD_STAGGER); \
+	signoff run signoff/$(ECO).toml -j $(TOP_SIGNOFF_JOBS) --record || failed=1; \
+	wait $$top || failed=1; \
 	wait $$own || failed=1; \
 	echo "---- own checks: $(OWN_LOG)"; cat $(OWN_LOG); \
+	echo "---- own checks of release 1.1: $(ECO_OWN_LOG)"; cat $(ECO_OWN_LOG); \
 	test $$failed -eq 0
 
 .PHONY: signoff

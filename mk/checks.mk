@@ -46,9 +46,9 @@ endef
 # ================================================================ four-state reset simulation
 
 XCHECK_DIR   = $(CHECKS_DIR)/xcheck
-XCHECK_TB    = tb/wiq_reset_x_tb.sv
-SRAM_MODELS  = rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_64x64.sv
-XCHECK_RTL   = $(RTL_FILES) rtl/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
+XCHECK_TB    = $(BENCH_DIR)/wiq_reset_x_tb.sv
+SRAM_MODELS  = $(CHECK_RTL_DIR)/models/fakeregfile_32x46.sv $(CHECK_RTL_DIR)/models/fakeregfile_64x64.sv
+XCHECK_RTL   = $(CHECK_RTL_FILES) $(CHECK_RTL_DIR)/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS)
 
 define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
@@ -73,7 +73,7 @@ xcheck-netlist: $(XCHECK_TB) $(SCAN_DIR)/cells.v
 	    XCHECK_STAGE="read netlists $(TOP) $$top, $(PARTITION) $$partition"
 
 xcheck-netlist-run:
-	$(call xcheck_run,rtl/wiq_pkg.sv $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(XCHECK_NETLISTS),$(XCHECK_STAGE),$(XCHECK_DIR)/netlist.log)
+	$(call xcheck_run,$(CHECK_RTL_DIR)/wiq_pkg.sv $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(XCHECK_NETLISTS),$(XCHECK_STAGE),$(XCHECK_DIR)/netlist.log)
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -247,7 +247,7 @@ flat-timing-run-case:
 # ================================================================ BIST on the netlists
 
 BIST_DIR   = $(CHECKS_DIR)/bist
-BIST_BENCH = rtl/wiq_pkg.sv model/wiq_model_pkg.sv tb/wiq_bench_pkg.sv $(SCAN_DIR)/cells.v
+BIST_BENCH = $(CHECK_RTL_DIR)/wiq_pkg.sv $(MODEL_DIR)/wiq_model_pkg.sv $(BENCH_DIR)/wiq_bench_pkg.sv $(SCAN_DIR)/cells.v
 BIST_LIMIT = $$(sed -n '/bench_bist_cycles/,/max/s/^max *= *//p' signoff/$(TOP).limits.toml)
 
 # The testbench's BIST run through the TAP on the newest netlists. Only the
@@ -259,7 +259,7 @@ define bist_run
 	  stages="netlists $(TOP) $$top, $(PARTITION) $$partition"; limit=$(BIST_LIMIT); \
 	  echo "bist: $$stages$(if $(2), with $(2))"; \
 	  $(SIMULATOR) $(SIMULATOR_OPTIONS) $(BIST_OPTIONS) --top winslow_iq_tb $(BIST_BENCH) $(1) \
-	    $(CHECK_BUILD)/$(TOP)/$$top.v $(CHECK_BUILD)/$(PARTITION)/$$partition.v tb/winslow_iq_tb.sv \
+	    $(CHECK_BUILD)/$(TOP)/$$top.v $(CHECK_BUILD)/$(PARTITION)/$$partition.v $(BENCH_DIR)/winslow_iq_tb.sv \
 	    +test=bist > $(3) 2>&1; status=$$?; \
 	  grep -E '^BENCH|^FIGURE bist' $(3); \
 	  cycles=$$(sed -n 's/^FIGURE bist_cycles //p' $(3)); \

@@ -132,13 +132,14 @@ $(SCAN_DIR)/cells.v: $(KIT_MODELS)
 # from the top's chain order file of the stage. A flop inside a partition is
 # reached through the partition's instance.
 SCAN_RUN_DIR = $(SCAN_DIR)/$(SCAN_STAGE)
+SCAN_CHAINS ?= $(call chain_order,$(TOP),$(SCAN_STAGE))
 
-$(SCAN_RUN_DIR)/chains.txt: $(call chain_order,$(TOP),$(SCAN_STAGE))
+$(SCAN_RUN_DIR)/chains.txt: $(SCAN_CHAINS)
 	@mkdir -p $(@D)
 	@awk '/^chain /{print $$2, $$6, $$8}' $< > $@
 	@test -s $@ || { echo "no chain in $<"; exit 1; }
 
-$(SCAN_RUN_DIR)/chain_peeks.sv: $(call chain_order,$(TOP),$(SCAN_STAGE))
+$(SCAN_RUN_DIR)/chain_peeks.sv: $(SCAN_CHAINS)
 	@mkdir -p $(@D)
 	@awk -v source=$< ' \
 	  BEGIN {count = 0} \
@@ -162,9 +163,9 @@ $(SCAN_RUN_DIR)/chain_peeks.sv: $(call chain_order,$(TOP),$(SCAN_STAGE))
 	    print "endmodule"}' $< > $@
 	@grep -q 'COUNT = [1-9]' $@ || { echo "no scan flop in $<"; exit 1; }
 
-SCAN_NETLISTS = $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
-SCAN_SOURCES  = rtl/wiq_pkg.sv tb/wiq_scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_RUN_DIR)/chain_peeks.sv \
-                rtl/models/fakeregfile_32x46.sv rtl/models/fakeregfile_64x64.sv
+SCAN_NETLISTS ?= $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
+SCAN_SOURCES   = $(CHECK_RTL_DIR)/wiq_pkg.sv $(BENCH_DIR)/wiq_scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_RUN_DIR)/chain_peeks.sv \
+                 $(CHECK_RTL_DIR)/models/fakeregfile_32x46.sv $(CHECK_RTL_DIR)/models/fakeregfile_64x64.sv
 
 scan-sim: $(SCAN_SOURCES) $(SCAN_NETLISTS) $(SCAN_RUN_DIR)/chains.txt
 	@echo "scan shift: $(SCAN_DIR)/shift.log"

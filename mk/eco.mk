@@ -1,0 +1,257 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Release 1.1 TAP ECO on the routed top of 1.0
+# -----------------------------------------------------------------------------
+
+ECO          = $(TOP)_eco
+ECO_BUILD    = $(BUILD)/$(ECO)
+ECO_SOURCE   = $(BUILD)/eco/src
+ECO_PATCHES  = eco/rtl.patch eco/tb.patch
+ECO_DESIGN   = eco/design.json
+
+# Registers of the TAP whose next state the patch changes. Only their fan-in
+# is replaced, and equivalence with the resynthesized RTL proves the list.
+ECO_REGISTERS = data_shift[0] data_shift[28] data_shift[29] bist_start_level
+
+# ---------------------------------------------------------------- patched sources
+
+# A copy of the frozen sources under the build folder takes the patches, so
+# that make still rebuilds release 1.0 from the files as they are.
+ECO_COPIED = rtl tb model tests/unit
+
+$(BUILD)/eco/stamps/source.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -name '*_NOTES.txt' 2>/dev/null) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_COPIED))
+
+$(ECO_SOURCE)/.patched: $(BUILD)/eco/stamps/source.sha
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	@cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/unit $(ECO_SOURCE)/tests/
+	@cd $(ECO_SOURCE) && for patch in $(abspath $(ECO_PATCHES)); do \
+	  test ! -s $$patch || patch -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/.patched
+
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+# ---------------------------------------------------------------- synthesis
+
+# The whole patched top, for the equivalence proof of the ECO's netlist, and
+# the patched TAP alone, whose gates the ECO copies.
+$(ECO_BUILD)/stamps/synth.sha: $(ECO_SOURCE)/.patched tools/synth.tcl $(call sdc_file,$(TOP)) \
+                               $(call macro_libs_$(TOP),slow) constraints/wiq_tap/tap.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RTL_FILES),$(SYNTHESIS_VERSION) $(SYNTH_EFFORT) $(SLVT_PRICE) \
+	  '$(DONT_USE_CELLS)' $(black_boxes_$(TOP)) $(call cell_libs,slow))
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/stamps/synth.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(ECO) synth: $(ECO_BUILD)/logs/synth.log"
+	@LEVEL=$(TOP) SYNTH_DIR=$(ECO_BUILD)/synth SDC_FILE=$(call sdc_file,$(TOP)) \
+	RTL_FILES="$(ECO_RTL_FILES)" BLACK_BOXES="$(black_boxes_$(TOP))" \
+	CELL_LIBS="$(call cell_libs,slow)" MACRO_LIBS="$(call macro_libs_$(TOP),slow)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	  $(SYNTHESIS) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+
+$(ECO_BUILD)/tap/wiq_tap.v: $(ECO_BUILD)/stamps/synth.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	@LEVEL=wiq_tap SYNTH_DIR=$(ECO_BUILD)/tap SDC_FILE=constraints/wiq_tap/tap.sdc \
+	RTL_FILES="$(ECO_SOURCE)/rtl/wiq_sync.sv $(ECO_SOURCE)/rtl/wiq_tap.sv" BLACK_BOXES="" \
+	CELL_LIBS="$(call cell_libs,slow)" MACRO_LIBS="" SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	  $(SYNTHESIS) > $(ECO_BUILD)/logs/synth_tap.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth_tap.log; exit 1; }
+
+$(ECO)-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/tap/wiq_tap.v
+
+# ---------------------------------------------------------------- edit plan
+
+$(ECO_BUILD)/plan.tcl: $(TOP_FINAL).v $(ECO_BUILD)/tap/wiq_tap.v flow/$(ECO)/plan.py $(macro_lefs_$(TOP))
+	@MACRO_LEFS="$(macro_lefs_$(TOP))" python3 flow/$(ECO)/plan.py $(TOP_FINAL).v $(ECO_BUILD)/tap/wiq_tap.v $@ \
+	  $(ECO_REGISTERS)
+
+# ---------------------------------------------------------------- layout
+
+# The edit starts from the top's final database of 1.0, and the round after
+# it repairs hold, fills and checks.
+define eco_environment
+$(call stage_environment,$(TOP),$(1)) BUILD_DIR=$(ECO_BUILD) START_DB=$(TOP_FINAL).odb ECO_PLAN=$(ECO_BUILD)/plan.tcl
+endef
+
+define eco_layout
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "$(ECO) $(1): $(ECO_BUILD)/logs/$(1).log"
+	@$(call eco_environment,$(1)) $(2) \
+	  $(LAYOUT) $(LAYOUT_LOG) $(ECO_BUILD)/logs/$(1).log $(3) > /dev/null 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@if [ -f $(ECO_BUILD)/reports/$(1).txt ]; then cat $(ECO_BUILD)/reports/$(1).txt; fi
+endef
+
+ECO_TCL = flow/$(ECO)/edit.tcl flow/$(TOP)/setup.tcl $(COMMON_TCL)
+
+$(ECO_BUILD)/stamps/patch.sha: $(TOP_FINAL).odb $(ECO_BUILD)/plan.tcl flow/$(ECO)/patch.tcl $(ECO_TCL) \
+                               $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
+
+$(ECO_BUILD)/patch.odb $(ECO_BUILD)/patch.def &: $(ECO_BUILD)/stamps/patch.sha
+	$(call eco_layout,patch,THREADS=$(ROUTE_THREADS),flow/$(ECO)/patch.tcl)
+
+$(ECO_BUILD)/stamps/final.sha: $(ECO_BUILD)/patch.odb flow/$(ECO)/final.tcl $(ECO_TCL) \
+                               $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/stamps/final.sha
+	$(call eco_layout,final,THREADS=$(ROUTE_THREADS),flow/$(ECO)/final.tcl)
+
+$(ECO_BUILD)/stamps/extract.sha: $(ECO_BUILD)/final.odb flow/$(TOP)/extract.tcl $(COMMON_TCL) \
+                                 $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(RC_RULES))
+
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/stamps/extract.sha
+	$(call eco_layout,extract,RC_RULES=$(RC_RULES),flow/$(TOP)/extract.tcl)
+
+$(ECO_BUILD)/stream.lyt: $(STREAM_TECH) $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF)
+	@mkdir -p $(@D)
+	$(call stream_tech,$(STREAM_TECH),$@,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/stream.lyt $(CELL_GDS) $(FINAL).gds
+	@echo "$(ECO) gds: $(ECO_BUILD)/logs/gds.log"
+	@$(call stream,$(TOP),$(ECO_BUILD)/final.def,$(ECO_BUILD)/stream.lyt,$(CELL_GDS) $(FINAL).gds,$@,$(STREAM_EMPTY)) \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO)-patch: $(ECO_BUILD)/patch.odb
+	$(call scan_log,$(ECO_BUILD)/logs/patch.log)
+	@if [ -s $(ECO_BUILD)/reports/patch_drc.txt ]; then \
+	  echo "routing violations left in $(ECO_BUILD)/reports/patch_drc.txt"; exit 1; fi
+
+$(ECO)-final: $(ECO_BUILD)/final.odb
+	$(call scan_log,$(ECO_BUILD)/logs/final.log)
+
+$(ECO)-routed: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef
+
+eco: $(ECO)-synth $(ECO)-routed $(ECO_BUILD)/reports/frozen.toml
+
+.PHONY: eco-source $(ECO)-synth $(ECO)-patch $(ECO)-final $(ECO)-routed eco
+
+# ---------------------------------------------------------------- sign-off inputs
+
+$(ECO_BUILD)/reports/frozen.toml: $(ECO_BUILD)/final.odb flow/$(ECO)/frozen.py
+	@python3 flow/$(ECO)/frozen.py $(TOP_FINAL).def $@ $(ECO_BUILD)/reports/patch_edit.txt \
+	  $(ECO_BUILD)/reports/final_edit.txt
+
+# The committed table is the built one, as sign-off's rebuilt check holds.
+eco-frozen: $(ECO_BUILD)/reports/frozen.toml
+	cp $< signoff/$(ECO).frozen.toml
+
+.PHONY: eco-frozen
+
+# ---------------------------------------------------------------- chain order
+
+# The TAP is not scanned, so the ECO top's chains are those of 1.0. They are
+# traced again in its final database and held to the same view.
+ECO_HANDOFF = $(HANDOFF_DIR)/$(ECO)
+ECO_CHAINS  = $(ECO_HANDOFF)/$(ECO)_chains.txt
+
+$(ECO_CHAINS): $(ECO_BUILD)/final.odb $(call chain_view,$(TOP)) $(call chain_order,$(PARTITION),final) \
+               flow/$(TOP)/setup.tcl $(CHAIN_ORDER_TCL)
+	@mkdir -p $(@D) $(SCAN_DIR)
+	@LEVEL=$(TOP) DESIGN=$(ECO_BUILD)/final.odb FLOW_DIR=flow VIEW=$(call chain_view,$(TOP)) \
+	  PARTITION_CHAINS=$(call chain_order,$(PARTITION),final) CHAINS_OUT=$@ \
+	  $(LAYOUT) flow/common/chain_order.tcl > $(SCAN_DIR)/order_$(ECO).log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) |passed,|^wrote ' $(SCAN_DIR)/order_$(ECO).log; \
+	  if ! grep -q 'passed,' $(SCAN_DIR)/order_$(ECO).log; then tail -20 $(SCAN_DIR)/order_$(ECO).log; exit 1; fi; \
+	  exit $$status
+
+# ---------------------------------------------------------------- own checks
+
+# The own checks of the netlists run again on the ECO top beside the
+# partition's final netlist, with the patched RTL and testbench. They read
+# both levels through a folder of links, whose paths no rule of the flow
+# names, so that nothing of release 1.0 is remade on their account.
+ECO_VIEW       = $(BUILD)/eco/view
+ECO_CHECKS_DIR = $(BUILD)/checks-eco
+ECO_CHECKS     = scan-sim xcheck-rtl xcheck-netlist bist fail-bits flat-timing
+
+$(ECO_VIEW)/.linked: $(ECO_CHAINS)
+	@mkdir -p $(ECO_VIEW)
+	@ln -sfn ../../$(ECO) $(ECO_VIEW)/$(TOP)
+	@ln -sfn ../../$(PARTITION) $(ECO_VIEW)/$(PARTITION)
+	@ln -sfn ../../handoff $(ECO_VIEW)/handoff
+	@touch $@
+
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_VIEW) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_RTL_DIR=$(ECO_SOURCE)/rtl \
+                     BENCH_DIR=$(ECO_SOURCE)/tb MODEL_DIR=$(ECO_SOURCE)/model SCAN_DIR=$(BUILD)/scan-eco \
+                     SCAN_STAGE=final SCAN_CHAINS=$(ECO_VIEW)/handoff/$(ECO)/$(ECO)_chains.txt \
+                     SCAN_NETLISTS="$(ECO_VIEW)/$(TOP)/final.v $(ECO_VIEW)/$(PARTITION)/final.v"
+
+eco-checks: $(ECO_VIEW)/.linked $(ECO_SOURCE)/.patched
+	@passed=0; failed=0; for check in $(ECO_CHECKS); do \
+	  echo "---- $$check (release 1.1)"; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "---- $$check FAILED"; fi; \
+	done; echo "release 1.1 checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: eco-checks
+
+# ---------------------------------------------------------------- hand-off views
+
+# The ECO top's views sit beside release 1.0's under their own names. Its
+# timing views come a corner a session, as the top's do, and its LEF is the
+# top's abstract drawn again from the ECO's database.
+ECO_VIEWS = $(ECO_BUILD)/views
+
+$(ECO_BUILD)/stamps/abstract.sha: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef flow/$(TOP)/setup.tcl \
+                                  flow/$(TOP)/abstract.tcl $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
+
+define eco_view_rule
+$(ECO_VIEWS)/$(TOP)_$(1).lib $(if $(filter slow,$(1)),$(ECO_VIEWS)/$(TOP).lef) &: $(ECO_BUILD)/stamps/abstract.sha
+	@mkdir -p $(ECO_VIEWS)
+	$$(call eco_layout,abstract_$(1),CORNER=$(1) VIEW_DIR=$(abspath $(ECO_VIEWS)) STAGE=abstract \
+	  PARASITICS=$(ECO_BUILD)/final.spef,flow/$(TOP)/abstract.tcl)
+
+$(ECO_HANDOFF)/$(ECO)_$(1).lib: $(ECO_VIEWS)/$(TOP)_$(1).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_rule,$(corner))))
+
+$(ECO_HANDOFF)/$(ECO).lef: $(ECO_VIEWS)/$(TOP).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+define eco_mode_sdc_rule
+$(ECO_HANDOFF)/$(ECO)_$(1).sdc: $(ECO_BUILD)/final.odb constraints/$(TOP)/$(1).sdc constraints/$(TOP)/common.sdc \
+                                flow/common/mode_sdc.tcl
+	@mkdir -p $$(@D)
+	@$(call eco_environment,final) MODE_SDC=constraints/$(TOP)/$(1).sdc SDC_OUT=$$@ \
+	  $(LAYOUT) $(LAYOUT_LOG) $(ECO_BUILD)/logs/sdc_$(1).log flow/common/mode_sdc.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/sdc_$(1).log; exit 1; }
+endef
+
+$(foreach mode,$(MODES),$(eval $(call eco_mode_sdc_rule,$(mode))))
+
+define eco_handoff_copy
+$(ECO_HANDOFF)/$(ECO)$(suffix $(1)): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+ECO_FILES = $(addprefix $(ECO_BUILD)/final.,odb def gds v spef)
+$(foreach file,$(ECO_FILES),$(eval $(call eco_handoff_copy,$(file))))
+
+eco-handoff: $(foreach file,$(ECO_FILES),$(ECO_HANDOFF)/$(ECO)$(suffix $(file))) $(ECO_HANDOFF)/$(ECO).lef \
+             $(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(ECO)_$(corner).lib) \
+             $(foreach mode,$(MODES),$(ECO_HANDOFF)/$(ECO)_$(mode).sdc) $(ECO_CHAINS)
+
+.PHONY: eco-handoff
+
+# ---------------------------------------------------------------- pictures
+
+# The cells around the TAP's core and around its register at the east end,
+# for the run record
+ECO_IMAGE_WINDOWS = tap:72:86:100:104 east:410:83:438:95
+
+eco-images: $(TOP_FINAL).def $(ECO_BUILD)/final.def flow/$(ECO)/picture.py
+	@mkdir -p runs/images
+	@$(foreach window,$(ECO_IMAGE_WINDOWS),$(PYTHON_EXE) flow/$(ECO)/picture.py $(TOP_FINAL).def $(ECO_BUILD)/final.def \
+	  runs/images/$(ECO)_$(word 1,$(subst :, ,$(window))).png $(wordlist 2,5,$(subst :, ,$(window))) \
+	  $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF) &&) true
+
+.PHONY: eco-images
