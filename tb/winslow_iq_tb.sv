@@ -851,6 +851,11 @@ module winslow_iq_tb;
   // of rp_req: two synchronizer flops, then the access cycle. This holds for a request and
   // for its release, also in the first cycle after reset. A change is timed when rst_n is
   // high at all three edges.
+  //
+  // A request that reset kept from its access is served in the first cycle after the reset
+  // ends. The reset synchronizer releases at the edge after the one that first samples
+  // rst_n high, so such a request is timed as if rp_req had been first sampled high at
+  // that first edge.
   localparam int RP_ACK_EDGE = 2;
 
   real  rp_edge_time;
@@ -860,32 +865,51 @@ module winslow_iq_tb;
   bit   rp_change_timed;
   int   rp_timed;
   int   rp_timed_edge;
+  bit   rp_reset_wait;
+  bit   rp_reset_counted;
+  int   rp_reset_timed;
+  logic rp_reset_last;
 
   always @(posedge clk) begin
     rp_edge_time = $realtime;
     rp_edges++;
     if (rp_req !== rp_level) begin
-      rp_level        = rp_req;
-      rp_change_edge  = rp_edges;
-      rp_change_timed = ticking && rst_n === 1'b1;
+      rp_level         = rp_req;
+      rp_change_edge   = rp_edges;
+      rp_change_timed  = ticking && rst_n === 1'b1;
+      rp_reset_wait    = ticking && rp_req === 1'b1 && rst_n !== 1'b1;
+      rp_reset_counted = 1'b0;
     end
-    else if (rst_n !== 1'b1)
+    else if (rst_n !== 1'b1) begin
+      if (rp_change_timed && rp_level === 1'b1 && rp_edges - rp_change_edge <= RP_ACK_EDGE)
+        rp_reset_wait = 1'b1;
       rp_change_timed = 1'b0;
+    end
+    else if (rp_reset_wait && rp_reset_last !== 1'b1) begin
+      rp_change_edge   = rp_edges;
+      rp_change_timed  = 1'b1;
+      rp_reset_wait    = 1'b0;
+      rp_reset_counted = 1'b1;
+    end
+    rp_reset_last = rst_n;
   end
 
   always @(negedge clk) begin
     int after;
     after = rp_edges - rp_change_edge;
     if (rp_change_timed && after < RP_ACK_EDGE && rp_ack !== !rp_level)
-      fail($sformatf("rp_ack %s at edge %0d after rp_req was first sampled %s, expected at edge %0d",
-                     rp_level ? "rose" : "fell", after, rp_level ? "high" : "low", RP_ACK_EDGE));
+      fail($sformatf("rp_ack %s at edge %0d after rp_req was first sampled %s%s, expected at edge %0d",
+                     rp_level ? "rose" : "fell", after, rp_level ? "high" : "low",
+                     rp_reset_counted ? " or rst_n high" : "", RP_ACK_EDGE));
     if (rp_change_timed && after == RP_ACK_EDGE) begin
       if (rp_ack !== rp_level)
-        fail($sformatf("rp_ack still %b at edge %0d after rp_req was first sampled %s",
-                       rp_ack, RP_ACK_EDGE, rp_level ? "high" : "low"));
+        fail($sformatf("rp_ack still %b at edge %0d after rp_req was first sampled %s%s",
+                       rp_ack, RP_ACK_EDGE, rp_level ? "high" : "low", rp_reset_counted ? " or rst_n high" : ""));
       else if (rp_level) begin
         rp_timed++;
         rp_timed_edge = rp_change_edge;
+        if (rp_reset_counted)
+          rp_reset_timed++;
       end
     end
   end
@@ -1094,6 +1118,10 @@ module winslow_iq_tb;
     rp_change_timed = 1'b0;
     rp_timed       = 0;
     rp_timed_edge  = -10;
+    rp_reset_wait  = 1'b0;
+    rp_reset_counted = 1'b0;
+    rp_reset_timed = 0;
+    rp_reset_last  = 1'b0;
     ticking        = 1'b0;
     reset_request  = 1'b0;
     offer_busy     = 1'b0;
@@ -1542,6 +1570,7 @@ module winslow_iq_tb;
     int          start_cycle;
     int          first_ready;
     int          first_transfers;
+    int          reset_timed;
 
     // trst_n alone in mid-traffic; IDCODE from the first TCK cycle after it
     random_traffic(1 << 30, 16, 0);
@@ -1567,6 +1596,7 @@ module winslow_iq_tb;
     // rst_n alone in mid-traffic: a register write and a group wait through it
     $display("resets: rst_n in mid-traffic at cycle %0d", cycle);
     wb_random_lanes = 30;
+    reset_timed     = rp_reset_timed;
     fork
       begin
         #(3.0 * period_ns + 0.37);
@@ -1591,6 +1621,8 @@ module winslow_iq_tb;
     while (rp_busy > 0) next_cycle();
     if (value !== 32'd9)
       fail($sformatf("threshold write during reset returned %0d", value));
+    if (rp_reset_timed != reset_timed + 1)
+      fail("the threshold write made during reset was not timed after the reset");
     rp_run(1'b0, 2, 0, value);
     rp_run(1'b0, 9, 0, value);
     wb_random_lanes = 0;
@@ -1754,6 +1786,25 @@ module winslow_iq_tb;
     set_thresholds(entries);
     for (int a = 4; a <= 10; a++)
       rp_run(1'b0, a, 0, value);
+
+    // request raised during reset, served in the first cycle after it
+    timed = rp_reset_timed;
+    fork
+      begin
+        logic [31:0] held;
+        #(2.0 * period_ns + 0.29);
+        rp_access(1'b0, 11, 0, held, 0.1);
+      end
+    join_none
+    apply_rst(6);
+    first_edge = rp_edges + 1;
+    while (rp_busy > 0)
+      next_cycle();
+    if (rp_reset_timed != timed + 1 || rp_timed_edge != first_edge)
+      fail($sformatf("request made during reset not timed from the first edge with rst_n high (edge %0d, expected %0d)",
+                     rp_timed_edge, first_edge));
+    else
+      $display("regport: request made during reset acknowledged at edge %0d after rst_n rose", RP_ACK_EDGE + 1);
 
     // request raised in the first cycle after reset
     apply_rst(6);
@@ -2185,7 +2236,8 @@ module winslow_iq_tb;
     run_cycles(4);
     $display("run %s: %0d cycles, %0d groups, %0d micro-ops sent, %0d shown, %0d tag stalls",
              test_name, cycle, transfers_total, uops_total, issued_total, tag_stalls);
-    $display("run %s: %0d register-port requests acknowledged at edge %0d", test_name, rp_timed, RP_ACK_EDGE);
+    $display("run %s: %0d register-port requests acknowledged at edge %0d, %0d of them made during reset",
+             test_name, rp_timed, RP_ACK_EDGE, rp_reset_timed);
     if (rp_timed == 0)
       fail("no register-port request was timed");
     if (errors == 0)
