@@ -428,13 +428,14 @@ clean-flow:
 
 include mk/scan.mk
 
+include mk/eco.mk
+
 include mk/ci.mk
 
 # ---------------------------------------------------------------- own checks
 
 include mk/checks.mk
 include mk/failbits.mk
-include mk/eco.mk
 
 # ---------------------------------------------------------------- named paths
 

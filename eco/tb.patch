@@ -88,14 +88,18 @@
      end
      tap_cycle(1'b1, 1'b0, out);
      tap_cycle(1'b0, 1'b0, out);
-@@ -1030,11 +1065,14 @@
+@@ -1030,11 +1065,18 @@
        fail($sformatf("instruction register captured %b, expected 0001", captured));
    endtask
  
++  // version field of the last IDCODE read
++  logic [3:0] idcode_version;
++
 +  // The 1.1 procedure starts BIST only on version 2
    task automatic tap_check_idcode();
      logic [63:0] result;
      tap_dr(32, 64'h0, result);
++    idcode_version = result[31:28];
      if (result[31:0] !== IDCODE_VALUE)
        fail($sformatf("IDCODE reads %h, expected %h", result[31:0], IDCODE_VALUE));
 +    if (result[31:28] !== IDCODE_VERSION)
@@ -103,7 +107,7 @@
    endtask
  
    task automatic tap_check_bypass();
-@@ -1046,47 +1084,89 @@
+@@ -1046,47 +1088,89 @@
        fail($sformatf("BYPASS shifts %h for %h", result[39:0], pattern[39:0]));
    endtask
  
@@ -221,7 +225,7 @@
    endtask
  
    // ---------------------------------------------------------------- run set-up
-@@ -1123,6 +1203,8 @@
+@@ -1123,6 +1207,8 @@
      rp_reset_timed = 0;
      rp_reset_last  = 1'b0;
      ticking        = 1'b0;
@@ -230,7 +234,7 @@
      reset_request  = 1'b0;
      offer_busy     = 1'b0;
      offer          = null;
-@@ -1340,19 +1422,19 @@
+@@ -1340,19 +1426,19 @@
      logic [28:0] value;
      tap_reset_by_pin();
      tap_check_idcode();
@@ -257,7 +261,7 @@
      if (bist_done < 0)
        fail("BIST done not seen");
      if (value[0] !== 1'b1)
-@@ -1423,6 +1505,18 @@
+@@ -1423,6 +1509,18 @@
                       (index - QUEUE_SRAMS) / COLUMNS, (index - QUEUE_SRAMS) % COLUMNS);
    endfunction
  
@@ -276,7 +280,7 @@
    // The SRAM models take a stuck-at fault where +sram_fault names part of their path.
    // Every other macro must pass and the run must finish within the limit.
    task automatic test_bist_fault();
-@@ -1432,13 +1526,7 @@
+@@ -1432,13 +1530,7 @@
      int          start_cycle;
      int          done_cycle;
      int          cycles;
@@ -291,7 +295,7 @@
      if (expected == '0) begin
        fail($sformatf("+sram_fault=%s names no SRAM", target));
        return;
-@@ -1448,31 +1536,22 @@
+@@ -1448,31 +1540,22 @@
      fork
        begin
          tap_reset_by_pin();
@@ -331,7 +335,7 @@
          tap_done = 1'b1;
        end
      join_none
-@@ -1490,6 +1569,312 @@
+@@ -1490,6 +1573,336 @@
        fail($sformatf("BIST fail bits %h, expected %h for the fault in %s", value[28:1], expected, target));
    endtask
  
@@ -358,7 +362,21 @@
 +      begin
 +        tap_reset_by_pin();
 +        tap_bist_start(start_cycle);
-+        tap_mbist_wait(start_cycle, BIST_LIMIT + 1000, done_cycle);
++
++        // A release 1.0 TAP (version 1) has no MBIST_START. Its own procedure then writes 0 and
++        // 1 through the 29-bit register and polls with full reads that keep bit 0 at 1, so that
++        // the reads below meet its restart from a short status read.
++        if (idcode_version == 4'd1) begin
++          legacy_start(start_cycle);
++          done_cycle = -1;
++          while (done_cycle < 0 && cycle - start_cycle < BIST_LIMIT + 1000) begin
++            tap_dr(29, 64'h1, result);
++            if (result[0] === 1'b1)
++              done_cycle = cycle;
++          end
++        end
++        else
++          tap_mbist_wait(start_cycle, BIST_LIMIT + 1000, done_cycle);
 +        if (done_cycle < 0)
 +          fail("BIST done not seen");
 +        tap_status(value);
@@ -369,15 +387,25 @@
 +        // that wrote the start level from a status read would raise it and restart BIST.
 +        foreach (lengths[i]) begin
 +          int bits;
++          bit held;
 +          bits = lengths[i];
++          held = value === status;
 +          tap_dr(bits, '1, result);
 +          for (int b = 0; b < bits; b++)
 +            if (result[b] !== (b < 29 ? status[b] : 1'b1))
 +              fail($sformatf("status read of %0d bits shifts out %b at bit %0d", bits, result[b], b));
 +          tap_idle(8);
 +          tap_status(value);
-+          if (value !== status)
++          if (value !== status && held)
++            fail($sformatf("status read of %0d bits lost the BIST result: MBIST status %h after it, expected %h%s",
++                           bits, value, status, value[0] === 1'b0 ? ", BIST restarted" : ""));
++          else if (value !== status)
 +            fail($sformatf("MBIST status %h after a read of %0d bits, expected %h", value, bits, status));
++
++          // a run that the read started is waited out, so that the next read meets a result
++          start_cycle = cycle;
++          while (value[0] !== 1'b1 && cycle - start_cycle < BIST_LIMIT + 1000)
++            tap_status(value);
 +        end
 +
 +        tap_dr(29, '1, result, 11);
@@ -644,7 +672,7 @@
    // ---------------------------------------------------------------- flush
  
    task automatic flush_at(int delay);
-@@ -1645,16 +2030,15 @@
+@@ -1645,16 +2058,15 @@
      tap_done = 1'b0;
      fork
        begin
@@ -666,7 +694,7 @@
          if (done_cycle < 0 || bist_value[0] !== 1'b1 || bist_value[28:1] !== 28'h0)
            fail($sformatf("BIST after trst_n: done at %0d, register %h", done_cycle, bist_value));
          tap_done = 1'b1;
-@@ -1664,12 +2048,12 @@
+@@ -1664,12 +2076,12 @@
      apply_rst(6);
      run_cycles(10);
  
@@ -681,7 +709,7 @@
          #(200.0);
          tap_done = 1'b1;
        end
-@@ -1679,38 +2063,38 @@
+@@ -1679,38 +2091,38 @@
      tap_done = 1'b0;
      fork
        begin
@@ -730,7 +758,7 @@
      random_traffic(80, 16, 0);
      drain(3000);
    endtask
-@@ -2224,6 +2608,15 @@
+@@ -2224,6 +2636,15 @@
        "workload":   test_workload();
        "bist":       test_bist();
        "bist_fault": test_bist_fault();

@@ -61,9 +61,10 @@ $(ECO)-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/tap/wiq_tap.v
 
 # ---------------------------------------------------------------- edit plan
 
-$(ECO_BUILD)/plan.tcl: $(TOP_FINAL).v $(ECO_BUILD)/tap/wiq_tap.v flow/$(ECO)/plan.py $(macro_lefs_$(TOP))
-	@MACRO_LEFS="$(macro_lefs_$(TOP))" python3 flow/$(ECO)/plan.py $(TOP_FINAL).v $(ECO_BUILD)/tap/wiq_tap.v $@ \
-	  $(ECO_REGISTERS)
+$(ECO_BUILD)/plan.tcl: $(TOP_FINAL).v $(TOP_FINAL).def $(ECO_BUILD)/tap/wiq_tap.v flow/$(ECO)/plan.py \
+                       $(macro_lefs_$(TOP))
+	@MACRO_LEFS="$(macro_lefs_$(TOP))" LIBERTY="$(call cell_libs,slow)" \
+	  python3 flow/$(ECO)/plan.py $(TOP_FINAL).v $(TOP_FINAL).def $(ECO_BUILD)/tap/wiq_tap.v $@ $(ECO_REGISTERS)
 
 # ---------------------------------------------------------------- layout
 
@@ -165,7 +166,7 @@ $(ECO_CHAINS): $(ECO_BUILD)/final.odb $(call chain_view,$(TOP)) $(call chain_ord
 # names, so that nothing of release 1.0 is remade on their account.
 ECO_VIEW       = $(BUILD)/eco/view
 ECO_CHECKS_DIR = $(BUILD)/checks-eco
-ECO_CHECKS     = scan-sim xcheck-rtl xcheck-netlist bist fail-bits flat-timing
+ECO_CHECKS     = eco-case-release-1.0 scan-sim xcheck-rtl xcheck-netlist bist fail-bits flat-timing
 
 $(ECO_VIEW)/.linked: $(ECO_CHAINS)
 	@mkdir -p $(ECO_VIEW)
@@ -187,6 +188,41 @@ eco-checks: $(ECO_VIEW)/.linked $(ECO_SOURCE)/.patched
 	done; echo "release 1.1 checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: eco-checks
+
+# ---------------------------------------------------------------- failing case of release 1.0
+
+# The patched testbench's status run on release 1.0's RTL must lose the BIST
+# result to a status read shorter than the register, and on the patched RTL
+# it must pass. The run's arguments are those of the ECO's design file.
+ECO_CASE_DIR  = $(ECO_CHECKS_DIR)/case
+ECO_CASE_ARGS = $(shell sed -n 's/^ *"\(+test=tap_status [^"]*\)".*/\1/p' $(ECO_DESIGN))
+ECO_CASE_LOST = ^BENCH FAIL cycle [0-9]+: status read of ([0-9]|1[0-9]|2[0-8]) bits lost the BIST result
+
+# RTL folder and files, its models, and the patched testbench
+eco_case_sources = $(2) $(1)/models/ICGx1_ASAP7_75t_R.sv $(foreach memory,$(MEMORIES),$(1)/models/$(memory).sv) \
+                   $(ECO_SOURCE)/model/wiq_model_pkg.sv $(ECO_SOURCE)/tb/wiq_bench_pkg.sv $(ECO_SOURCE)/tb/winslow_iq_tb.sv
+
+# The fault's path holds brackets, so globbing is off.
+eco-case-release-1.0: $(ECO_SOURCE)/.patched
+	@mkdir -p $(ECO_CASE_DIR)
+	@test -n "$(ECO_CASE_ARGS)" || { echo "FAIL  eco-case  no tap_status run in $(ECO_DESIGN)"; exit 1; }
+	@set -f; failed=0; log=$(ECO_CASE_DIR)/release-1.0.log; \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) --top winslow_iq_tb $(call eco_case_sources,$(RTL_DIR),$(RTL_FILES)) \
+	    $(ECO_CASE_ARGS) > $$log 2>&1; \
+	  lost=$$(grep -E '$(ECO_CASE_LOST)' $$log | cut -c1-160); \
+	  if [ -n "$$lost" ] && grep -qE '^BENCH FAIL [0-9]+ errors' $$log; then \
+	    echo "$$lost" | sed 's/^/caught $@: /'; \
+	  else grep -q '^BENCH' $$log || tail -15 $$log; echo "MISSED $@: no short status read lost the result, $$log"; \
+	    failed=1; fi; \
+	  log=$(ECO_CASE_DIR)/release-1.1.log; \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) --top winslow_iq_tb $(call eco_case_sources,$(ECO_SOURCE)/rtl,$(ECO_RTL_FILES)) \
+	    $(ECO_CASE_ARGS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then echo "PASS  eco-case  tap_status on the patched RTL"; \
+	  else grep '^BENCH' $$log || tail -15 $$log; echo "FAIL  eco-case  tap_status on the patched RTL, $$log"; \
+	    failed=1; fi; \
+	  exit $$failed
+
+.PHONY: eco-case-release-1.0
 
 # ---------------------------------------------------------------- hand-off views
 

@@ -93,10 +93,9 @@ proc registers_fed {inst new memo_name} {
   return $fed
 }
 
-# A new cell that feeds one register only goes beside it, so that the long
-# nets are the few that several registers share. Every other new cell goes to
-# the mean of the drivers of its inputs and the loads of its output, new cells
-# among them as they settle.
+# Every new cell feeds one changed register, since the edit gives each its
+# own copy of the gates, and goes beside it. Legalizing then spreads them
+# into free sites nearby.
 proc place_near_neighbours {cells} {
   set block [ord::get_db_block]
   set new [dict create]
@@ -104,60 +103,12 @@ proc place_near_neighbours {cells} {
     dict set new [$inst getName] 1
   }
   set memo [dict create]
-  set places [dict create]
-  set free {}
   foreach inst $cells {
     set fed [registers_fed $inst $new memo]
-    if {[llength $fed] == 1} {
-      dict set places [$inst getName] [[$block findInst [lindex $fed 0]] getLocation]
-    } else {
-      lappend free $inst
+    if {[llength $fed] != 1} {
+      error "eco: [$inst getName] feeds [llength $fed] registers"
     }
-  }
-  for {set pass 0} {$pass < 30} {incr pass} {
-    foreach inst $free {
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        if {[$iterm isOutputSignal]} {
-          set others [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
-        } else {
-          set others [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
-        }
-        foreach other $others {
-          set name [[$other getInst] getName]
-          if {[dict exists $new $name]} {
-            if {[dict exists $places $name]} {
-              lappend points [dict get $places $name]
-            }
-          } else {
-            lappend points [terminal_point $other]
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          lappend points [terminal_point $bterm]
-        }
-      }
-      if {[llength $points] > 0} {
-        set x 0.0
-        set y 0.0
-        foreach point $points {
-          set x [expr {$x + [lindex $point 0]}]
-          set y [expr {$y + [lindex $point 1]}]
-        }
-        dict set places [$inst getName] [list [expr {round($x / [llength $points])}] \
-                                              [expr {round($y / [llength $points])}]]
-      }
-    }
-  }
-  foreach inst $cells {
-    if {![dict exists $places [$inst getName]]} {
-      error "eco: no place for [$inst getName]"
-    }
-    $inst setLocation {*}[dict get $places [$inst getName]]
+    $inst setLocation {*}[[$block findInst [lindex $fed 0]] getLocation]
     $inst setPlacementStatus PLACED
   }
 }

@@ -34,10 +34,10 @@ lines = [
     'start  = "%s"' % start,
     'keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
     "except = [",
-    "  # the TAP's gates and buffers that fed its four changed registers only",
+    "  # the TAP's gates that fed only the registers whose fan-in the patched gates replace",
 ]
 lines += ['  "%s",' % name for name in sorted(removed_logic)]
 lines.append("]")
-lines.append('reason = "release 1.1 replaces the fan-in of four TAP registers, and the new gates take the sites of fill"')
+lines.append('reason = "release 1.1 gives four TAP registers a new next state, and its gates take the sites of fill"')
 open(out_path, "w").write("\n".join(lines) + "\n")
 print("frozen: %d cells of the TAP excepted; fill gave way in %d rows" % (len(removed_logic), len(filler_rows)))

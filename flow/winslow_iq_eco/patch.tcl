@@ -107,26 +107,43 @@ count_moved $start legalizing
 
 # The new gates sit by their registers, and the nets between the TAP's core
 # and a far register get repeaters. Every cell of the start is held, so that
-# repair only buffers.
-estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(BUILD_DIR)/reports/patch_electrical.txt
-set held [hold_all_but $new_cells]
-set before_repair [cell_snapshot]
-repair_design
-set repeaters [cells_since $before_repair]
-count_moved $start repair
-puts "eco: [llength $repeaters] repeaters added"
-if {[llength $repeaters] > 0} {
-  lappend freed {*}[free_sites_around $repeaters $plan(eco_window) $plan(eco_window_rows)]
-  lappend new_cells {*}$repeaters
-  legalize_new $new_cells
-  count_moved $start "legalizing the repeaters"
+# repair only buffers. Repair goes by the global routes, since the nets to
+# the east end run longer through the corridor than placement estimates
+# foretell.
+proc repair_edit {cells label} {
+  global plan start freed
+  set held [hold_all_but $cells]
+  set before_repair [cell_snapshot]
+  repair_design
+  set repeaters [cells_since $before_repair]
+  count_moved $start "repair by $label"
+  puts "eco: [llength $repeaters] repeaters added by $label"
+  if {[llength $repeaters] > 0} {
+    lappend freed {*}[free_sites_around $repeaters $plan(eco_window) $plan(eco_window_rows)]
+    legalize_new [concat $cells $repeaters]
+    count_moved $start "legalizing the repeaters"
+  }
+  free_held $held
+  return [concat $cells $repeaters]
 }
+
+foreach name [touched_nets $start] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(BUILD_DIR)/reports/patch_electrical_routed.txt
+global_route -start_incremental
+set new_cells [repair_edit $new_cells "global routes"]
 
 # ---------------------------------------------------------------- routing
 
 set rerouted [touched_nets $start]
+set held [hold_all_but $new_cells]
 route_again $rerouted $::env(BUILD_DIR)/reports/patch_drc.txt
 if {[count_moved $start routing] > 0} {
   error "eco: cells of the start moved"
