@@ -12,11 +12,13 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 # and the layout tool's threads in the partition's stream.
 TOP_FUNCTION_JOBS       ?= 6
 PARTITION_FUNCTION_JOBS ?= 4
+ECO_FUNCTION_JOBS       ?= 4
 CI_SIGNOFF = $(BUILD)/signoff-ci
 CI_LOGS    = $(BUILD)/ci/logs
 
 CI_STREAMS = "function-$(TOP)" \
              "function-$(PARTITION)" \
+             "function-$(ECO) case-$(ECO)" \
              "flow-$(PARTITION) equivalence-$(PARTITION) plan-$(PARTITION) scan-$(PARTITION) early-$(PARTITION)" \
              "early-$(TOP)"
 CI_STEPS = lock $(foreach stream,$(CI_STREAMS),$(subst ",,$(stream)))
@@ -57,6 +59,13 @@ ci-function-$(TOP):
 ci-function-$(PARTITION):
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(PARTITION_FUNCTION_JOBS) \
 	  --out $(CI_SIGNOFF)-$(PARTITION)
+
+# Release 1.1 is judged on the patched copy of the sources, and its TAP run
+# must fail on release 1.0's.
+ci-function-$(ECO): eco-source
+	$(SIGNOFF) run signoff/$(ECO).toml --only $(CI_FUNCTION) -j $(ECO_FUNCTION_JOBS) --out $(CI_SIGNOFF)-$(ECO)
+
+ci-case-$(ECO): eco-case-release-1.0
 
 # ---------------------------------------------------------------- partition flow
 
