@@ -13,7 +13,7 @@ The findings below came from a review of the plan against the block
 implementation specification. Each gives the failing case, its severity, the
 change made and the test or run that covers it. Runs are named
 by the testbench's plusargs (``test=workload`` and so on), and layout runs by
-their record in ``runs/``. The results of each are given in section 3.
+their record in ``runs/``. The results of each are given in section 4.
 
 =====  ===================================================  ========  ======================================  ==================================
 ID     Failing case                                         Severity  Fix                                     Covered by
@@ -78,11 +78,46 @@ S3     The read count counts a reader that followed         medium    Settled fr
        follows.                                                       the first pending source is followed
 =====  ===================================================  ========  ======================================  ==================================
 
-3 Results
+3 Release 1.1 review
+====================
+
+The plan of release 1.1, which moves the BIST start from the MBIST register
+to an instruction of its own by an ECO on the routed top, was reviewed
+against the block implementation specification and the sign-off rules. The
+status reads of any length, the access to MBIST_START that shifts no bit, the
+crossing of the start level, the resets, scan with the TAP in reset, the BIST
+time and the IDCODE change were worked through and hold. The two findings
+are given below.
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+E1     A test program of release 1.0 starts no BIST on      high      The procedure of release 1.1 checks     ``test=tap_legacy``,
+       release 1.1 and can pass an untested part. After               IDCODE bits 31:28 for 2, applies        ``test=tap_start`` and
+       scan test the done and fail flops hold the last                ``rst_n`` before every start and        ``test=tap_status`` on the patched
+       pattern's values. The program applies no                       writes MBIST_START 0 and then 1 with    RTL and on the ECO's final
+       ``rst_n``, writes its 29 bits under code 1000,                 one-bit scans (block specification,     netlist
+       which has no update, and reads done 1 with no                  section 12.4). Code 1000 keeps no
+       fail bit. Changing only the code to 1001 writes                write
+       bit 28 of the 29-bit value, normally 0, into the
+       one-bit register.
+E2     The placement keep of the ECO's frozen check fails   low       The check excepts the TAP's cells that  the ``frozen`` check and the goals
+       on the cells that the ECO must remove: the TAP's               the ECO removes, by name, with the      ``cells_added``,
+       cells of release 1.0 and the fillers in the sites              reason, and the ECO's own goals bound   ``cells_removed`` and
+       that the new TAP's cells need.                                 the cells added, the cells removed and  ``nets_rerouted`` of the ECO's
+                                                                      the nets rerouted. Fill is not listed,  sign-off configuration, Run 10:
+                                                                      because the placement keep does not     release 1.1 ECO
+                                                                      count it and a listed name that
+                                                                      matches no change fails the check
+=====  ===================================================  ========  ======================================  ==================================
+
+4 Results
 =========
 
 The result of each covering test or run is listed below, from the testbench
-at the frozen RTL (commit ``9f6bf5a``) and the layout runs named.
+at the frozen RTL (commit ``9f6bf5a``) and the layout runs named. The results
+of E1 and E2 come from the patched RTL, the ECO's final netlist and its
+sign-off run (Run 10: release 1.1 ECO).
 
 =====  =========================================================================
 ID     Result
@@ -119,4 +154,9 @@ S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
        writeback of an old producer leaves the new producer pending.
 S3     ``test=review``: X follows its first source to cluster 0 and Y, reading
        only the second register, goes to cluster 3.
+E1     ``test=tap_legacy``, ``test=tap_start`` and ``test=tap_status`` on the
+       patched RTL and on the ECO's final netlist: ECO_FIGURE.
+E2     Sign-off run of Run 10: release 1.1 ECO. The ``frozen`` check
+       ECO_FIGURE. Cells added ECO_FIGURE, cells removed ECO_FIGURE and nets
+       rerouted ECO_FIGURE, against their goals.
 =====  =========================================================================

@@ -35,10 +35,11 @@ Port                 Dir    Width   Edge   Function
 ``rp_wdata``         in     32      west   write data
 ``rp_rdata``         out    32      west   read data, valid while ``rp_ack`` is high
 ``tck``              in     1       west   TAP clock, 50 MHz
-``trst_n``           in     1       west   TAP reset, asynchronous
+``trst_n``           in     1       west   TAP reset, asynchronous, drops the BIST start level
 ``tms``              in     1       west   TAP mode select
 ``tdi``              in     1       west   TAP data in
-``tdo``              out    1       west   TAP data out, changes on the falling edge of ``tck``
+``tdo``              out    1       west   TAP data out, changes on the falling edge of ``tck``,
+                                           0 outside Shift-IR and Shift-DR
 ``scan_en``          in     1       west   scan shift enable
 ``test_mode``        in     1       west   test mode, held high in shift and capture
 ``scan_in``          in     24      west   scan chain inputs
@@ -82,11 +83,47 @@ Port                 Dir    Width   Edge              Function
 ``bist_fail``        out    4       north             failing payload SRAMs, column order
 ===================  =====  ======  ================  ====================================================
 
-3 Registers
-===========
+3 Registers and TAP
+===================
+
+3.1 Register port
+-----------------
 
 The register map, its access rules and its reset values are given in the block
 specification, section 11.
+
+3.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz with ``trst_n``. The
+instruction register is 4 bits and captures ``0001``. Its instructions in
+release 1.1 are listed below.
+
+===========  ===========  ==========  ===========================  ===================
+Instruction  Code         Register    Capture                      Update
+===========  ===========  ==========  ===========================  ===================
+IDCODE       0001         32 bits     ``0x25751001``               none
+MBIST        1000         29 bits     ``{fail[27:0], done}``       none
+MBIST_START  1001         1 bit       the BIST start level         the start level
+BYPASS       1111, every  1 bit       0                            none
+             other code
+===========  ===========  ==========  ===========================  ===================
+
+IDCODE is selected after reset, and its bits 31:28 read 2 in release 1.1 (1 in
+release 1.0). Registers shift from ``tdi`` toward bit 0, which is the bit on
+``tdo``. The instruction and the start level are updated on the falling
+``tck`` edge of Update-IR and Update-DR. The fail bit map is given in the
+block specification, section 12.1.
+
+MBIST is read only. A read of any length, zero shifts included, leaves the
+start level as it was. Only MBIST_START writes the level, from the last bit
+shifted, and an access that shifts no bit writes back the level it captured.
+A rising level starts BIST, synchronized into ``clk``. ``trst_n`` and the
+Test-Logic-Reset state set the level to 0, which does not stop a run.
+
+Release 1.0 had no MBIST_START and wrote the start level from bit 0 of MBIST,
+so its test programs start no BIST on release 1.1. The block specification,
+sections 12.4 and 12.5, gives the procedure and the change.
 
 4 Obligations of the neighbours
 ===============================
@@ -111,8 +148,11 @@ register port      ``rp_write``, ``rp_addr`` and ``rp_wdata`` are stable from
 requester          before ``rp_req`` rises until ``rp_ack`` is seen high.
                    ``rp_req`` falls only after ``rp_ack`` rose and rises again
                    only after ``rp_ack`` fell.
-TAP master         BIST is started only with the block idle, and ``rst_n`` is
-                   applied after a BIST run before functional traffic.
+TAP master         IDCODE bits 31:28 are checked for 2. BIST is started only
+                   with the block idle, ``rst_n`` is applied before every start,
+                   and the start level is written 0 and then 1 under
+                   MBIST_START. ``rst_n`` is applied after a BIST run before
+                   functional traffic.
 =================  ===========================================================
 
 5 Requests that meet
@@ -158,11 +198,15 @@ writeback or flush during reset          Ignored.
 BIST start while groups are in flight    BIST takes the SRAMs at once. Micro-ops in flight are lost
                                          or corrupted. ``dec_ready`` and ``iss_valid`` stay low
                                          until ``rst_n``.
-``trst_n`` during BIST                   The run goes on to the end. Done and fail bits are read
-                                         after the TAP leaves reset.
-``rst_n`` during BIST                    The run is abandoned and its results cleared. The TAP's
-                                         start bit must be written to zero and then to one to start
-                                         again.
+``trst_n`` during BIST                   The run goes on to the end. The start level falls. Done and
+                                         fail bits are read after the TAP leaves reset.
+``rst_n`` during BIST                    The run is abandoned and its results cleared. The start
+                                         level must be written to 0 and then to 1 under MBIST_START
+                                         to start again.
+MBIST read during BIST                   Done and the fail bits read 0 until the run ends. The run
+                                         and the start level are unchanged, whatever the number of
+                                         bits shifted.
+MBIST_START access with no shift         The captured level is written back. No run starts.
 crossbar: buffer and input register      The buffer's micro-ops are older and are written first.
 both hold micro-ops
 select: two ready entries in one column  Only the older is granted. The second grant comes from

@@ -39,6 +39,9 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 48, set from the first synthesis to bring the partition nearest its planned
 size (section 15). The ``parameters`` register gives its value.
 
+This specification describes release 1.1. It differs from release 1.0 only in
+the TAP, whose BIST start moved to an instruction of its own (section 12.5).
+
 2 Micro-ops and tags
 ====================
 
@@ -410,12 +413,13 @@ controls reset from the port and shift is never disturbed.
 Reset             Effect on the other domain
 ================  ===========================================================
 ``rst_n`` alone   The TAP keeps its state. A BIST run is abandoned, the BIST
-                  active register, done and fail bits are cleared. A start bit
-                  still set in the TAP does not start a new run: the TAP must
-                  write it to zero and then to one.
-``trst_n`` alone  The ``clk`` domain keeps running. The start bit falls, which
-                  does not stop a BIST run. Done and fail bits stay in the
-                  ``clk`` domain and can be read after the TAP leaves reset.
+                  active register, done and fail bits are cleared. A start
+                  level still high in the TAP does not start a new run. It
+                  must be written to 0 and then to 1 through MBIST_START.
+``trst_n`` alone  The ``clk`` domain keeps running. The start level falls,
+                  which does not stop a BIST run. Done and fail bits stay in
+                  the ``clk`` domain and can be read after the TAP leaves
+                  reset.
 ================  ===========================================================
 
 While the ``clk`` domain is in reset, ``dec_ready`` and ``rp_ack`` are low and
@@ -464,35 +468,54 @@ high. Counters and thresholds are reset by ``rst_n`` and kept over a flush.
 --------
 
 The TAP follows IEEE 1149.1 on ``tck`` with ``trst_n``. The instruction register
-is 4 bits and captures ``0001``.
+is 4 bits and captures ``0001``. The instructions are listed below. Data
+registers shift from ``tdi`` toward bit 0, and updates take place on the
+falling ``tck`` edge.
 
-===========  ======  =========================================================
-Instruction  Code    Data register
-===========  ======  =========================================================
-IDCODE       0001    32 bits, ``0x15751001``, selected after reset
-MBIST        1000    29 bits, captures ``{fail[27:0], done}``, bit 0 updates
-                     the start bit
-BYPASS       1111    1 bit; every other code selects it too
-===========  ======  =========================================================
+===========  ===========  ==========  ===========================  ===================
+Instruction  Code         Register    Capture                      Update
+===========  ===========  ==========  ===========================  ===================
+IDCODE       0001         32 bits     ``0x25751001``               none
+MBIST        1000         29 bits     ``{fail[27:0], done}``       none
+MBIST_START  1001         1 bit       the start level              the start level
+BYPASS       1111, every  1 bit       0                            none
+             other code
+===========  ===========  ==========  ===========================  ===================
 
-The fail bits are ``1`` for a failing SRAM. Bits 0 to 11 are the queue SRAMs,
-bank ``b`` lower half at ``2b`` and upper half at ``2b+1``. Bits 12 to 27 are
-the payload SRAMs, partition ``k`` column ``j`` at ``12+4k+j``. The fail bits
+IDCODE is selected after reset. Its version field, bits 31:28, reads 2 in
+release 1.1 and read 1 in release 1.0 (``0x15751001``). Bits 27:0 are those of
+release 1.0.
+
+The MBIST register holds the status of BIST. Bit 0 is done, the top's done
+flop synchronized into ``tck`` by two flops, which is high when all five
+controllers have finished. Bits 1 to 28 are ``fail[0]`` to ``fail[27]``. The
+fail bits are ``1`` for a failing SRAM. Fail bits 0 to 11 are the queue SRAMs,
+bank ``b`` lower half at ``2b`` and upper half at ``2b+1``. Fail bits 12 to 27
+are the payload SRAMs, partition ``k`` column ``j`` at ``12+4k+j``. The fail bits
 are captured only while the synchronized done bit is high, and read zero
 otherwise.
 
-Every update of the MBIST register writes the start bit from bit 0, so a
-test program must shift all 29 bits and put the start value it wants in bit
-0. A poll that shifts fewer bits updates the start bit from a captured fail
-bit, and a failing queue SRAM 0 then restarts BIST and clears the result.
+The start level is the TAP's only control of BIST. Apart from the TAP's
+resets, only an Update-DR under MBIST_START writes it. The MBIST_START register captures the level and writes
+it back at Update-DR from its one bit, which then holds the last bit shifted
+in. The rules below follow.
+
+* A read of MBIST of any length, zero shifts included, leaves the start level
+  as it was.
+* An access to MBIST_START that shifts no bit writes back the level that it
+  captured, so it gives no edge.
+* A scan of more than one bit under MBIST_START leaves the level at the last
+  bit shifted.
+* ``trst_n`` and the Test-Logic-Reset state set the level to 0, which does
+  not stop a run.
 
 12.2 Memory BIST
 ----------------
 
 A March C- controller at each level drives all its SRAMs in parallel through
 their wrappers: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
-A rising start bit, synchronized into ``clk``, starts all five controllers at
-once and sets each level's BIST active register. Done is high when every
+A rising start level, synchronized into ``clk``, starts all five controllers
+at once and sets each level's BIST active register. Done is high when every
 controller has finished. A full pass takes about 650 ``clk`` cycles, within
 the limit of 2,000. While BIST is active the block takes no group
 (``dec_ready`` low) and shows no issue (``iss_valid`` low). BIST should be
@@ -509,6 +532,51 @@ proportion to its flop count. Where a chain passes between a partition and the
 top, or between clock branches, a lockup latch (DLLx1) is placed. No chain ends
 on a synchronizer's first stage. Clock gates are the kit's ICG cells with their
 test enable driven by ``scan_en`` or ``test_mode``. The TAP is not scanned.
+
+12.4 BIST procedure
+-------------------
+
+A test program runs BIST through the TAP in the steps below.
+
+1. Reset the TAP and read IDCODE. Bits 31:28 must read 2, because the steps
+   below start no BIST on a part of release 1.0.
+2. Apply ``rst_n``. It clears done and the fail bits, which after scan test
+   hold whatever the last pattern shifted into them, so a start that is lost
+   reads done 0.
+3. Load MBIST_START and write 0 and then 1, each with a one-bit scan. The
+   rising level starts BIST. The write of 0 is needed because a level still
+   high gives no edge.
+4. Load MBIST and poll it until done reads 1, then read all 29 bits for the
+   fail bits. A poll may shift any number of bits.
+5. Apply ``rst_n`` before functional traffic.
+
+``rst_n`` must be applied before every BIST start, a repeated run included.
+The test datasheet, section 8, gives the ``tck`` cycles of each step.
+
+12.5 Change from release 1.0
+----------------------------
+
+Release 1.0 had no MBIST_START. Its MBIST register wrote the start level from
+bit 0 at every Update-DR, and its procedure wrote all 29 bits under code 1000
+with the start value in bit 0. A status poll that shifted fewer than 29 bits
+wrote the start level from a captured fail bit. A one-bit poll wrote it from
+``fail[0]``, so a failing queue SRAM 0 restarted BIST and cleared the result
+that the poll was reading. Release 1.1 removes this hazard by moving the start
+level to its own register.
+
+The change breaks the test procedure of release 1.0. Under release 1.1 a 1.0
+program writes its 29 bits to the status register, which has no update, so no
+controller starts. After scan test the done and fail flops hold whatever the
+last pattern shifted into them, and the 1.0 procedure applies no ``rst_n``, so
+such a program can read done with no fail bit and pass a part whose SRAMs were
+never tested. A program that only changes the code to 1001 writes bit 28 of
+its 29-bit value, normally 0, into the one-bit register and starts nothing
+either. Test programs for release 1.1 must follow section 12.4. A full-length
+write under code 1000 is not kept for compatibility, because it would bring
+back a restart from a poll.
+
+The ``clk`` side of BIST, the controllers, the SRAMs, the partitions, the
+ports and the scan chains are those of release 1.0.
 
 13 Clocks and modes
 ===================
@@ -583,7 +651,8 @@ stay on the register tree where the tree builder balances them.
 ========
 
 The sizes below come from the synthesis of the frozen RTL (commit
-``9f6bf5a``) at ``WINDOW_ENTRIES`` = 24, in run 08 in ``runs/``.
+``9f6bf5a``) at ``WINDOW_ENTRIES`` = 24, in run 08 in ``runs/``. They are
+those of release 1.0. Release 1.1 replaces only the TAP's cells.
 
 =============================  ==============  ==============  ==============
 Figure                         Partition       Top (own)       Plan

@@ -16,9 +16,14 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
+This datasheet describes release 1.1, which differs from release 1.0 only in
+the TAP's instructions and hence in the BIST procedure (sections 7 and 8).
+The chains, the clock gates and the SRAMs are those of release 1.0.
+
 Figures marked run 08 are those of the signed-off databases as recorded in
 the run records. Figures marked run 09 were measured on the final databases
-and netlists of both levels.
+and netlists of both levels of release 1.0, and hold for release 1.1, whose
+ECO moves no scan flop.
 
 2 Test pins and modes
 =====================
@@ -126,6 +131,9 @@ File                                                  Content
                                                       final database
 ====================================================  ============================================
 
+Release 1.1 has the same chains, and the chain order given with its hand-off
+views is that of release 1.0 (integration notes, section 6).
+
 Each chain starts with a header line and ends with ``end``. The lines between
 list every flop and lockup latch in shift order from the scan input, as
 below.
@@ -188,7 +196,8 @@ Reset synchronizer,        2      reset asynchronously by ``rst_n``, and
                                   capture sees depends on it
 =========================  =====  ============================================
 
-The TAP's 48 flops include its own two-flop synchronizer of BIST done. The
+The TAP holds 48 flops in both releases, its own two-flop synchronizer of
+BIST done included, since release 1.1 changes only its logic. The
 two synchronizers on ``clk``, of the register-port request and of the BIST
 start level, are scanned, and neither ends a chain.
 
@@ -222,32 +231,37 @@ of shift.
 
 The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz, with ``trst_n`` as its
 asynchronous reset. The instruction register is 4 bits and captures
-``0001``. Its codes are listed below.
+``0001``. Its codes in release 1.1 are listed below.
 
-===========  ======  ============================================================
-Instruction  Code    Data register
-===========  ======  ============================================================
-IDCODE       0001    32 bits, ``0x15751001``, selected after reset
-MBIST        1000    29 bits, captures ``{fail[27:0], done}``, bit 0 updates the
-                     start bit
-BYPASS       1111    1 bit, captures 0. Every other code selects it too.
-===========  ======  ============================================================
+===========  ===========  ==========  ===========================  ===================
+Instruction  Code         Register    Capture                      Update
+===========  ===========  ==========  ===========================  ===================
+IDCODE       0001         32 bits     ``0x25751001``               none
+MBIST        1000         29 bits     ``{fail[27:0], done}``       none
+MBIST_START  1001         1 bit       the start level              the start level
+BYPASS       1111, every  1 bit       0                            none
+             other code
+===========  ===========  ==========  ===========================  ===================
+
+IDCODE is selected after reset. Its bits 31:28 read 2 in release 1.1 and 1 in
+release 1.0 (``0x15751001``), and its other bits are the same in both.
 
 Registers shift from ``tdi`` toward bit 0, which is the bit on ``tdo``. The
-instruction and the start bit are updated on the falling ``tck`` edge in
+instruction and the start level are updated on the falling ``tck`` edge in
 Update-IR and Update-DR. ``tdo`` is 0 outside Shift-IR and Shift-DR, since
 the block has no output enable pin.
 
-7.2 MBIST data register
------------------------
+7.2 MBIST status register
+-------------------------
 
-The MBIST register's bits are given below.
+The MBIST register's bits are given below. It has no update, so a read of any
+length, zero shifts included, leaves the start level as it was.
 
 =========  ======================  ==============================================
 Bit        Captured                Updated
 =========  ======================  ==============================================
-0          ``done``                start bit of BIST
-1 to 28    ``fail[0]`` to          not used
+0          ``done``                none
+1 to 28    ``fail[0]`` to          none
            ``fail[27]``
 =========  ======================  ==============================================
 
@@ -256,14 +270,36 @@ high when all five controllers have finished. The fail bits are 1 for a
 failing SRAM. They are captured only while the synchronized done is high and
 read zero otherwise.
 
-Every update of the MBIST register writes the start bit from bit 0. A test
-program must shift all 29 bits, with the start value that it wants in bit 0.
-A poll that shifts fewer bits writes the start bit from a captured fail bit.
-A one-bit poll writes it from ``fail[0]``, and a failing queue SRAM 0 then
-restarts BIST and clears the result (block specification, section 12.1).
+7.3 MBIST_START register
+------------------------
+
+The MBIST_START register is one bit. It captures the BIST start level and
+writes it at Update-DR, and it is the only register that writes the level.
+The outcome of each kind of access is given below.
+
+==================================  ==============================================
+Access under MBIST_START            Start level after Update-DR
+==================================  ==============================================
+one bit shifted                     the bit shifted
+no bit shifted                      unchanged, the captured level is written back
+``n`` bits shifted                  the last bit shifted (bit ``n-1`` of the value
+                                    shifted from its bit 0)
+==================================  ==============================================
+
+A rising start level starts BIST. ``trst_n`` and the Test-Logic-Reset state
+set the level to 0, which does not stop a run.
+
+Release 1.0 had no MBIST_START. Its MBIST register wrote the start level from
+bit 0 at every Update-DR, so a poll that shifted fewer than 29 bits wrote the
+level from a captured fail bit, and a failing queue SRAM 0 could restart BIST
+from a one-bit poll and clear the result. Release 1.1 does not have this
+hazard.
 
 8 BIST procedure
 ================
+
+8.1 Steps
+---------
 
 BIST runs in mode mbist with the block idle, because groups in flight are
 lost. While BIST is active the block takes no group (``dec_ready`` low) and
@@ -275,40 +311,74 @@ Step  Action                                            tck cycles  clk cycles
 ====  ================================================  ==========  =============================
 1     reset the TAP, ``trst_n`` low and then high with  1 or more   none
       ``tms`` high, then ``tms`` low to Run-Test/Idle
-2     load MBIST: ``tms`` 1, 1, 0, 0, then ``1000``     10          none
-      from its bit 0 with ``tms`` high on the last
-      bit, then ``tms`` 1, 0
-3     write the start bit 0: ``tms`` 1, 0, 0, then 29   34          none
-      bits with bit 0 at 0, ``tms`` high on the last,
-      then ``tms`` 1, 0
-4     write the start bit 1 in the same way             34          3 to the start pulse
-5     wait in Run-Test/Idle                             at least    about 650 for a full pass
-                                                        112         (block specification,
+2     read IDCODE: ``tms`` 1, 0, 0, then 32 bits with   37          none
+      ``tms`` high on the last, then ``tms`` 1, 0, and
+      check that bits 31:28 read 2
+3     apply ``rst_n`` low, then high                    none        6 low, as in step 10
+4     load MBIST_START: ``tms`` 1, 1, 0, 0, then        10          none
+      ``1001`` from its bit 0 with ``tms`` high on the
+      last bit, then ``tms`` 1, 0
+5     write the start level 0: ``tms`` 1, 0, 0, then    6           none
+      one bit at 0 with ``tms`` high, then ``tms``
+      1, 0
+6     write the start level 1 in the same way           6           3 to the start pulse
+7     load MBIST: as step 4 with ``1000``               10          none
+8     poll: ``tms`` 1, 0, 0, then one bit with ``tms``  6 a poll    about 650 for a full pass
+      high, then ``tms`` 1, 0, until bit 0 reads 1                  (block specification,
                                                                     section 12.2), limit 2,000
-6     read: 29 bits with bit 0 at 1, then check bit 0   34          none
+9     read: 29 bits as in step 8, then check bit 0      34          none
       for done and bits 1 to 28 for the fail bits
-7     apply ``rst_n`` before functional traffic         none        6 in the bench
+10    apply ``rst_n`` before functional traffic         none        6 in the bench
 ====  ================================================  ==========  =============================
 
-Step 3 is needed because a start bit still set in the TAP does not start a
-new run. The start bit is written on the falling ``tck`` edge of Update-DR
-and crosses into ``clk`` through a two-flop synchronizer. Its rising edge
-gives a start pulse on the third ``clk`` edge, which starts the top's
-controller, and each partition registers the pulse once more, so that its
-controller starts a cycle later. A pass writes and reads the 64-word payload
-SRAMs in 640 ``clk`` cycles and the 32-word queue SRAMs in 320. The 112
-``tck`` cycles of step 5 cover the limit of 2,000 ``clk`` cycles at 900 MHz.
-Done crosses into ``tck`` through a two-flop synchronizer, within the three
-``tck`` edges that step 6 takes from Run-Test/Idle to its capture. The bench
-measured 692 ``clk`` cycles from the update of the start bit to the first
-capture that shows done, polling as it went (run 08). Step 6 can be repeated
-as a poll, each time with all 29 bits.
+Step 2 tells the releases apart. The steps that follow start no BIST on a
+part of release 1.0, where code 1001 selects BYPASS. Step 3 must come before
+every BIST start. It clears done and the fail bits, which after scan test hold
+whatever the last pattern shifted into them, so a start that is lost reads
+done 0 instead of a result left by scan. Its release through the two-flop
+synchronizer is over long before step 6. Step 5 is needed because a start
+level still high in the TAP gives no rising edge and starts no run.
+
+The start level is written on the falling ``tck`` edge of Update-DR and
+crosses into ``clk`` through a two-flop synchronizer. Its rising edge gives a
+start pulse on the third ``clk`` edge, which starts the top's controller, and
+each partition registers the pulse once more, so that its controller starts a
+cycle later. A pass writes and reads the 64-word payload SRAMs in 640 ``clk``
+cycles and the 32-word queue SRAMs in 320. The limit of 2,000 ``clk`` cycles
+at 900 MHz lies within 112 ``tck`` cycles. Done crosses into ``tck`` through
+a two-flop synchronizer, within the three ``tck`` edges that a poll takes
+from Run-Test/Idle to its capture, so done must read 1 in every poll that
+starts 112 ``tck`` cycles or more after step 6. The bench of release 1.1
+measured 765 ``clk`` cycles from the end of the write of 1 to the first
+capture that shows done, against 692 in release 1.0, whose first poll came
+after no instruction load. The ``clk`` side of BIST is that of release 1.0.
+
+A poll can shift any number of bits, and ``tdi`` is free, because MBIST has
+no update. An access that shifts nothing is harmless too. Step 9 can be
+merged with the last poll by shifting all 29 bits in each poll.
 
 After a run the SRAMs hold zeros, and the BIST active register stays set,
 holding ``dec_ready`` low, until ``rst_n``. The result must be read before
 ``rst_n``, since ``rst_n`` clears done and the fail bits. ``trst_n`` alone
 clears neither, and does not stop a run. The bench applies ``rst_n`` for 6
-``clk`` cycles after a run and then checks functional traffic (step 7).
+``clk`` cycles after a run and then checks functional traffic (step 10).
+
+8.2 Programs written for release 1.0
+------------------------------------
+
+The procedure of release 1.0 loaded code 1000, wrote all 29 bits twice, with
+0 and then 1 in bit 0, and read the result with a 29-bit scan. It applied no
+``rst_n`` before the start. It starts no BIST on release 1.1. Its 29 bits go
+to the status register, which has no update, so no controller starts. After scan test the
+done and fail flops hold whatever the last pattern shifted into them, so
+without ``rst_n`` such a program can read done with no fail bit and pass a
+part whose SRAMs were never tested.
+
+A program that only changes the code to 1001 writes bit 28 of its 29-bit
+value, normally 0, into the one-bit register, and starts nothing either.
+Every test program must therefore follow section 8.1 on release 1.1. A
+full-length write under code 1000 is not kept for compatibility, because it
+would bring back a restart from a poll (section 7.3).
 
 9 Fail-bit map
 ==============

@@ -33,9 +33,14 @@ change at the second rising ``clk`` edge after the edge that first samples a
 change of ``rp_req``, for a request and for its release alike (block
 specification, section 11), so a synchronizer or handshake that gains or loses
 a cycle fails the run. A change is timed when ``rst_n`` is high at all three
-edges. The driver keeps ``rp_req`` 20 ps clear of every rising edge, so that
-the sampling edge is never a race, and each run must time at least one
-request.
+edges. A request made during reset is served after the reset ends (block
+specification, section 10), which gives no latency for it. The bench times it
+from the first edge that samples ``rst_n`` high, because the reset
+synchronizer releases at the next one, so ``rp_ack`` must rise at the third
+edge after ``rst_n`` rose. The ``resets`` and ``regport`` runs each make one
+such request and fail unless it is timed. The driver keeps ``rp_req`` 20 ps
+clear of every rising edge, so that the sampling edge is never a race, and
+each run must time at least one request.
 
 The SRAM models can take a stuck-at fault for the BIST runs. It is off unless
 the plusargs below name the instance, and every other run leaves them out.
@@ -75,10 +80,11 @@ Run               Checks
 ``flush``         flush with every stage occupied, two flushes in a row, reuse
                   of the discarded tags, occupancy back to zero
 ``resets``        ``rst_n`` and ``trst_n`` each alone in mid-traffic and during
-                  BIST, an access in the first cycle after each
+                  BIST, an access in the first cycle after each, a threshold
+                  write made during reset and timed after it
 ``regport``       threshold clamp, counter reads and clears during traffic, a
-                  threshold write while a group is held, a request raised in
-                  the first cycle after reset
+                  threshold write while a group is held, requests raised during
+                  reset and in the first cycle after it
 ``review``        design review R3, R5, R7 and R8, and the second review's case
                   on the read count
 ``burst``         one-cluster burst (``FIGURE burst_uops_per_cycle`` 2.286),
@@ -97,6 +103,83 @@ unit bench of the register port (``make counter-wrap``) loads each of the
 seven counters near the top, counts it across through its event inputs and
 reads it through the handshake. It checks the wrap of the counter and of the
 read, which adds the events of the cycle before the access.
+
+2.1 Release 1.1
+---------------
+
+Release 1.1 changes only the TAP (test datasheet, sections 7 and 8). Its
+testbench is release 1.0's with the patch in ``eco/``, which ``make
+eco-source`` applies to a copy of the sources under ``build/eco/src``. Every
+BIST start in it, those of ``bist`` and ``bist_fault`` included, follows the
+procedure of release 1.1: IDCODE bits 31:28 must read 2, ``rst_n`` is applied,
+MBIST_START is written 0 and then 1 with one-bit scans, and MBIST is polled
+with one-bit scans until done reads 1. The runs added for the release are
+listed below.
+
+================  ===============================================================
+Run               Checks
+================  ===============================================================
+``tap_status``    a run to done with queue SRAM 0 stuck at 1 in word 0, bit 0,
+                  then status reads of 0, 1, 2, 28, 29 and 30 bits and one of 29
+                  bits through Pause-DR, all shifting in ones. Done, the fail
+                  bits and the start level must be kept over every read and
+                  over a further BIST time
+``tap_start``     the 1.1 procedure (``FIGURE bist_cycles`` 765), zero-shift
+                  accesses to MBIST_START with the level high and low, which
+                  start nothing, and 29-bit writes under code 1001, which leave
+                  the level at bit 28
+``tap_legacy``    IDCODE after the TAP reset and by its code, BYPASS on the 13
+                  other codes, and ``trst_n`` and Test-Logic-Reset each during
+                  a run, which go on to the same result. Then release 1.0's
+                  procedure after ``rst_n`` starts nothing and reads done 0.
+                  After a run and a scan load, which shifts ones into the
+                  chains where there are any, the 1.1 procedure reads done 0
+                  after its ``rst_n`` and then the result of a new run, with
+                  payload SRAM 19 stuck at 0
+================  ===============================================================
+
+Sign-off's configuration of the ECO takes the twelve runs ``workload``,
+``bist_fault`` (payload SRAM 21), ``flush``, ``resets``, ``regport``,
+``review``, ``burst``, ``steering``, ``wakeup`` and the three above. It leaves
+out ``bist``, whose figure ``tap_start`` prints, and the ``bist_fault`` run of
+queue SRAM 7, since ``tap_status`` faults a queue SRAM. All twelve pass on the
+patched RTL.
+
+``FIGURE bist_cycles`` is counted from the end of the scan that writes 1 into
+MBIST_START to the capture of the first poll that reads done. It is 765 on
+the bench of release 1.1 and 692 on that of release 1.0, which counted from
+the end of its 29-bit write. The ``clk`` side of BIST is unchanged, and the
+difference lies in the polls. The 1.1 procedure loads MBIST, 10 ``tck``
+cycles, between the write and the first poll, and the polls come every 6
+``tck`` cycles (108 ``clk`` cycles), so the first capture after done falls 4
+``tck`` cycles later. Release 1.0's bench with the same load before its polls
+gives 764.
+
+``tap_status`` is the failing case of release 1.0. ``make
+eco-case-release-1.0`` runs it, with the arguments of the ECO's bench list,
+on release 1.0's RTL and on the patched RTL, both with the 1.1 testbench, and
+writes the logs to ``build/checks-eco/case``. On release 1.0 the run reports
+IDCODE version 1 as a failure and goes on with that release's procedure,
+29-bit writes of 0 and then 1 under code 1000 and full polls that keep bit 0
+at 1, because code 1001 selects BYPASS there. Every status read then writes
+the start level from the bit that ends in bit 0. After each read that loses
+the result, the run waits for the run that the read started, so that the next
+read meets a result again. The target passes only if a read shorter than 29
+bits loses the result and the run on the patched RTL prints ``BENCH PASS``.
+It prints the lines below.
+
+.. code-block:: text
+
+   caught eco-case-release-1.0: BENCH FAIL cycle 6989: status read of 0 bits lost the BIST result: MBIST status 00000000 after it, expected 00000003, BIST restarted
+   caught eco-case-release-1.0: BENCH FAIL cycle 8464: status read of 1 bits lost the BIST result: MBIST status 00000000 after it, expected 00000003, BIST restarted
+   PASS  eco-case  tap_status on the patched RTL
+
+The zero-shift read restarts BIST from done, because the full check read
+before it had written the level 0, and the one-bit read restarts it from the
+fail bit of queue SRAM 0. The reads of 2 and 28 bits put clear fail bits into
+bit 0 and keep the result. The reads of 29 and 30 bits lose it as well, since
+they put a 1 from ``tdi`` into bit 0. On the patched RTL every read keeps the
+result.
 
 3 MBIST fail bits
 =================
@@ -222,6 +305,3 @@ The following are not checked, or only in part:
 * The fail-bit runs of every SRAM (section 3) are outside CI, whose bench
   runs fault three SRAMs, and run with ``make signoff``. Each SRAM is faulted
   at one bit only.
-* The ``rp_ack`` latency of a request that is made during reset. The block
-  specification says only that it is served after the reset ends, so the
-  monitor does not time it.
