@@ -127,7 +127,10 @@ Run               Checks
 ``tap_start``     the 1.1 procedure (``FIGURE bist_cycles`` 765), zero-shift
                   accesses to MBIST_START with the level high and low, which
                   start nothing, and 29-bit writes under code 1001, which leave
-                  the level at bit 28
+                  the level at bit 28. Then a write of 0 that goes on from
+                  Update-DR straight to the next scan, which must capture it,
+                  and a write of 1 held in Pause-DR for a BIST time and ended
+                  through Exit2-DR, after which one full run must follow
 ``tap_legacy``    IDCODE after the TAP reset and by its code, BYPASS on the 13
                   other codes, and ``trst_n`` and Test-Logic-Reset each during
                   a run, which go on to the same result. Then release 1.0's
@@ -180,6 +183,29 @@ fail bit of queue SRAM 0. The reads of 2 and 28 bits put clear fail bits into
 bit 0 and keep the result. The reads of 29 and 30 bits lose it as well, since
 they put a 1 from ``tdi`` into bit 0. On the patched RTL every read keeps the
 result.
+
+The patched TAP has a mutant set of its own, because sign-off's draw spans
+the whole design and may place few mutants in the TAP. Each of the 20 cases
+in ``tests/cases/tap_mutant_*.sed`` changes one point of the patched
+``wiq_tap.sv``, among them the decode of MBIST and MBIST_START, the value that
+MBIST_START captures, the state, instruction and bit that write the start
+level, the IDCODE version, the order of done and the fail bits, the clearing
+of the level by ``trst_n`` and Test-Logic-Reset, the qualification of the fail
+bits by the synchronized done and the Exit2-DR and Update-DR transitions.
+``make eco-tap-mutants`` runs ``tap_status``, ``tap_start`` and ``tap_legacy``
+with their arguments from the ECO's bench list, and the TAP's unit bench, on
+the patched RTL with each mutant in place and once without one, and writes
+the logs to ``build/checks-eco/mutants``. A mutant counts as caught when one
+of the four runs fails, and every run must pass without a mutant. All 20 are
+caught. Four survived the first version of the tests: a level written in
+Exit1-DR, an Exit2-DR that skips Update-DR, an Update-DR that leaves for
+Select-IR-Scan, and fail bits qualified by done ahead of its synchronizer.
+The last two checks of ``tap_start`` above catch the first three. For the
+fourth, the unit bench raises done half a ``tck`` cycle before a Capture-DR
+under MBIST during a failing run and requires the fail bits to read zero.
+That mutant and the one with unqualified fail bits are caught by the unit
+bench alone, since none of the three runs reads the status while a run is
+under way.
 
 3 MBIST fail bits
 =================

@@ -56,16 +56,18 @@
    task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
      bit out;
      tap_cycle(1'b1, 1'b0, out);
-@@ -1009,15 +1031,28 @@
+@@ -1009,18 +1031,34 @@
      tap_cycle(1'b0, 1'b0, out);
    endtask
  
 -  task automatic tap_dr(input int bits, input logic [63:0] data, output logic [63:0] result);
 +  // Data register scan from Run-Test/Idle back to it. With no bits the scan goes from
-+  // Capture-DR through Exit1-DR to Update-DR. A pause after bit pause_after passes through
-+  // Pause-DR and Exit2-DR back to Shift-DR.
++  // Capture-DR through Exit1-DR to Update-DR. A pause after bit pause_after stays
++  // pause_length cycles in Pause-DR and goes on through Exit2-DR, back to Shift-DR or, after
++  // the last bit, to Update-DR. With in_update the scan stops in Update-DR, so that the
++  // next one goes from there straight to Select-DR-Scan.
 +  task automatic tap_dr(input int bits, input logic [63:0] data, output logic [63:0] result,
-+                        input int pause_after = -1);
++                        input int pause_after = -1, input int pause_length = 2, input bit in_update = 1'b0);
      bit out;
      result = '0;
      tap_cycle(1'b1, 1'b0, out);
@@ -79,16 +81,21 @@
 -      tap_cycle(i == bits - 1, data[i], out);
 +      tap_cycle(i == bits - 1 || i == pause_after, data[i], out);
        result[i] = out;
-+      if (i == pause_after && i != bits - 1) begin
-+        tap_cycle(1'b0, 1'b0, out);
-+        tap_cycle(1'b0, 1'b0, out);
++      if (i == pause_after) begin
++        repeat (pause_length) tap_cycle(1'b0, 1'b0, out);
 +        tap_cycle(1'b1, 1'b0, out);
-+        tap_cycle(1'b0, 1'b0, out);
++        if (i != bits - 1)
++          tap_cycle(1'b0, 1'b0, out);
 +      end
      end
      tap_cycle(1'b1, 1'b0, out);
-     tap_cycle(1'b0, 1'b0, out);
-@@ -1030,11 +1065,18 @@
+-    tap_cycle(1'b0, 1'b0, out);
++    if (!in_update)
++      tap_cycle(1'b0, 1'b0, out);
+   endtask
+ 
+   task automatic tap_check_ir(input logic [3:0] code);
+@@ -1030,11 +1068,18 @@
        fail($sformatf("instruction register captured %b, expected 0001", captured));
    endtask
  
@@ -107,7 +114,7 @@
    endtask
  
    task automatic tap_check_bypass();
-@@ -1046,47 +1088,89 @@
+@@ -1046,47 +1091,89 @@
        fail($sformatf("BYPASS shifts %h for %h", result[39:0], pattern[39:0]));
    endtask
  
@@ -225,7 +232,7 @@
    endtask
  
    // ---------------------------------------------------------------- run set-up
-@@ -1123,6 +1207,8 @@
+@@ -1123,6 +1210,8 @@
      rp_reset_timed = 0;
      rp_reset_last  = 1'b0;
      ticking        = 1'b0;
@@ -234,7 +241,7 @@
      reset_request  = 1'b0;
      offer_busy     = 1'b0;
      offer          = null;
-@@ -1340,19 +1426,19 @@
+@@ -1340,19 +1429,19 @@
      logic [28:0] value;
      tap_reset_by_pin();
      tap_check_idcode();
@@ -261,7 +268,7 @@
      if (bist_done < 0)
        fail("BIST done not seen");
      if (value[0] !== 1'b1)
-@@ -1423,6 +1509,18 @@
+@@ -1423,6 +1512,18 @@
                       (index - QUEUE_SRAMS) / COLUMNS, (index - QUEUE_SRAMS) % COLUMNS);
    endfunction
  
@@ -280,7 +287,7 @@
    // The SRAM models take a stuck-at fault where +sram_fault names part of their path.
    // Every other macro must pass and the run must finish within the limit.
    task automatic test_bist_fault();
-@@ -1432,13 +1530,7 @@
+@@ -1432,13 +1533,7 @@
      int          start_cycle;
      int          done_cycle;
      int          cycles;
@@ -295,7 +302,7 @@
      if (expected == '0) begin
        fail($sformatf("+sram_fault=%s names no SRAM", target));
        return;
-@@ -1448,31 +1540,22 @@
+@@ -1448,31 +1543,22 @@
      fork
        begin
          tap_reset_by_pin();
@@ -335,7 +342,7 @@
          tap_done = 1'b1;
        end
      join_none
-@@ -1490,6 +1573,336 @@
+@@ -1490,6 +1576,355 @@
        fail($sformatf("BIST fail bits %h, expected %h for the fault in %s", value[28:1], expected, target));
    endtask
  
@@ -507,7 +514,26 @@
 +        if (done_cycle < 0 || value !== {expected, 1'b1})
 +          fail($sformatf("a 29-bit write with bit 28 set: done at %0d, status %h, expected %h",
 +                         done_cycle - start_cycle, value, {expected, 1'b1}));
++
++        // A write of 0 that goes on from Update-DR straight to the next scan, which captures
++        // it, and then a 1 held in Pause-DR for a BIST time. The level follows at Update-DR
++        // only, so one full run starts after the scan ends through Exit2-DR.
++        apply_rst(6);
++        tap_check_ir(CODE_MBIST_START);
++        tap_dr(1, 64'h0, result, -1, 2, 1'b1);
++        tap_dr(1, 64'h1, result, 0, int'(BIST_LIMIT * period_ns / (2.0 * TCK_HALF_NS)));
++        start_cycle = cycle;
++        if (result[0] !== 1'b0)
++          fail($sformatf("start level %b captured straight after a write of 0", result[0]));
++        tap_check_ir(CODE_MBIST);
++        tap_mbist_wait(start_cycle, BIST_LIMIT + 1000, done_cycle);
++        tap_status(value);
++        if (done_cycle - start_cycle < BIST_SHORTEST || done_cycle - start_cycle > BIST_LIMIT
++            || value !== {expected, 1'b1})
++          fail($sformatf("a write of 1 through Pause-DR: done %0d cycles after Update-DR, status %h, expected a full pass and %h",
++                         done_cycle < 0 ? -1 : done_cycle - start_cycle, value, {expected, 1'b1}));
 +        $display("tap_start: BIST in %0d cycles, none from zero-shift accesses, a 29-bit write takes bit 28", cycles);
++        $display("tap_start: done %0d cycles after the Update-DR of a write held in Pause-DR", done_cycle - start_cycle);
 +        tap_done = 1'b1;
 +      end
 +    join_none
@@ -672,7 +698,7 @@
    // ---------------------------------------------------------------- flush
  
    task automatic flush_at(int delay);
-@@ -1645,16 +2058,15 @@
+@@ -1645,16 +2080,15 @@
      tap_done = 1'b0;
      fork
        begin
@@ -694,7 +720,7 @@
          if (done_cycle < 0 || bist_value[0] !== 1'b1 || bist_value[28:1] !== 28'h0)
            fail($sformatf("BIST after trst_n: done at %0d, register %h", done_cycle, bist_value));
          tap_done = 1'b1;
-@@ -1664,12 +2076,12 @@
+@@ -1664,12 +2098,12 @@
      apply_rst(6);
      run_cycles(10);
  
@@ -709,7 +735,7 @@
          #(200.0);
          tap_done = 1'b1;
        end
-@@ -1679,38 +2091,38 @@
+@@ -1679,38 +2113,38 @@
      tap_done = 1'b0;
      fork
        begin
@@ -758,7 +784,7 @@
      random_traffic(80, 16, 0);
      drain(3000);
    endtask
-@@ -2224,6 +2636,15 @@
+@@ -2224,6 +2658,15 @@
        "workload":   test_workload();
        "bist":       test_bist();
        "bist_fault": test_bist_fault();
@@ -872,7 +898,38 @@
      // A start during a run restarts the march and clears the result
      forced_start = 1'b1;
      @(negedge clk);
-@@ -520,6 +539,55 @@
+@@ -496,6 +515,30 @@
+     wait_clk(2);
+     check(wide_fail == 2'b00 && wide_finish == 10 * WIDE_WORDS + 2, "restarted pass clean and complete");
+ 
++    // Done rising just ahead of Capture-DR has not passed its synchronizer, so the fail
++    // bits still read zero. The third falling edge of the scan is the one in Capture-DR.
++    wide_stuck_mask = 64'h80;
++    forced_start = 1'b1;
++    @(negedge clk);
++    forced_start = 1'b0;
++    wait_clk(200);
++    check(wide_fail == 2'b10 && !all_done, "failing run under way");
++    fork
++      begin
++        repeat (3) @(negedge tck);
++        force all_done = 1'b1;
++      end
++      tap_shift_dr(29, 32'h0, -1, data_captured);
++    join
++    release all_done;
++    check(data_captured[28:0] == 29'h0, $sformatf("fail bits read as zero as done rises %h", data_captured));
++    wait_count = 0;
++    while (!(wide_done && narrow_done) && wait_count < 2000) begin
++      @(negedge clk);
++      wait_count++;
++    end
++    wide_stuck_mask = '0;
++
+     // The TAP's reset drops the start bit but keeps the clk domain's results
+     trst_n = 1'b0;
+     tap_idle(1);
+@@ -520,6 +563,55 @@
      wait_clk(2);
      check(wide_read_data == '0 && narrow_read_data == '0, "SRAMs hold zeros after a pass");
  

@@ -18,7 +18,7 @@ CI_LOGS    = $(BUILD)/ci/logs
 
 CI_STREAMS = "function-$(TOP)" \
              "function-$(PARTITION)" \
-             "function-$(ECO) case-$(ECO)" \
+             "function-$(ECO) case-$(ECO) mutants-$(ECO)" \
              "flow-$(PARTITION) equivalence-$(PARTITION) plan-$(PARTITION) scan-$(PARTITION) early-$(PARTITION)" \
              "early-$(TOP)"
 CI_STEPS = lock $(foreach stream,$(CI_STREAMS),$(subst ",,$(stream)))
@@ -66,6 +66,8 @@ ci-function-$(ECO): eco-source
 	$(SIGNOFF) run signoff/$(ECO).toml --only $(CI_FUNCTION) -j $(ECO_FUNCTION_JOBS) --out $(CI_SIGNOFF)-$(ECO)
 
 ci-case-$(ECO): eco-case-release-1.0
+
+ci-mutants-$(ECO): eco-tap-mutants
 
 # ---------------------------------------------------------------- partition flow
 

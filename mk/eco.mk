@@ -125,7 +125,7 @@ $(ECO)-final: $(ECO_BUILD)/final.odb
 
 $(ECO)-routed: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef
 
-eco: $(ECO)-synth $(ECO)-routed $(ECO_BUILD)/reports/frozen.toml
+eco: $(ECO)-synth $(ECO)-routed $(ECO_BUILD)/reports/frozen.toml eco-paths
 
 .PHONY: eco-source $(ECO)-synth $(ECO)-patch $(ECO)-final $(ECO)-routed eco
 
@@ -166,7 +166,7 @@ $(ECO_CHAINS): $(ECO_BUILD)/final.odb $(call chain_view,$(TOP)) $(call chain_ord
 # names, so that nothing of release 1.0 is remade on their account.
 ECO_VIEW       = $(BUILD)/eco/view
 ECO_CHECKS_DIR = $(BUILD)/checks-eco
-ECO_CHECKS     = eco-case-release-1.0 scan-sim xcheck-rtl xcheck-netlist bist fail-bits flat-timing
+ECO_CHECKS     = eco-case-release-1.0 eco-tap-mutants scan-sim xcheck-rtl xcheck-netlist bist fail-bits flat-timing
 
 $(ECO_VIEW)/.linked: $(ECO_CHAINS)
 	@mkdir -p $(ECO_VIEW)
@@ -223,6 +223,85 @@ eco-case-release-1.0: $(ECO_SOURCE)/.patched
 	  exit $$failed
 
 .PHONY: eco-case-release-1.0
+
+# ---------------------------------------------------------------- mutants of the patched TAP
+
+# Each case is a sed script on the patched TAP, which its line "# patches
+# FILE" names. Its copy takes the place of wiq_tap.sv in the three TAP runs of
+# the ECO's design file and in the TAP's unit bench, and at least one of them
+# must fail. Without a mutant every run must pass.
+ECO_MUTANT_DIR   = $(ECO_CHECKS_DIR)/mutants
+ECO_MUTANT_CASES = $(wildcard tests/cases/tap_mutant_*.sed)
+ECO_MUTANT_TESTS = tap_status tap_start tap_legacy
+ECO_MUTANT_RUNS  = $(ECO_MUTANT_TESTS) unit
+ECO_MUTANT_JOBS  = 4
+ECO_TAP          = $(ECO_SOURCE)/rtl/wiq_tap.sv
+ECO_UNIT_BENCH   = $(ECO_SOURCE)/tests/unit/wiq_bist_tap_tb.sv
+
+# plusargs of one run of the design file
+eco_run_args = $(shell sed -n 's/^ *"\(+test=$(1)\( [^"]*\)*\)".*/\1/p' $(ECO_DESIGN))
+
+eco_mutant_absent = $(strip $(foreach test,$(ECO_MUTANT_TESTS),$(if $(call eco_run_args,$(test)),,$(test))))
+
+# patched RTL with the TAP of a case
+eco_mutant_rtl = $(patsubst $(ECO_TAP),$(1),$(ECO_RTL_FILES))
+eco_models     = $(ECO_SOURCE)/rtl/models/ICGx1_ASAP7_75t_R.sv $(foreach memory,$(MEMORIES),$(ECO_SOURCE)/rtl/models/$(memory).sv)
+
+# The case name "original" holds the unchanged TAP. A run that ends without
+# a verdict line leaves "RUN ERROR" in its log.
+define eco_mutant_rule
+$(ECO_MUTANT_DIR)/%/$(1).log: $(ECO_MUTANT_DIR)/%/wiq_tap.sv
+	@set -f; $(SIMULATOR) $(SIMULATOR_OPTIONS) --top winslow_iq_tb \
+	  $$(call eco_case_sources,$(ECO_SOURCE)/rtl,$$(call eco_mutant_rtl,$$<)) $$(call eco_run_args,$(1)) \
+	  > $$@ 2>&1 || echo "RUN ERROR exit $$$$?" >> $$@
+endef
+
+$(foreach test,$(ECO_MUTANT_TESTS),$(eval $(call eco_mutant_rule,$(test))))
+
+$(ECO_MUTANT_DIR)/%/unit.log: $(ECO_MUTANT_DIR)/%/wiq_tap.sv
+	@$(SIMULATOR) $(SIMULATOR_OPTIONS) --top wiq_bist_tap_tb $(call eco_mutant_rtl,$<) $(eco_models) $(ECO_UNIT_BENCH) \
+	  > $@ 2>&1 || echo "RUN ERROR exit $$?" >> $@
+
+# Simulations run one thread each, at most ECO_MUTANT_JOBS at a time.
+eco-tap-mutants: $(ECO_SOURCE)/.patched
+	@test -n "$(ECO_MUTANT_CASES)" || { echo "FAIL  eco-tap-mutants  no case tests/cases/tap_mutant_*.sed"; exit 1; }
+	@test -n "$(filter $(ECO_TAP),$(ECO_RTL_FILES))" || { echo "FAIL  eco-tap-mutants  no $(ECO_TAP)"; exit 1; }
+	@test -z "$(eco_mutant_absent)" || { echo "FAIL  eco-tap-mutants  no run $(eco_mutant_absent) in $(ECO_DESIGN)"; exit 1; }
+	@rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR)/original
+	@cp $(ECO_TAP) $(ECO_MUTANT_DIR)/original/wiq_tap.sv
+	@failed=0; names=original; \
+	for case in $(ECO_MUTANT_CASES); do \
+	  name=$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	  case "$$target" in build/*) target=$(BUILD)/$${target#build/} ;; esac; \
+	  if [ "$$target" != "$(ECO_TAP)" ]; then echo "MISSED $$case: patches '$$target', not the patched TAP"; failed=1; continue; fi; \
+	  mkdir -p $(ECO_MUTANT_DIR)/$$name; \
+	  if ! sed -f $$case $$target > $(ECO_MUTANT_DIR)/$$name/wiq_tap.sv || cmp -s $$target $(ECO_MUTANT_DIR)/$$name/wiq_tap.sv; then \
+	    echo "MISSED $$case: patched nothing"; failed=1; continue; fi; \
+	  echo $$case > $(ECO_MUTANT_DIR)/$$name/case; names="$$names $$name"; \
+	done; \
+	logs=$$(for name in $$names; do for run in $(ECO_MUTANT_RUNS); do echo $(ECO_MUTANT_DIR)/$$name/$$run.log; done; done); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(ECO_MUTANT_JOBS) THREADS=1 $$logs || failed=1; \
+	for name in $$names; do \
+	  caught=; passed=; unknown=; case=$$(cat $(ECO_MUTANT_DIR)/$$name/case 2>/dev/null); \
+	  for run in $(ECO_MUTANT_RUNS); do \
+	    log=$(ECO_MUTANT_DIR)/$$name/$$run.log; \
+	    if grep -q '^BENCH FAIL' $$log; then caught="$$caught $$run"; \
+	    elif grep -q '^BENCH PASS' $$log && ! grep -q '^RUN ERROR' $$log; then passed="$$passed $$run"; \
+	    else unknown="$$unknown $$run"; fi; \
+	  done; \
+	  if [ $$name = original ]; then \
+	    if [ -z "$$caught$$unknown" ]; then echo "PASS  eco-tap-mutants  without a mutant:$$passed"; \
+	    else echo "FAIL  eco-tap-mutants  without a mutant, failed:$$caught, no verdict:$$unknown"; failed=1; fi; \
+	  elif [ -n "$$caught" ]; then \
+	    run=$$(echo $$caught | cut -d' ' -f1); \
+	    line=$$(grep -m1 -E '^(BENCH FAIL|ERROR )' $(ECO_MUTANT_DIR)/$$name/$$run.log); \
+	    echo "caught $$case: [$${caught# }] $$line" | cut -c1-200; \
+	  elif [ -n "$$unknown" ]; then \
+	    echo "MISSED $$case: no verdict from$$unknown"; failed=1; \
+	  else echo "MISSED $$case"; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: eco-tap-mutants
 
 # ---------------------------------------------------------------- hand-off views
 
@@ -291,3 +370,12 @@ eco-images: $(TOP_FINAL).def $(ECO_BUILD)/final.def flow/$(ECO)/picture.py
 	  $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF) &&) true
 
 .PHONY: eco-images
+
+# ---------------------------------------------------------------- TAP paths
+
+$(ECO_BUILD)/reports/tap_paths.txt: $(ECO_BUILD)/final.spef $(ECO_BUILD)/plan.tcl flow/$(ECO)/paths.tcl
+	$(call eco_layout,paths,,flow/$(ECO)/paths.tcl)
+
+eco-paths: $(ECO_BUILD)/reports/tap_paths.txt
+
+.PHONY: eco-paths
