@@ -331,3 +331,16 @@ The following are not checked, or only in part:
 * The fail-bit runs of every SRAM (section 3) are outside CI, whose bench
   runs fault three SRAMs, and run with ``make signoff``. Each SRAM is faulted
   at one bit only.
+* The ``resets`` run of the release 1.0 bench asserts ``trst_n`` 2,000 ns
+  after the BIST start, after the run of about 720 ns has ended, so on
+  release 1.0 a ``trst_n`` during a run is not exercised. The release 1.1
+  bench asserts it mid-run.
+* The state that finding E1 describes, done high with no fail bit after
+  scan, is loaded exactly only in the TAP's unit bench, on the RTL. On the
+  netlists ``tap_legacy`` shifts ones through every chain, which also sets
+  the start and active flops, so a real BIST run follows the load.
+* In ``tap_legacy``, a TAP reset during a run is judged not to restart BIST
+  by time: done must come within 150 cycles of an undisturbed run, where a
+  restart adds about 260 to 320.
+* The bench reports a wrong IDCODE version and goes on, where a test
+  program would stop.

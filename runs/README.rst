@@ -11,7 +11,8 @@ too. The table below gives the stage each run reached and its main figures at
 the slow corner (SS, 0.63 V, 100 C), with 5% derates and 33 ps setup
 uncertainty. Slack is in ps and area is standard-cell area in um2. Overflow
 is global routing's count of overflowed gcell edges, of its first pass up to
-run 08 and of its last pass, after repair, from run 09 on. Router DRC is the count of markers that
+run 08 and of its last pass, after repair, from run 09 on; the ECO top's
+incremental routing gives none. Router DRC is the count of markers that
 detailed routing leaves (after the ECO round where there is one). Sign-off
 DRC is the count of sign-off's deck, which samples windows of a large die. A
 dash marks a figure that the stage does not give or that was not recorded.
@@ -35,6 +36,9 @@ Run   Commit      Level        Stage             WNS       TNS        Hold WNS  
 08    fc4c1f8     winslow_iq   sign-off          +33.8     0          +5.6      0         1,122   0         6,434      SIGNOFF PASS
 09    8b133ac     wiq_cluster  sign-off          +10.6     0          +9.75     1         0       0         4,098      SIGNOFF PASS, release run
 09    8b133ac     winslow_iq   sign-off          +30.2     0          +7.0      10        0       0         6,360      SIGNOFF PASS, release 1.0
+10    4d384c1     wiq_cluster  sign-off          +10.6     0          +9.75     1         0       0         4,098      SIGNOFF PASS, release run
+10    4d384c1     winslow_iq   sign-off          +30.2     0          +7.0      10        0       0         6,360      SIGNOFF PASS, 1.0 rebuilt
+10    4d384c1     ECO top      ECO, sign-off     +30.2     0          +7.0      --        0       0         6,364      SIGNOFF PASS, release 1.1
 ====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
 
 RTL freeze
@@ -45,3 +49,8 @@ The RTL is frozen as of commit ``9f6bf5a``, the last to change a file in
 are built from it. Any later change to the RTL needs a reason from a report,
 a review finding or a failing test, and is recorded here with its run.
 
+
+Release 1.1 leaves ``rtl/`` as frozen. Its TAP change is the patch
+``eco/rtl.patch``, which make applies to a copy of the sources under
+``build/``, for the reason given in the design review (E1) and the block
+specification, section 12.5. Run 10 builds and signs it off.

@@ -17,6 +17,24 @@ winslow_iq,setup_slack_ns,0.030165
 winslow_iq,synth_cells,31641
 winslow_iq,timed_endpoints,56795
 winslow_iq,wire_length_um,807031
+winslow_iq-eco,bench_bist_cycles,765
+winslow_iq-eco,bench_burst_uops_per_cycle,2.286
+winslow_iq-eco,bench_issue_uops_per_cycle,6
+winslow_iq-eco,bench_r5_uops_per_cycle,6
+winslow_iq-eco,bench_uops_per_cycle,6
+winslow_iq-eco,cell_area_um2,6363.51
+winslow_iq-eco,core_area_um2,112538
+winslow_iq-eco,die_area_um2,114085
+winslow_iq-eco,excepted_endpoints,3100
+winslow_iq-eco,exceptions,24
+winslow_iq-eco,hold_slack_ns,0.007021
+winslow_iq-eco,max_delays_ns,1.1111
+winslow_iq-eco,period_ns,1.1111
+winslow_iq-eco,power_mw,155.849
+winslow_iq-eco,setup_slack_ns,0.030166
+winslow_iq-eco,synth_cells,31714
+winslow_iq-eco,timed_endpoints,56795
+winslow_iq-eco,wire_length_um,807266
 wiq_cluster,bench_bist_cycles,692
 wiq_cluster,bench_burst_uops_per_cycle,2.286
 wiq_cluster,bench_issue_uops_per_cycle,6
