@@ -154,9 +154,13 @@ S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
        writeback of an old producer leaves the new producer pending.
 S3     ``test=review``: X follows its first source to cluster 0 and Y, reading
        only the second register, goes to cluster 3.
-E1     ``test=tap_legacy``, ``test=tap_start`` and ``test=tap_status`` on the
-       patched RTL and on the ECO's final netlist: ECO_FIGURE.
-E2     Sign-off run of Run 10: release 1.1 ECO. The ``frozen`` check
-       ECO_FIGURE. Cells added ECO_FIGURE, cells removed ECO_FIGURE and nets
-       rerouted ECO_FIGURE, against their goals.
+E1     ``test=tap_legacy``, ``test=tap_start`` and ``test=tap_status`` pass on
+       the patched RTL and on the ECO's synthesized and final netlists (bench
+       and gate simulation of the ECO's sign-off, run 10). ``tap_status``
+       fails on release 1.0's RTL, where a status read of 0 or 1 bit restarts
+       BIST and loses the result (``make eco-case-release-1.0``).
+E2     The ECO's ``frozen`` check passes 7 of 7 items with the five removed
+       TAP gates excepted by name. Cells added 33 (at most 268), cells
+       removed 5 (at most 268) and nets rerouted 136 (at most 317), against
+       their goals (run 10).
 =====  =========================================================================

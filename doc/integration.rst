@@ -160,7 +160,7 @@ The two releases of the block are listed below.
 Release  Commit                  Content
 =======  ======================  ==============================================
 1.0      ``8b133ac``             both levels signed off
-1.1      ``RELEASE_1_1_COMMIT``  the top of release 1.0 with a new TAP, made
+1.1      ``4d384c1``             the top of release 1.0 with a new TAP, made
                                  by a functional ECO, and the partition of
                                  release 1.0
 =======  ======================  ==============================================
