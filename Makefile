@@ -86,7 +86,7 @@ macro_lefs_$(TOP)       = $(MEMORY_LEFS) $(ABSTRACT_LEF)
 macro_libs_$(PARTITION) = $(MEMORY_LIBS)
 macro_libs_$(TOP)       = $(MEMORY_LIBS) $(call abstract_lib,$(1))
 
-COMMON_TCL = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl $(LAYOUT_OPTIONS)
+COMMON_TCL = flow/common/stage.tcl flow/common/spares.tcl flow/common/pins.tcl flow/common/scan.tcl $(LAYOUT_OPTIONS)
 
 # ---------------------------------------------------------------- content stamps
 
@@ -387,22 +387,62 @@ handoff: $(foreach file,$(PARTITION_HANDOFF),$(call handoff_name,$(PARTITION),$(
          $(foreach file,$(TOP_HANDOFF),$(call handoff_name,$(TOP),$(file))) \
          $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(call top_view_lib,$(corner))) \
          $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)) \
-         $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_chains.txt) eco-handoff
+         $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_chains.txt) spare-lists
 
 .PHONY: handoff
 
+# ---------------------------------------------------------------- worst paths per mode
+
+# Each routed level is timed once a mode, with that mode's constraints, as
+# sign-off times it, on the flow's own extraction at both corners.
+define mode_report_rule
+$(BUILD)/$(1)/reports/mode_$(2).txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)/$(2).sdc \
+                                     constraints/$(1)/common.sdc flow/common/mode_report.tcl flow/$(1)/setup.tcl \
+                                     $(COMMON_TCL) $(if $(filter $(TOP),$(1)),$(top_views))
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@echo "$(1) $(2) paths: $(BUILD)/$(1)/logs/mode_$(2).log"
+	@$(call stage_environment,$(1),mode_$(2)) MODE=$(2) MODE_SDC=constraints/$(1)/$(2).sdc \
+	  PARASITICS=$(BUILD)/$(1)/final.spef \
+	  $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/$(1)/logs/mode_$(2).log flow/common/mode_report.tcl > /dev/null 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/mode_$(2).log; exit 1; }
+	@if grep -E '$(LAYOUT_FAULTS)' $(BUILD)/$(1)/logs/mode_$(2).log; then rm -f $$@; exit 1; fi
+	@cat $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_report_rule,$(level),$(mode)))))
+
+modes: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/reports/mode_$(mode).txt))
+
+.PHONY: modes
+
 # ---------------------------------------------------------------- checks
 
-# Each case breaks one floorplan rule in the placed partition as loaded, and
-# the check must fail on that rule, not on an error of its own.
-FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.tcl)
+# Each case breaks one floorplan rule in a placed level as loaded, and the
+# check must fail on the item that the case names, or on some item where it
+# names none, not on an error of its own. CI has the partition's placement
+# only; the spare cells' cases run at the top too once it is placed.
+FLOORPLAN_CASES     = $(wildcard tests/cases/floorplan_*.tcl)
+TOP_FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_spare_*.tcl)
+
+define floorplan_cases
+	@failed=0; for case in $(2); do \
+	  log=$(BUILD)/$(1)/logs/$$(basename $$case .tcl).log; \
+	  item=$$(sed -n 's/^set case_fails //p' $$case); \
+	  LEVEL=$(1) DESIGN=$(BUILD)/$(1)/place.odb FLOW_DIR=flow FAULT=$$case $(LAYOUT) flow/common/check_plan.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  if [ -n "$$item" ]; then line=$$(grep "^FAIL  $$item " $$log | head -1); \
+	  else line=$$(grep '^FAIL' $$log | head -1); fi; \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "caught $$case at $(1): $$line" | cut -c1-200; \
+	  else echo "MISSED $$case at $(1)"; failed=1; fi; done; exit $$failed
+endef
 
 check-cases: $(BUILD)/$(PARTITION)/place.odb
-	@failed=0; for case in $(FLOORPLAN_CASES); do \
-	  log=$(BUILD)/$(PARTITION)/logs/$$(basename $$case .tcl).log; \
-	  LEVEL=$(PARTITION) DESIGN=$< FLOW_DIR=flow FAULT=$$case $(LAYOUT) flow/common/check_plan.tcl > $$log 2>&1; \
-	  if [ $$? -ne 0 ] && grep -q '^FAIL' $$log; then echo "caught $$case: $$(grep '^FAIL' $$log | head -1)"; \
-	  else echo "MISSED $$case"; failed=1; fi; done; exit $$failed
+	$(call floorplan_cases,$(PARTITION),$(FLOORPLAN_CASES))
+
+check-cases-top: $(BUILD)/$(TOP)/place.odb
+	$(call floorplan_cases,$(TOP),$(TOP_FLOORPLAN_CASES))
+
+.PHONY: check-cases-top
 
 # ---------------------------------------------------------------- groups
 
@@ -412,12 +452,12 @@ pdn:       $(foreach level,$(LEVELS),$(level)-pdn)
 scan:      $(foreach level,$(LEVELS),$(level)-scan)
 place:     $(foreach level,$(LEVELS),$(level)-place)
 images:    $(foreach level,$(LEVELS),$(level)-image)
-check:     $(foreach level,$(LEVELS),$(level)-check) check-cases
+check:     $(foreach level,$(LEVELS),$(level)-check) check-cases check-cases-top
 
 # Everything is built, while the stage targets above fail on the faults that
 # their logs show.
 all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/images/place.png) \
-     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed handoff eco
+     $(PARTITION)-routed $(PARTITION)-abstract $(TOP)-routed handoff modes
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -428,7 +468,7 @@ clean-flow:
 
 include mk/scan.mk
 
-include mk/eco.mk
+include mk/spares.mk
 
 include mk/ci.mk
 
@@ -484,36 +524,29 @@ power-sources: $(BUILD)/$(TOP)/pdn.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels and the release 1.1 ECO from a clean checkout to GDS, sign-off
-# of the partition, and then of the top of 1.0 and of the ECO top side by
-# side, each of which reads the partition's run. The project's own checks of
-# both releases read only the build and run beside them. Every step runs,
-# and the target fails if any of them failed. Sign-off records its figures
-# in runs/signoff.csv, to be committed with the run's record. The ECO top
-# starts a little later, so that the two runs do not write the record at
-# once.
+# Both levels from a clean checkout to GDS, sign-off of the partition, and
+# then of the top, which reads the partition's run, beside the project's own
+# checks, which read only the build. Every step runs, and the target fails if
+# any of them failed. Sign-off records its figures in runs/signoff.csv, to be
+# committed with the run's record.
 SIGNOFF_JOBS     ?= 12
-TOP_SIGNOFF_JOBS ?= 7
-RECORD_STAGGER   ?= 600
+TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS    ?= --record
 OWN_LOG           = $(BUILD)/checks/own.log
-ECO_OWN_LOG       = $(BUILD)/checks-eco/own.log
 
 signoff: all
-	@mkdir -p $(dir $(OWN_LOG)) $(dir $(ECO_OWN_LOG)); failed=0; \
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	@mkdir -p $(dir $(OWN_LOG)); failed=0; \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
-	  $(MAKE) --no-print-directory -k eco-checks > $(ECO_OWN_LOG) 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory -k check scan-cases spare-guard-cases || status=1; \
+	  $(MAKE) --no-print-directory -k tap-mutants scan-en-cases || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --record & top=$$!; \
-	sleep $(RECORD_STAGGER); \
-	signoff run signoff/$(ECO).toml -j $(TOP_SIGNOFF_JOBS) --record || failed=1; \
-	wait $$top || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	wait $$own || failed=1; \
 	echo "---- own checks: $(OWN_LOG)"; cat $(OWN_LOG); \
-	echo "---- own checks of release 1.1: $(ECO_OWN_LOG)"; cat $(ECO_OWN_LOG); \
 	test $$failed -eq 0
 
 .PHONY: signoff

@@ -7,18 +7,17 @@ include tools/equivalence.mk
 SIGNOFF     ?= signoff
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-# The steps run in four streams side by side, each stream's steps in order,
+# The steps run in five streams side by side, each stream's steps in order,
 # and share the machine's cores: sign-off's jobs in the two function streams
 # and the layout tool's threads in the partition's stream.
 TOP_FUNCTION_JOBS       ?= 6
 PARTITION_FUNCTION_JOBS ?= 4
-ECO_FUNCTION_JOBS       ?= 4
 CI_SIGNOFF = $(BUILD)/signoff-ci
 CI_LOGS    = $(BUILD)/ci/logs
 
 CI_STREAMS = "function-$(TOP)" \
              "function-$(PARTITION)" \
-             "function-$(ECO) case-$(ECO) mutants-$(ECO)" \
+             "tap-mutants scan-en-cases" \
              "flow-$(PARTITION) equivalence-$(PARTITION) plan-$(PARTITION) scan-$(PARTITION) early-$(PARTITION)" \
              "early-$(TOP)"
 CI_STEPS = lock $(foreach stream,$(CI_STREAMS),$(subst ",,$(stream)))
@@ -60,14 +59,12 @@ ci-function-$(PARTITION):
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(PARTITION_FUNCTION_JOBS) \
 	  --out $(CI_SIGNOFF)-$(PARTITION)
 
-# Release 1.1 is judged on the patched copy of the sources, and its TAP run
-# must fail on release 1.0's.
-ci-function-$(ECO): eco-source
-	$(SIGNOFF) run signoff/$(ECO).toml --only $(CI_FUNCTION) -j $(ECO_FUNCTION_JOBS) --out $(CI_SIGNOFF)-$(ECO)
+# The TAP's mutants, each of which a TAP run or its unit bench must catch, and
+# the bench's scan_en assertion on a bad input
 
-ci-case-$(ECO): eco-case-release-1.0
+ci-tap-mutants: tap-mutants
 
-ci-mutants-$(ECO): eco-tap-mutants
+ci-scan-en-cases: scan-en-cases
 
 # ---------------------------------------------------------------- partition flow
 
@@ -77,9 +74,10 @@ ci-flow-$(PARTITION): $(PARTITION)-place
 
 ci-equivalence-$(PARTITION): $(PARTITION)-equivalence
 
-# The placed partition is held to the floorplan targets, and its stitched
-# chains are traced.
-ci-plan-$(PARTITION): $(PARTITION)-check
+# The placed partition is held to the floorplan targets, the spare cells'
+# reach among them, and each floorplan case must fail; its stitched chains
+# are traced.
+ci-plan-$(PARTITION): $(PARTITION)-check check-cases spare-guard-cases
 
 ci-scan-$(PARTITION): $(PARTITION)-scan-check
 

@@ -7,6 +7,120 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 read_db $::env(DESIGN)
 
+# ---------------------------------------------------------------- registers and spares
+
+# A sequential cell is known by its clock input. It is a spare when a tie
+# cell or a supply holds its clock, so that a spare flop connected to the
+# clock counts as a register. Test cases use these procedures too.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc tied_clock {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    if {[$net getSigType] in {POWER GROUND}} {
+      return 1
+    }
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![matches_any $master {BUF* HB* INV* CKINV*}]} {
+      return 0
+    }
+    set net NULL
+    foreach pin [$driver getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc box_centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Registers as {name x y}, each at the centre of its cell
+proc registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock [clock_input $inst]
+    if {$clock ne "" && ![tied_clock $clock]} {
+      lappend registers [list [$inst getName] {*}[box_centre [$inst getBBox]]]
+    }
+  }
+  return $registers
+}
+
+# Spare cells by cluster index and role, from names spare_<k>_<role>
+proc spare_clusters {} {
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index role]} {
+      dict set clusters $index $role $inst
+    }
+  }
+  return $clusters
+}
+
+# Centres of the clusters that hold every role of the plan in its master, by
+# index, each the centre of the box around the cluster's cells
+proc complete_centres {clusters} {
+  set centres [dict create]
+  dict for {index cells} $clusters {
+    set box {}
+    foreach {role master} $::plan(spare_cells) {
+      if {![dict exists $cells $role] || [[[dict get $cells $role] getMaster] getName] ne $master
+          || [[dict get $cells $role] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        set box {}
+        break
+      }
+      set cell [[dict get $cells $role] getBBox]
+      if {$box eq ""} {
+        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      } else {
+        set box [list [expr {min([lindex $box 0], [$cell xMin])}] [expr {min([lindex $box 1], [$cell yMin])}] \
+                      [expr {max([lindex $box 2], [$cell xMax])}] [expr {max([lindex $box 3], [$cell yMax])}]]
+      }
+    }
+    if {$box ne ""} {
+      dict set centres $index [list [microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}]] \
+                                    [microns [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]]
+    }
+  }
+  return $centres
+}
+
+# Distance in um from a point to each centre, nearest first, as {distance index}
+proc distances {x y centres} {
+  set list {}
+  dict for {index centre} $centres {
+    lappend list [list [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}] $index]
+  }
+  return [lsort -real -index 0 $list]
+}
+
 # A test case edits the placed design to break one rule before the checks.
 if {[info exists ::env(FAULT)]} {
   source $::env(FAULT)
@@ -228,6 +342,76 @@ foreach inst [$block getInsts] {
 }
 judge scan/flops [expr {[llength $plain] == 0 && $scan > 0}] \
   "$scan scan flops, [llength $plain] plain flops left [lrange $plain 0 4]"
+
+# ---------------------------------------------------------------- spare cells
+
+# Every register must lie within the plan's distance of a complete cluster,
+# measured in a straight line between centres.
+set spare_plan [expr {[info exists plan(spare_cells)] && [info exists plan(spare_distance)]
+                      && [llength $plan(spare_cells)] > 0 && [llength $plan(spare_cells)] % 2 == 0}]
+if {!$spare_plan} {
+  judge spares/clusters 0 "the level's plan gives no spare_cells and spare_distance"
+  judge spares/distance 0 "no spare plan to measure against"
+} else {
+  set clusters [spare_clusters]
+  set centres [complete_centres $clusters]
+  set incomplete [lmap index [lsort -integer [dict keys $clusters]] \
+    {expr {[dict exists $centres $index] ? [continue] : "spare_$index"}}]
+  judge spares/clusters [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0}] \
+    "[dict size $clusters] clusters of [expr {[llength $plan(spare_cells)] / 2}] cells,\
+     [llength $incomplete] incomplete [lrange $incomplete 0 4]"
+
+  # Each gate and the flop take every input from the cluster's low tie net,
+  # and every output but the low tie cell's is open.
+  set tie_faults {}
+  dict for {index cells} $clusters {
+    set tie_net "spare_${index}_tie0"
+    dict for {role inst} $cells {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [$inst getName]/[$mterm getName]
+        if {$role eq "tielo"} {
+          if {$net eq "NULL" || [$net getName] ne $tie_net} {
+            lappend tie_faults "$pin drives [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+          }
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+          if {$net eq "NULL" || [$net getName] ne $tie_net} {
+            lappend tie_faults "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend tie_faults "$pin drives [$net getName]"
+        }
+      }
+    }
+  }
+  judge spares/ties [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] \
+    "[llength $tie_faults] pins off their cluster's tie net or loaded [lrange $tie_faults 0 2]"
+
+  set worst {-1.0 {} {}}
+  set registers [registers]
+  if {[dict size $centres] > 0} {
+    foreach register $registers {
+      lassign $register name x y
+      set nearest [lindex [distances $x $y $centres] 0]
+      if {[lindex $nearest 0] > [lindex $worst 0]} {
+        set worst [list [lindex $nearest 0] $name [lindex $nearest 1]]
+      }
+    }
+  }
+  lassign $worst distance register cluster
+  if {[dict size $centres] == 0} {
+    judge spares/distance 0 "no complete cluster for [llength $registers] registers"
+  } else {
+    judge spares/distance [expr {[llength $registers] > 0 && $distance <= $plan(spare_distance)}] \
+      [format "%.1f um from %s to cluster %s, limit %.1f um, %d registers, %d complete clusters" \
+        $distance [string map {\\ {}} $register] $cluster $plan(spare_distance) [llength $registers] \
+        [dict size $centres]]
+  }
+}
 
 # ---------------------------------------------------------------- level rules
 

@@ -39,6 +39,53 @@ if {$is_top} {
   }
 }
 
+# ---------------------------------------------------------------- spare flops
+
+# A spare flop is known by its clock, which a tie cell or a supply holds
+# constant, not by its name. Once a change connects its clock it counts as a
+# functional flop and must be on a chain.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc tied_clock {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  set source [source_of $iterm]
+  return [expr {[lindex $source 0] eq "cell"
+                && [string match TIE* [[[[ord::get_db_block] findInst [lindex $source 1]] getMaster] getName]]}]
+}
+
+set spares {}
+set functional {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [clock_input $inst]
+  if {$clock eq ""} {
+    continue
+  }
+  if {[tied_clock $clock]} {
+    lappend spares [$inst getName]
+  } elseif {[string match $plan(scan_master) [[$inst getMaster] getName]]} {
+    lappend functional $inst
+  }
+}
+puts "note  spares  [llength $spares] sequential cells with their clock tied off, left out of the chain checks\
+  [lrange [lsort -dictionary [lmap name $spares {plain $name}]] 0 2]"
+
 # ---------------------------------------------------------------- chains
 
 set inputs  [port_bits $plan(scan_in_port)]
@@ -79,14 +126,17 @@ foreach chain $traced {
 }
 set missing {}
 set flop_count 0
-foreach inst [scan_flop_insts] {
+foreach inst $functional {
   incr flop_count
   if {![dict exists $on_chain [$inst getName]]} {
     lappend missing [plain [$inst getName]]
   }
 }
-judge chains/flops [expr {[llength $missing] == 0 && [llength $twice] == 0 && $flop_count > 0}] \
-  "$flop_count scan flops, [llength $missing] on no chain [lrange $missing 0 2], [llength $twice] on two"
+set spares_on_chain [lmap name $spares {expr {[dict exists $on_chain $name] ? [plain $name] : [continue]}}]
+judge chains/flops [expr {[llength $missing] == 0 && [llength $twice] == 0 && [llength $spares_on_chain] == 0
+                          && $flop_count > 0}] \
+  "$flop_count functional scan flops, [llength $missing] on no chain [lrange $missing 0 2], [llength $twice] on two,\
+   [llength $spares_on_chain] spares on a chain [lrange $spares_on_chain 0 2]"
 
 # ---------------------------------------------------------------- lengths
 
@@ -147,7 +197,7 @@ judge lockups/latches [expr {[llength $bad_latches] == 0 && $latches == $crossin
 # first stage.
 set sync_ends {}
 set first_stages 0
-foreach inst [scan_flop_insts] {
+foreach inst $functional {
   incr first_stages [matches_any [$inst getName] $plan(sync_first_stages)]
 }
 foreach chain $traced {
@@ -168,7 +218,7 @@ judge chains/synchronizers [expr {[llength $sync_ends] == 0}] \
 # repeaters alone, and the port's tree fans out to no more than the limit a
 # net.
 set enable_faults {}
-foreach inst [scan_flop_insts] {
+foreach inst $functional {
   set enable [source_of [$inst findITerm SE]]
   if {$enable ne [list port $target(enable_port) 0]} {
     lappend enable_faults "[plain [$inst getName]] from $enable"

@@ -2,6 +2,8 @@
 # stage.tcl  Opening, saving and reporting the stages of a level
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # Options of the layout tool beyond OpenROAD's come from the tool's folder,
 # and without it every step keeps its plain form.
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
@@ -122,8 +124,10 @@ proc report_corner_paths {corners} {
 
 # Figures of the stage for the run table
 proc report_stage {} {
+  check_spares
   set path $::env(BUILD_DIR)/reports/$::env(STAGE).txt
   lassign [cell_areas] standard macro
+  lassign [spare_figures] spare_cells spare_area spare_clusters spare_distance
   set core [figure core_area_um2]
   set cells 0
   set flops 0
@@ -160,6 +164,14 @@ proc report_stage {} {
   puts $report [format "%-24s %.1f" core_area_um2 $core]
   puts $report [format "%-24s %.1f" utilization_pct [expr {100.0 * ($standard + $macro) / $core}]]
   puts $report [format "%-24s %.2f" hold_buffer_area_pct [expr {100.0 * $hold_area / $standard}]]
+  if {$spare_cells > 0} {
+    puts $report [format "%-24s %d" spare_cells $spare_cells]
+    puts $report [format "%-24s %d" spare_clusters $spare_clusters]
+    puts $report [format "%-24s %.1f" spare_area_um2 $spare_area]
+    puts $report [format "%-24s %.2f" spare_area_pct [expr {100.0 * $spare_area / $standard}]]
+    puts $report [format "%-24s %.1f" utilization_no_spares_pct [expr {100.0 * ($standard - $spare_area + $macro) / $core}]]
+    puts $report [format "%-24s %.1f" spare_distance_um $spare_distance]
+  }
   if {[llength [all_clocks]] > 0} {
     puts $report [format "%-24s %.1f" setup_wns_ps [worst_slack -max]]
     puts $report [format "%-24s %.1f" setup_tns_ps [total_negative_slack -max]]

@@ -37,7 +37,7 @@ set plan(sync_first_stages) {*_sync.first_stage*}
 proc scan_flop_insts {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::plan(scan_master) [[$inst getMaster] getName]]} {
+    if {[string match $::plan(scan_master) [[$inst getMaster] getName]] && ![is_spare_flop $inst]} {
       lappend flops $inst
     }
   }

@@ -21,6 +21,13 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Every register within reach of a complete spare cluster, as placed
+lassign [spare_figures] spare_cells spare_area spare_clusters spare_distance
+if {$spare_clusters == 0 || $spare_distance > $plan(spare_distance)} {
+  error [format "spares: a register %.1f um from the nearest complete cluster, rule %.1f um: %s" \
+    $spare_distance $plan(spare_distance) $::spare_worst_register]
+}
+
 report_stage
 save_stage
 write_verilog $::env(BUILD_DIR)/final.v

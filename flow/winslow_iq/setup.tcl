@@ -88,6 +88,55 @@ set plan(grid_m7)         {0.544 2.156 5.4}
 # reset synchronizer.
 set plan(scan_excluded)   {u_tap.* u_reset_sync.*}
 
+# ---------------------------------------------------------------- spare cells
+
+# Every register stays within 30 um of a complete cluster. Each region takes
+# a grid of columns x rows with a cluster at the centre of each cell: the arm
+# west of the notch down to the partitions' halos (8 x 4, 39.0 x 37.2 um,
+# 26.9 um to a corner), the corridor east of the notch's west edge (5 x 1,
+# 33.5 x 43.1 um, 27.3 um), the strip below the partitions (9 x 1) and the
+# strips between and beside the partitions' halos (1 x 2 each), where the
+# group bus registers stand. A centre on an SRAM's halo moves to the nearest
+# legal place.
+set plan(spare_distance) 30.0
+set plan(spare_grid)     {arm {8 4} corridor {5 1} south {9 1} strip {1 2}}
+set plan(spare_reach)    15.0
+
+proc spare_regions {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+    x0 y0 x1 y1
+  set margin $::plan(die_margin)
+  set notch_x [expr {[figure notch_west] - $margin}]
+  set notch_y [expr {[figure notch_bottom] - $margin}]
+
+  # partitions' footprints with their halos, west to east
+  set footprints {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::plan(partition)} {
+      set box [$inst getBBox]
+      lappend footprints [list [expr {[microns [$box xMin]] - $::plan(halo)}] [expr {[microns [$box yMin]] - $::plan(halo)}] \
+                               [expr {[microns [$box xMax]] + $::plan(halo)}] [expr {[microns [$box yMax]] + $::plan(halo)}]]
+    }
+  }
+  set footprints [lsort -real -index 0 $footprints]
+  set low  [tcl::mathfunc::min {*}[lmap box $footprints {lindex $box 1}]]
+  set high [tcl::mathfunc::max {*}[lmap box $footprints {lindex $box 3}]]
+
+  set grid $::plan(spare_grid)
+  set regions [list \
+    [list $x0 $high $notch_x $y1 {*}[dict get $grid arm]] \
+    [list $notch_x $high $x1 $notch_y {*}[dict get $grid corridor]] \
+    [list $x0 $y0 $x1 $low {*}[dict get $grid south]]]
+  set west $x0
+  foreach box [concat $footprints [list [list $x1 0 $x1 0]]] {
+    lappend regions [list $west $low [lindex $box 0] $high {*}[dict get $grid strip]]
+    set west [lindex $box 2]
+  }
+  return $regions
+}
+
 # ---------------------------------------------------------------- placement
 
 set plan(density)         0.60

@@ -26,6 +26,12 @@ if {[file exists $stitch]} {
   source $stitch
 }
 
+# ---------------------------------------------------------------- spare cells
+
+# Spares go in after the chains, so that no chain takes a spare flop, and
+# before the clock tree, at legal sites that legalization keeps.
+insert_spares [spare_regions]
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $::env(BUILD_DIR)/reports/place_paths.txt
 report_stage

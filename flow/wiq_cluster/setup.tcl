@@ -53,6 +53,22 @@ set plan(clock_pin)      {north 0.50 clk}
 set plan(density)        0.62
 set plan(port_buffer)    BUFx4_ASAP7_75t_R
 
+# ---------------------------------------------------------------- spare cells
+
+# Every register stays within 20 um of a complete cluster. A cluster at the
+# centre of each cell of a 4 x 3 grid over the core (26.5 x 25.0 um) reaches
+# 18.2 um to the cell's corners; a centre on an SRAM moves to the nearest
+# legal place, where there are no registers to serve.
+set plan(spare_distance) 20.0
+set plan(spare_grid)     {4 3}
+set plan(spare_reach)    15.0
+
+proc spare_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] \
+                     {*}$::plan(spare_grid)]]
+}
+
 # ---------------------------------------------------------------- clock tree
 
 # The tree grows from clk at the middle of the north edge. Its wires are
