@@ -514,6 +514,17 @@ run-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(RUN_STAGE).def) flow/c
 
 .PHONY: run-images
 
+# Pictures of each routed level with its spare clusters marked, for the run
+# records
+SPARE_PICTURE_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(ABSTRACT_LEF)
+
+spare-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) flow/common/spare_picture.py
+	@mkdir -p runs/images
+	@$(foreach level,$(LEVELS),$(PYTHON_EXE) flow/common/spare_picture.py $(BUILD)/$(level)/final.def \
+	  runs/images/$(level)_spares.png 900 $(SPARE_PICTURE_LEFS) &&) true
+
+.PHONY: spare-images
+
 # ---------------------------------------------------------------- sign-off inputs
 
 # The top's bump feed points, as the power grid stage writes them

@@ -23,11 +23,17 @@ foreach corner $plan(repair_corners) {
   foreach {delay check} {max setup min hold} {
     report_checks -path_delay $delay -corner $corner -group_path_count 3 -format full_clock_expanded \
       > $reports/mode_${mode}_${check}_$corner.txt
+    # one path a group, the clock's and the asynchronous checks' among them
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
     if {[llength $paths] == 0} {
       error "mode $mode: no $check path at the $corner corner"
     }
     set path [lindex $paths 0]
+    foreach candidate $paths {
+      if {[get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
+    }
     puts $summary [format "%-8s %-6s %-6s %10.1f  %s -> %s" $mode $corner $check [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }

@@ -33,11 +33,42 @@ proc cell_snapshot {} {
   return $cells
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Hold buffers put in at the clock tree stage can outlive their need once the
+# wires are extracted, and some then sit on paths short of setup. Each one
+# whose output still misses the setup margin goes, one at a time, while the
+# hold slack through it keeps room for its delay at the fast corner.
+proc release_hold_buffers {setup_margin hold_room} {
+  set removed {}
+  while {1} {
+    set best {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[odb::dbBoolProperty_find $inst hold_buffer] eq "NULL"} {
+        continue
+      }
+      set output [get_pins [$inst getName]/Y]
+      set setup [get_property $output slack_max]
+      if {$setup >= $setup_margin || [get_property $output slack_min] < $hold_room} {
+        continue
+      }
+      if {[llength $best] == 0 || $setup < [lindex $best 1]} {
+        set best [list [$inst getName] $setup]
+      }
+    }
+    if {[llength $best] == 0} {
+      break
+    }
+    remove_buffers [lindex $best 0]
+    lappend removed [lindex $best 0]
+  }
+  puts "eco: [llength $removed] hold buffers removed from paths short of setup: $removed"
+}
+
+if {$setup_slack < $plan(eco_setup_margin) || $hold_slack < 0} {
   set before [cell_snapshot]
 
   global_route -start_incremental
-  if {$setup_slack < 0} {
+  if {$setup_slack < $plan(eco_setup_margin)} {
+    release_hold_buffers $plan(eco_setup_margin) [expr {$plan(eco_hold_margin) + $plan(hold_buffer_room)}]
     repair_timing -setup -setup_margin $plan(eco_setup_margin) {*}[eco_setup_options]
   }
   repair_hold -hold_margin $plan(eco_hold_margin) {*}[eco_hold_options]

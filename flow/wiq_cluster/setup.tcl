@@ -111,9 +111,15 @@ set plan(fillers)            {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_AS
 
 # ---------------------------------------------------------------- ECO
 
-# Slack that an ECO round aims for beyond zero
-set plan(eco_setup_margin)   2
+# Slack that an ECO round aims for beyond zero. Sign-off read a group-bus
+# input path 5 ps below the flow's extraction in release 2.0's first build,
+# through the later clock of its capturing flop, so setup keeps more in hand.
+set plan(eco_setup_margin)   8
 set plan(eco_hold_margin)    2
+
+# Hold slack that a hold buffer must leave beyond the margin before the ECO
+# round takes it out: more than one buffer's delay at the fast corner.
+set plan(hold_buffer_room)   25
 
 # ---------------------------------------------------------------- power grid
 
