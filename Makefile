@@ -14,6 +14,7 @@ PARTITION  = wiq_cluster
 TOP        = winslow_iq
 LEVELS     = $(PARTITION) $(TOP)
 STAGES     = floorplan pdn scan place
+PLAN_STAGE = detail_place
 
 # ---------------------------------------------------------------- kit
 
@@ -186,8 +187,10 @@ $(BUILD)/$(1)/images/place.png: $(BUILD)/$(1)/place.def flow/common/picture.tcl
 
 $(1)-image: $(BUILD)/$(1)/images/place.png
 
-# floorplan and scan targets held against the placed level
-$(1)-check: $(BUILD)/$(1)/place.odb
+# floorplan and scan targets held against the legalized level, where every
+# cell stands on a legal site, so that registers that global placement left
+# over a blockage do not count
+$(1)-check: $(BUILD)/$(1)/$(PLAN_STAGE).odb
 	@LEVEL=$(1) DESIGN=$$< FLOW_DIR=flow $(LAYOUT) flow/common/check_plan.tcl 2>&1 | grep -E '^(pass|FAIL) |passed,'; \
 	  exit $$$${PIPESTATUS[0]}
 
@@ -428,7 +431,7 @@ define floorplan_cases
 	@failed=0; for case in $(2); do \
 	  log=$(BUILD)/$(1)/logs/$$(basename $$case .tcl).log; \
 	  item=$$(sed -n 's/^set case_fails //p' $$case); \
-	  LEVEL=$(1) DESIGN=$(BUILD)/$(1)/place.odb FLOW_DIR=flow FAULT=$$case $(LAYOUT) flow/common/check_plan.tcl \
+	  LEVEL=$(1) DESIGN=$(BUILD)/$(1)/$(PLAN_STAGE).odb FLOW_DIR=flow FAULT=$$case $(LAYOUT) flow/common/check_plan.tcl \
 	    > $$log 2>&1; status=$$?; \
 	  if [ -n "$$item" ]; then line=$$(grep "^FAIL  $$item " $$log | head -1); \
 	  else line=$$(grep '^FAIL' $$log | head -1); fi; \
@@ -436,10 +439,10 @@ define floorplan_cases
 	  else echo "MISSED $$case at $(1)"; failed=1; fi; done; exit $$failed
 endef
 
-check-cases: $(BUILD)/$(PARTITION)/place.odb
+check-cases: $(BUILD)/$(PARTITION)/$(PLAN_STAGE).odb
 	$(call floorplan_cases,$(PARTITION),$(FLOORPLAN_CASES))
 
-check-cases-top: $(BUILD)/$(TOP)/place.odb
+check-cases-top: $(BUILD)/$(TOP)/$(PLAN_STAGE).odb
 	$(call floorplan_cases,$(TOP),$(TOP_FLOORPLAN_CASES))
 
 .PHONY: check-cases-top

@@ -68,9 +68,9 @@ ci-scan-en-cases: scan-en-cases
 
 # ---------------------------------------------------------------- partition flow
 
-# The partition runs through global placement, and its last netlist is
-# proved equal to the RTL.
-ci-flow-$(PARTITION): $(PARTITION)-place
+# The partition runs through global placement and legalization, and its
+# placed netlist is proved equal to the RTL.
+ci-flow-$(PARTITION): $(PARTITION)-place $(PARTITION)-detail_place
 
 ci-equivalence-$(PARTITION): $(PARTITION)-equivalence
 
