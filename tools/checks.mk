@@ -11,3 +11,6 @@ BIST_OPTIONS   = --seed 1
 
 # The fail-bit runs go six at once, so each also builds on one thread.
 FAIL_BITS_OPTIONS = --build-threads 1
+
+# The TAP's mutant runs go four at once, so each also builds on one thread.
+TAP_MUTANT_OPTIONS = --build-threads 1
