@@ -556,7 +556,7 @@ signoff: all
 	  $(MAKE) --no-print-directory -k checks || status=1; \
 	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
 	  $(MAKE) --no-print-directory -k check scan-cases spare-guard-cases || status=1; \
-	  $(MAKE) --no-print-directory -k tap-mutants scan-en-cases || status=1; \
+	  $(MAKE) --no-print-directory -k tap-mutants scan-en-cases scan-en-shift-cases || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	wait $$own || failed=1; \

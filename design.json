@@ -67,8 +67,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
-      "+test=bist_fault +sram_fault=u_queue.g_bank[7] +sram_fault_word=19 +sram_fault_bit=33 +sram_fault_value=0",
       "+test=bist_fault +sram_fault=u_cluster2.u_issue.g_column[1] +sram_fault_word=42 +sram_fault_bit=61 +sram_fault_value=1",
       "+test=flush",
       "+test=resets",
@@ -76,7 +74,10 @@
       "+test=review",
       "+test=burst",
       "+test=steering",
-      "+test=wakeup"
+      "+test=wakeup",
+      "+test=tap_status +sram_fault=u_queue.g_bank[0] +sram_fault_word=0 +sram_fault_bit=0 +sram_fault_value=1",
+      "+test=tap_start",
+      "+test=tap_legacy +sram_fault=u_cluster1.u_issue.g_column[3] +sram_fault_word=63 +sram_fault_bit=63 +sram_fault_value=0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -348,6 +348,155 @@ abstract-outline-run-case:
 
 .PHONY: abstract-outline abstract-outline-cases abstract-outline-run-case
 
+# ================================================================ mutants of the TAP
+
+# Each case is a sed script on the TAP, which its line "# patches FILE" names.
+# Its copy takes the place of wiq_tap.sv in the three TAP runs of the design
+# file and in the TAP's unit bench, and at least one of them must fail.
+# Without a mutant every run must pass.
+TAP_MUTANT_DIR   = $(CHECKS_DIR)/tap-mutants
+TAP_MUTANT_CASES = $(wildcard tests/cases/tap_mutant_*.sed)
+TAP_MUTANT_TESTS = tap_status tap_start tap_legacy
+TAP_MUTANT_RUNS  = $(TAP_MUTANT_TESTS) unit
+TAP_MUTANT_JOBS  = 4
+TAP_SOURCE       = $(RTL_DIR)/wiq_tap.sv
+TAP_UNIT_BENCH   = tests/unit/wiq_bist_tap_tb.sv
+
+# The top's testbench, its models and the design file that holds its runs
+BENCH_DESIGN  = design.json
+BENCH_SOURCES = model/wiq_model_pkg.sv tb/wiq_bench_pkg.sv tb/winslow_iq_tb.sv
+RTL_MODELS    = $(RTL_DIR)/models/ICGx1_ASAP7_75t_R.sv $(foreach memory,$(MEMORIES),$(RTL_DIR)/models/$(memory).sv)
+
+# plusargs of one run of the design file
+design_run_args = $(shell sed -n 's/^ *"\(+test=$(1)\( [^"]*\)*\)".*/\1/p' $(BENCH_DESIGN))
+
+tap_mutant_absent = $(strip $(foreach test,$(TAP_MUTANT_TESTS),$(if $(call design_run_args,$(test)),,$(test))))
+
+# RTL with the TAP of a case
+tap_mutant_rtl = $(patsubst $(TAP_SOURCE),$(1),$(RTL_FILES))
+
+# The case name "original" holds the unchanged TAP. A run that ends without
+# a verdict line leaves "RUN ERROR" in its log. The fault plusargs hold
+# brackets, so globbing is off.
+define tap_mutant_rule
+$(TAP_MUTANT_DIR)/%/$(1).log: $(TAP_MUTANT_DIR)/%/wiq_tap.sv
+	@set -f; $(SIMULATOR) $(SIMULATOR_OPTIONS) $(TAP_MUTANT_OPTIONS) --top winslow_iq_tb $$(call tap_mutant_rtl,$$<) $(RTL_MODELS) \
+	  $(BENCH_SOURCES) $$(call design_run_args,$(1)) > $$@ 2>&1 || echo "RUN ERROR exit $$$$?" >> $$@
+endef
+
+$(foreach test,$(TAP_MUTANT_TESTS),$(eval $(call tap_mutant_rule,$(test))))
+
+$(TAP_MUTANT_DIR)/%/unit.log: $(TAP_MUTANT_DIR)/%/wiq_tap.sv
+	@$(SIMULATOR) $(SIMULATOR_OPTIONS) $(TAP_MUTANT_OPTIONS) --top wiq_bist_tap_tb $(call tap_mutant_rtl,$<) $(RTL_MODELS) \
+	  $(TAP_UNIT_BENCH) > $@ 2>&1 || echo "RUN ERROR exit $$?" >> $@
+
+# Simulations run one thread each, at most TAP_MUTANT_JOBS at a time, and
+# TAP_MUTANT_OPTIONS keeps their builds to one thread too.
+tap-mutants:
+	@test -n "$(TAP_MUTANT_CASES)" || { echo "FAIL  tap-mutants  no case tests/cases/tap_mutant_*.sed"; exit 1; }
+	@test -n "$(filter $(TAP_SOURCE),$(RTL_FILES))" || { echo "FAIL  tap-mutants  no $(TAP_SOURCE)"; exit 1; }
+	@test -z "$(tap_mutant_absent)" || { echo "FAIL  tap-mutants  no run $(tap_mutant_absent) in $(BENCH_DESIGN)"; exit 1; }
+	@rm -rf $(TAP_MUTANT_DIR) && mkdir -p $(TAP_MUTANT_DIR)/original
+	@cp $(TAP_SOURCE) $(TAP_MUTANT_DIR)/original/wiq_tap.sv
+	@failed=0; names=original; \
+	for case in $(TAP_MUTANT_CASES); do \
+	  name=$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	  if [ "$$target" != "$(TAP_SOURCE)" ]; then echo "MISSED $$case: patches '$$target', not $(TAP_SOURCE)"; failed=1; continue; fi; \
+	  mkdir -p $(TAP_MUTANT_DIR)/$$name; \
+	  if ! sed -f $$case $$target > $(TAP_MUTANT_DIR)/$$name/wiq_tap.sv || cmp -s $$target $(TAP_MUTANT_DIR)/$$name/wiq_tap.sv; then \
+	    echo "MISSED $$case: patched nothing"; failed=1; continue; fi; \
+	  echo $$case > $(TAP_MUTANT_DIR)/$$name/case; names="$$names $$name"; \
+	done; \
+	logs=$$(for name in $$names; do for run in $(TAP_MUTANT_RUNS); do echo $(TAP_MUTANT_DIR)/$$name/$$run.log; done; done); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(TAP_MUTANT_JOBS) THREADS=1 $$logs || failed=1; \
+	caught=0; missed=0; \
+	for name in $$names; do \
+	  failing=; passing=; unknown=; case=$$(cat $(TAP_MUTANT_DIR)/$$name/case 2>/dev/null); \
+	  for run in $(TAP_MUTANT_RUNS); do \
+	    log=$(TAP_MUTANT_DIR)/$$name/$$run.log; \
+	    if grep -q '^BENCH FAIL' $$log; then failing="$$failing $$run"; \
+	    elif grep -q '^BENCH PASS' $$log && ! grep -q '^RUN ERROR' $$log; then passing="$$passing $$run"; \
+	    else unknown="$$unknown $$run"; fi; \
+	  done; \
+	  if [ $$name = original ]; then \
+	    if [ -z "$$failing$$unknown" ]; then echo "PASS  tap-mutants  without a mutant:$$passing"; \
+	    else echo "FAIL  tap-mutants  without a mutant, failed:$$failing, no verdict:$$unknown"; failed=1; fi; \
+	  elif [ -n "$$failing" ]; then \
+	    caught=$$((caught + 1)); run=$$(echo $$failing | cut -d' ' -f1); \
+	    line=$$(grep -m1 -E '^(BENCH FAIL|ERROR )' $(TAP_MUTANT_DIR)/$$name/$$run.log); \
+	    echo "caught $$case: [$${failing# }] $$line" | cut -c1-200; \
+	  elif [ -n "$$unknown" ]; then \
+	    missed=$$((missed + 1)); echo "MISSED $$case: no verdict from$$unknown"; failed=1; \
+	  else missed=$$((missed + 1)); echo "MISSED $$case"; failed=1; fi; \
+	done; \
+	echo "tap-mutants: $$caught caught, $$missed missed"; exit $$failed
+
+.PHONY: tap-mutants
+
+# ================================================================ scan enable timing
+
+# The constraints time scan_en as a multicycle path of nine clk periods, which
+# both testbenches assert. Each case is a sed script on one of them, which its
+# line "# patches FILE" names, that changes scan_en within a clk cycle of
+# functional length, and its run must fail on that assertion. The top's
+# testbench takes the design file's tap_legacy run, which loads the chains,
+# on the RTL, and without a case that run must pass with changes of scan_en
+# checked. The shift testbench runs on the netlists as scan-sim does, whose
+# own run fails when no change of scan_en was checked.
+SCAN_EN_DIR         = $(CHECKS_DIR)/scan-en
+SCAN_EN_CASES       = $(wildcard tests/cases/scan_en_bench_*.sed)
+SCAN_EN_SHIFT_CASES = $(wildcard tests/cases/scan_en_shift_*.sed)
+SCAN_EN_RUN         = tap_legacy
+SCAN_EN_MESSAGE     = scan_en changed in a clk cycle of
+
+# Copy of a case's testbench, or MISSED when the case patches another file or
+# nothing
+define scan_en_copy
+	name=$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	copy=$(SCAN_EN_DIR)/$$name/$$(basename "$$target"); log=$(SCAN_EN_DIR)/$$name.log; \
+	mkdir -p $(SCAN_EN_DIR)/$$name; \
+	if [ "$$target" != "$(1)" ]; then echo "MISSED $$case: patches '$$target', not $(1)"; failed=1; continue; fi; \
+	if ! sed -f $$case $$target > $$copy || cmp -s $$target $$copy; then \
+	  echo "MISSED $$case: patched nothing"; failed=1; continue; fi
+endef
+
+define scan_en_verdict
+	if grep -q '$(SCAN_EN_MESSAGE)' $$log && grep -qE '^BENCH FAIL|SCAN SHIFT FAIL' $$log; then \
+	  echo "caught $$case: $$(grep -m1 '$(SCAN_EN_MESSAGE)' $$log | sed 's/^ERROR: [^ ]* //' | cut -c1-160)"; \
+	else echo "MISSED $$case, $$log"; failed=1; fi
+endef
+
+scan-en-cases:
+	@test -n "$(SCAN_EN_CASES)" || { echo "FAIL  scan-en-cases  no case tests/cases/scan_en_bench_*.sed"; exit 1; }
+	@rm -rf $(SCAN_EN_DIR)/original* $(SCAN_EN_DIR)/scan_en_bench_* && mkdir -p $(SCAN_EN_DIR)
+	@set -f; failed=0; args='$(call design_run_args,$(SCAN_EN_RUN))'; \
+	if [ -z "$$args" ]; then echo "FAIL  scan-en-cases  no run $(SCAN_EN_RUN) in $(BENCH_DESIGN)"; exit 1; fi; \
+	log=$(SCAN_EN_DIR)/original.log; \
+	$(SIMULATOR) $(SIMULATOR_OPTIONS) --top winslow_iq_tb $(RTL_FILES) $(RTL_MODELS) $(BENCH_SOURCES) $$args > $$log 2>&1; \
+	status=$$?; changes=$$(sed -n 's/^run [a-z_]*: \([0-9]*\) changes of scan_en.*/\1/p' $$log); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && [ -n "$$changes" ]; then \
+	  echo "PASS  scan-en-cases  $(SCAN_EN_RUN) without a case: $$changes changes of scan_en checked"; \
+	else echo "FAIL  scan-en-cases  $(SCAN_EN_RUN) without a case: no pass with changes of scan_en checked, $$log"; failed=1; fi; \
+	for case in $(SCAN_EN_CASES); do \
+	  $(call scan_en_copy,tb/winslow_iq_tb.sv); \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) --top winslow_iq_tb $(RTL_FILES) $(RTL_MODELS) \
+	    $(patsubst tb/winslow_iq_tb.sv,$$copy,$(BENCH_SOURCES)) $$args > $$log 2>&1; \
+	  $(call scan_en_verdict); \
+	done; exit $$failed
+
+scan-en-shift-cases: $(SCAN_SOURCES) $(SCAN_NETLISTS) $(SCAN_RUN_DIR)/chains.txt
+	@test -n "$(SCAN_EN_SHIFT_CASES)" || { echo "FAIL  scan-en-shift-cases  no case tests/cases/scan_en_shift_*.sed"; exit 1; }
+	@rm -rf $(SCAN_EN_DIR)/scan_en_shift_* && mkdir -p $(SCAN_EN_DIR)
+	@failed=0; for case in $(SCAN_EN_SHIFT_CASES); do \
+	  $(call scan_en_copy,$(BENCH_DIR)/wiq_scan_shift_tb.sv); \
+	  $(SIMULATOR) $(SIMULATOR_OPTIONS) --top wiq_scan_shift_tb \
+	    $(patsubst $(BENCH_DIR)/wiq_scan_shift_tb.sv,$$copy,$(SCAN_SOURCES)) $(SCAN_NETLISTS) \
+	    +chains=$(SCAN_RUN_DIR)/chains.txt > $$log 2>&1; \
+	  $(call scan_en_verdict); \
+	done; exit $$failed
+
+.PHONY: scan-en-cases scan-en-shift-cases
+
 # ================================================================ all checks
 
 CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist counter-wrap abstract-outline

@@ -8,9 +8,10 @@ module wiq_scan_shift_tb;
 
   import wiq_pkg::*;
 
-  localparam real PERIOD      = 10.0;
-  localparam int  ALTERNATING = 32;
-  localparam int  TAIL        = ALTERNATING + TOP_CHAINS + 16;
+  localparam real PERIOD           = 10.0;
+  localparam real SCAN_EN_CYCLE_NS = 9 * 1.1111;
+  localparam int  ALTERNATING      = 32;
+  localparam int  TAIL             = ALTERNATING + TOP_CHAINS + 16;
 
   // ---------------------------------------------------------------- ports
 
@@ -107,6 +108,40 @@ module wiq_scan_shift_tb;
   int markers [TOP_CHAINS];
   int peeked  [TOP_CHAINS];
 
+  // ---------------------------------------------------------------- scan enable timing
+
+  // The constraints time scan_en from its port as a multicycle path of nine functional clk
+  // periods, so every change must fall in a clk cycle at least that long.
+  realtime clk_rise;
+  bit      clk_risen;
+  realtime scan_en_rise;
+  bit      scan_en_pending;
+  int      scan_en_changes;
+  int      scan_en_short;
+
+  always @(posedge clk) begin
+    if (scan_en_pending) begin
+      scan_en_changes++;
+      if ($realtime - scan_en_rise < SCAN_EN_CYCLE_NS) begin
+        if (scan_en_short < 5) begin
+          $error("scan_en changed in a clk cycle of %0.4f ns, shorter than nine functional periods (%0.4f ns)",
+                 $realtime - scan_en_rise, SCAN_EN_CYCLE_NS);
+        end
+        scan_en_short++;
+      end
+      scan_en_pending = 1'b0;
+    end
+    clk_rise  = $realtime;
+    clk_risen = 1'b1;
+  end
+
+  always @(scan_en) begin
+    if (clk_risen) begin
+      scan_en_pending = 1'b1;
+      scan_en_rise    = clk_rise;
+    end
+  end
+
   // ---------------------------------------------------------------- elements
 
   // Scan flops of the chain order file by chain, position and polarity
@@ -162,7 +197,7 @@ module wiq_scan_shift_tb;
       for (int chain = 0; chain < TOP_CHAINS; chain++) begin
         scan_in[chain] = pattern(chain, cycle);
       end
-      #(PERIOD / 2 - 1.0);
+      #(0.4 * PERIOD);
       for (int chain = 0; chain < TOP_CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
           logic expected;
@@ -185,6 +220,9 @@ module wiq_scan_shift_tb;
     // Elements: once longest cycles of a pass are shifted, the flop at
     // position p holds the bit shifted in at cycle longest-p, complemented
     // where its polarity is 1. It is read through QN while the clock is high.
+    // Each pass opens with one capture cycle, scan_en low, whose values the
+    // pass shifts out before any flop is read, so that scan_en changes twice
+    // a pass.
     begin
       int   wrong;
       int   chain;
@@ -200,14 +238,17 @@ module wiq_scan_shift_tb;
       end
       wrong = 0;
       for (int pass = 0; pass < passes; pass++) begin
+        @(negedge clk);
+        scan_en = 1'b0;
         for (int cycle = 0; cycle < longest; cycle++) begin
           @(negedge clk);
+          scan_en = 1'b1;
           for (int chain = 0; chain < TOP_CHAINS; chain++) begin
             scan_in[chain] = stream(chain, longest - cycle, pass);
           end
         end
         @(posedge clk);
-        #1.0;
+        #(0.1 * PERIOD);
         for (int index = 0; index < peeks.COUNT; index++) begin
           peeks.peek(index, chain, position, polarity, value);
           expected = ~(stream(chain, position, pass) ^ polarity);
@@ -232,9 +273,14 @@ module wiq_scan_shift_tb;
         errors++;
       end
     end
+    if (scan_en_changes == 0 || scan_en_short > 0) begin
+      $display("scan_en   %0d changes, %0d of them in a clk cycle shorter than %0.4f ns", scan_en_changes,
+               scan_en_short, SCAN_EN_CYCLE_NS);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d flops in order, %0d cycles", TOP_CHAINS, peeks.COUNT,
-               longest + TAIL + passes * (longest + 1));
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops in order, %0d cycles, %0d changes of scan_en in clk cycles of %0.1f ns",
+               TOP_CHAINS, peeks.COUNT, longest + TAIL + passes * (longest + 2), scan_en_changes, PERIOD);
     end else begin
       $error("SCAN SHIFT FAIL: %0d mismatches", errors);
     end

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # tap_mutant_fail_raw_done.sed  TAP mutant: fail bits qualified by done before its synchronizer
 # -----------------------------------------------------------------------------
-# patches build/eco/src/rtl/wiq_tap.sv
+# patches rtl/wiq_tap.sv
 
 s/assign fail_qualified = done_sync ? clk_fail : '0;/assign fail_qualified = clk_done ? clk_fail : '0;/

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
-# tap_mutant_idcode_version.sed  TAP mutant: IDCODE version field left at 1
+# tap_mutant_idcode_version.sed  TAP mutant: IDCODE version field left at 2
 # -----------------------------------------------------------------------------
-# patches build/eco/src/rtl/wiq_tap.sv
+# patches rtl/wiq_tap.sv
 
-s/IDCODE_VALUE            = 32'h2575_1001;/IDCODE_VALUE            = 32'h1575_1001;/
+s/IDCODE_VALUE            = 32'h3575_1001;/IDCODE_VALUE            = 32'h2575_1001;/

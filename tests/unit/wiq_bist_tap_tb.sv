@@ -21,7 +21,12 @@ module wiq_bist_tap_tb;
   always #0.555 clk = ~clk;
   always #10    tck = ~tck;
 
-  int errors = 0;
+  int errors     = 0;
+  int clk_cycles = 0;
+
+  always @(posedge clk) begin
+    clk_cycles++;
+  end
 
   // ---------------------------------------------------------------------------
   // Reset synchronizer and TAP
@@ -345,13 +350,14 @@ module wiq_bist_tap_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // A length of 0 goes from Capture-DR through Exit1-DR to Update-DR
   task automatic tap_shift_dr(input int length, input logic [31:0] value, input int pause_after,
                               output logic [31:0] captured);
     logic unused;
     captured = '0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_step(length == 0, 1'b0, unused);
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1 || i == pause_after, value[i], captured[i]);
       if (i == pause_after && i != length - 1) begin
@@ -380,6 +386,11 @@ module wiq_bist_tap_tb;
   logic [3:0]  instruction_captured;
   logic [31:0] data_captured;
   int          wait_count;
+  int          short_reads[5] = '{0, 1, 2, 28, 30};
+  logic [3:0]  version;
+  logic        low_seen;
+  int          start_at;
+  int          done_at;
 
   initial begin
     forced_start = 1'b0;
@@ -422,7 +433,7 @@ module wiq_bist_tap_tb;
 
     // IDCODE after the TAP reset, with a pause in the shift
     tap_shift_dr(32, 32'h0, 15, data_captured);
-    check(data_captured == 32'h1575_1001, $sformatf("IDCODE %h", data_captured));
+    check(data_captured == 32'h3575_1001, $sformatf("IDCODE %h", data_captured));
 
     // BYPASS, by its own code and by an unused one
     tap_shift_ir(4'b1111, 1, instruction_captured);
@@ -436,12 +447,16 @@ module wiq_bist_tap_tb;
     // Test-Logic-Reset selects IDCODE again
     tap_logic_reset();
     tap_shift_dr(32, 32'h0, -1, data_captured);
-    check(data_captured == 32'h1575_1001, "IDCODE after Test-Logic-Reset");
+    check(data_captured == 32'h3575_1001, "IDCODE after Test-Logic-Reset");
 
-    // BIST pass started through the TAP
+    // BIST pass started through MBIST_START, status read through MBIST
     tap_shift_ir(4'b1000, -1, instruction_captured);
     tap_shift_dr(29, 32'h1, -1, data_captured);
     check(data_captured[28:0] == 29'h0, $sformatf("status before BIST %h", data_captured));
+    check(!bist_start_level, "start level left low by a status read");
+    tap_shift_ir(4'b1001, -1, instruction_captured);
+    tap_shift_dr(1, 32'h1, -1, data_captured);
+    check(data_captured[0] == 1'b0, "start level captured low");
     check(bist_start_level, "start level set by Update-DR");
     wait_count = 0;
     while (!all_done && wait_count < 2000) begin
@@ -453,16 +468,18 @@ module wiq_bist_tap_tb;
     check(wide_finish == 10 * WIDE_WORDS + 2, $sformatf("wide pass took %0d cycles", wide_finish));
     check(narrow_finish == 10 * NARROW_WORDS + 2, $sformatf("narrow pass took %0d cycles", narrow_finish));
     $display("BIST cycles from start to done: 64 words %0d, 32 words %0d", wide_finish, narrow_finish);
-    tap_shift_dr(29, 32'h1, -1, data_captured);
-    check(data_captured[28:0] == 29'h1, $sformatf("status after clean pass %h", data_captured));
-
-    // A stuck bit, restarted by writing the start bit to zero and then to one
-    wide_stuck_mask = 64'h80;
+    tap_shift_ir(4'b1000, -1, instruction_captured);
     tap_shift_dr(29, 32'h0, -1, data_captured);
-    check(!bist_start_level, "start level cleared");
-    tap_shift_dr(29, 32'h1, -1, data_captured);
-    check(data_captured[28:0] == 29'h1, "status read before the restart");
-    tap_idle(6);
+    check(data_captured[28:0] == 29'h1, $sformatf("status after clean pass %h", data_captured));
+    check(bist_start_level, "start level kept by a status read");
+
+    // A stuck bit, restarted by writing the start level to zero and then to one
+    wide_stuck_mask = 64'h80;
+    tap_shift_ir(4'b1001, -1, instruction_captured);
+    tap_shift_dr(1, 32'h0, -1, data_captured);
+    check(data_captured[0] == 1'b1 && !bist_start_level, "start level cleared");
+    tap_shift_dr(1, 32'h1, -1, data_captured);
+    tap_shift_ir(4'b1000, -1, instruction_captured);
     check(wide_fail == 2'b10 && !wide_done, $sformatf("failure seen early in the run, fail %b done %b cycles %0d", wide_fail, wide_done, wide_cycles));
     tap_shift_dr(29, 32'h1, -1, data_captured);
     check(data_captured[28:0] == 29'h0, $sformatf("fail bits read as zero while done is low %h", data_captured));
@@ -475,6 +492,17 @@ module wiq_bist_tap_tb;
     check(wide_fail == 2'b10 && narrow_fail == 2'b00, $sformatf("fail bits %b %b", wide_fail, narrow_fail));
     tap_shift_dr(29, 32'h1, -1, data_captured);
     check(data_captured[28:0] == 29'b1_0001, $sformatf("status with one failing SRAM %h", data_captured));
+
+    // Short status reads and one through Pause-DR leave the result and the start level
+    foreach (short_reads[i]) begin
+      tap_shift_dr(short_reads[i], 32'hffff_ffff, -1, data_captured);
+      wait_clk(20);
+      check(wide_done && narrow_done && wide_fail == 2'b10 && bist_start_level,
+            $sformatf("result kept over a status read of %0d bits", short_reads[i]));
+    end
+    tap_shift_dr(29, 32'hffff_ffff, 9, data_captured);
+    check(data_captured[28:0] == 29'b1_0001, $sformatf("status through Pause-DR %h", data_captured));
+    check(wide_done && bist_start_level, "result kept over a read through Pause-DR");
 
     // A start during a run restarts the march and clears the result
     forced_start = 1'b1;
@@ -495,6 +523,30 @@ module wiq_bist_tap_tb;
     end
     wait_clk(2);
     check(wide_fail == 2'b00 && wide_finish == 10 * WIDE_WORDS + 2, "restarted pass clean and complete");
+
+    // Done rising just ahead of Capture-DR has not passed its synchronizer, so the fail
+    // bits still read zero. The third falling edge of the scan is the one in Capture-DR.
+    wide_stuck_mask = 64'h80;
+    forced_start = 1'b1;
+    @(negedge clk);
+    forced_start = 1'b0;
+    wait_clk(200);
+    check(wide_fail == 2'b10 && !all_done, "failing run under way");
+    fork
+      begin
+        repeat (3) @(negedge tck);
+        force all_done = 1'b1;
+      end
+      tap_shift_dr(29, 32'h0, -1, data_captured);
+    join
+    release all_done;
+    check(data_captured[28:0] == 29'h0, $sformatf("fail bits read as zero as done rises %h", data_captured));
+    wait_count = 0;
+    while (!(wide_done && narrow_done) && wait_count < 2000) begin
+      @(negedge clk);
+      wait_count++;
+    end
+    wide_stuck_mask = '0;
 
     // The TAP's reset drops the start bit but keeps the clk domain's results
     trst_n = 1'b0;
@@ -519,6 +571,93 @@ module wiq_bist_tap_tb;
     narrow_read_enable  = 1'b0;
     wait_clk(2);
     check(wide_read_data == '0 && narrow_read_data == '0, "SRAMs hold zeros after a pass");
+
+    // Scan-like load: done set and fail clear in both controllers, as a pattern can leave
+    // them. The load is released at once, and the result registers hold it while idle.
+    force u_wide_mbist.done   = 1'b1;
+    force u_narrow_mbist.done = 1'b1;
+    force u_wide_mbist.fail   = '0;
+    force u_narrow_mbist.fail = '0;
+    @(negedge clk);
+    release u_wide_mbist.done;
+    release u_narrow_mbist.done;
+    release u_wide_mbist.fail;
+    release u_narrow_mbist.fail;
+    wide_stuck_mask = 64'h4;
+    wait_clk(4);
+    check(all_done && all_fail == '0, "scan-like load of done and fail");
+
+    // Release 1.0's program starts nothing and reads the load as a pass
+    tap_shift_ir(4'b1000, -1, instruction_captured);
+    tap_shift_dr(29, 32'h0, -1, data_captured);
+    tap_shift_dr(29, 32'h1, -1, data_captured);
+    wait_clk(200);
+    check(!wide_active && !narrow_active && !bist_start_level, "release 1.0 program starts nothing");
+    tap_shift_dr(29, 32'h1, -1, data_captured);
+    check(data_captured[28:0] == 29'h1, $sformatf("release 1.0 program reads the load %h", data_captured));
+
+    // The IDCODE version picks the procedure: release 1.0's for 1, release 1.1's for 2 and
+    // 3, and none for any other, which refuses the part. A result counts only where done
+    // read low after the start and high within 2,000 clk cycles of it.
+    tap_shift_ir(4'b0001, -1, instruction_captured);
+    tap_shift_dr(32, 32'h0, -1, data_captured);
+    version  = data_captured[31:28];
+    low_seen = 1'b0;
+    start_at = -1;
+    done_at  = -1;
+    case (version)
+      4'd1: begin
+        tap_shift_ir(4'b1000, -1, instruction_captured);
+        tap_shift_dr(29, 32'h0, -1, data_captured);
+        tap_shift_dr(29, 32'h1, -1, data_captured);
+        start_at   = clk_cycles;
+        wait_count = 0;
+        while (done_at < 0 && wait_count < 10) begin
+          tap_shift_dr(29, 32'h1, -1, data_captured);
+          if (!data_captured[0]) begin
+            low_seen = 1'b1;
+          end else if (low_seen) begin
+            done_at = clk_cycles;
+          end
+          wait_count++;
+        end
+      end
+      4'd2, 4'd3: begin
+        rst_n = 1'b0;
+        wait_clk(3);
+        rst_n = 1'b1;
+        wait_clk(4);
+        tap_shift_ir(4'b1000, -1, instruction_captured);
+        tap_shift_dr(29, 32'h0, -1, data_captured);
+        check(data_captured[28:0] == 29'h0, $sformatf("status after rst_n %h", data_captured));
+        low_seen = data_captured[0] == 1'b0;
+        tap_shift_ir(4'b1001, -1, instruction_captured);
+        tap_shift_dr(1, 32'h0, -1, data_captured);
+        tap_shift_dr(1, 32'h1, -1, data_captured);
+        start_at = clk_cycles;
+        tap_shift_ir(4'b1000, -1, instruction_captured);
+        wait_count = 0;
+        data_captured = '0;
+        while (!data_captured[0] && wait_count < 100) begin
+          tap_shift_dr(1, 32'h0, -1, data_captured);
+          wait_count++;
+        end
+        if (data_captured[0]) begin
+          done_at = clk_cycles;
+        end
+      end
+      default: begin
+        check(1'b0, $sformatf("IDCODE version %0d names no BIST procedure, part refused", version));
+      end
+    endcase
+    tap_shift_dr(29, 32'h0, -1, data_captured);
+    check(low_seen, $sformatf("version %0d: done never read low after the start, so no BIST ran", version));
+    check(done_at >= 0 && done_at - start_at <= 2000,
+          $sformatf("version %0d: done read %0d clk cycles after the start, limit 2000", version, done_at - start_at));
+    check(data_captured[28:0] == 29'b1_0001 && wide_finish == 10 * WIDE_WORDS + 2,
+          $sformatf("status after the real run %h", data_captured));
+    $display("IDCODE version %0d: done read %0d clk cycles after the start, status %h", version, done_at - start_at,
+             data_captured[28:0]);
 
     if (errors == 0) begin
       $display("BENCH PASS");
