@@ -553,7 +553,7 @@ signoff: all
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
-	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  $(MAKE) --no-print-directory -k checks check-cases-own || status=1; \
 	  $(MAKE) --no-print-directory -k fail-bits || status=1; \
 	  $(MAKE) --no-print-directory -k check scan-cases spare-guard-cases || status=1; \
 	  $(MAKE) --no-print-directory -k tap-mutants scan-en-cases scan-en-shift-cases || status=1; \

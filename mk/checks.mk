@@ -275,6 +275,48 @@ endef
 bist: $(SCAN_DIR)/cells.v
 	$(call bist_run,$(SRAM_MODELS),,$(BIST_DIR)/netlist.log)
 
+# ================================================================ TAP runs on the netlists
+
+# The design file's TAP runs, with their fault arguments, on the final
+# netlists of both levels: status reads of every length, the start
+# instruction, and the version-chosen procedure after the chains are loaded
+# with ones. Each must pass. The fault paths hold brackets, so globbing is off.
+TAP_NETLIST_DIR    = $(CHECKS_DIR)/tap-netlist
+TAP_NETLIST_RUNS   = tap_status tap_start tap_legacy
+TAP_NETLIST_MODELS = $(SRAM_MODELS)
+
+tap-netlist: $(SCAN_DIR)/cells.v
+	@mkdir -p $(TAP_NETLIST_DIR)
+	@set -f; top=$(call newest_stage,$(TOP),v); partition=$(call newest_stage,$(PARTITION),v); \
+	  if [ "$$top" != final ] || [ "$$partition" != final ]; then \
+	    echo "FAIL  tap-netlist  no final netlists of both levels ($$top, $$partition)"; exit 1; fi; \
+	  failed=0; for run in $(TAP_NETLIST_RUNS); do \
+	    args=$$(sed -n "s/^ *\"\(+test=$$run\( [^\"]*\)*\)\".*/\1/p" $(BENCH_DESIGN)); \
+	    log=$(TAP_NETLIST_DIR)/$$run.log; \
+	    if [ -z "$$args" ]; then echo "FAIL  tap-netlist/$$run  no such run in $(BENCH_DESIGN)"; failed=1; continue; fi; \
+	    $(SIMULATOR) $(SIMULATOR_OPTIONS) $(BIST_OPTIONS) --top winslow_iq_tb $(BIST_BENCH) $(TAP_NETLIST_MODELS) \
+	      $(CHECK_BUILD)/$(TOP)/final.v $(CHECK_BUILD)/$(PARTITION)/final.v $(BENCH_DIR)/winslow_iq_tb.sv $$args \
+	      > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	      echo "PASS  tap-netlist/$$run  $$(grep -m1 -E '^FIGURE bist_cycles|^run [a-z_]*:' $$log | cut -c1-100)"; \
+	    else grep -m3 -E '^BENCH|ERROR' $$log || tail -10 $$log; echo "FAIL  tap-netlist/$$run  $$log"; failed=1; fi; \
+	  done; exit $$failed
+
+# The bad input is the BIST case's SRAM with a stuck bit, which the start
+# run, whose SRAMs are all good, must fail on.
+tap-netlist-cases: $(SCAN_DIR)/cells.v
+	@mkdir -p $(TAP_NETLIST_DIR)/case
+	@case=tests/cases/bist_stuck_bit.sed; target=$$(sed -n 's/^# patches //p' $$case); \
+	  copy=$(TAP_NETLIST_DIR)/case/$$(basename $$target); sed -f $$case $$target > $$copy; \
+	  models=$$(for model in $(SRAM_MODELS); do if [ $$model = $$target ]; then echo $$copy; else echo $$model; fi; done | tr '\n' ' '); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tap-netlist TAP_NETLIST_RUNS=tap_start \
+	    TAP_NETLIST_MODELS="$$models" TAP_NETLIST_DIR=$(TAP_NETLIST_DIR)/case > $(TAP_NETLIST_DIR)/case.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^FAIL  tap-netlist/tap_start' $(TAP_NETLIST_DIR)/case.log; then \
+	    echo "caught $$case in tap_start on the netlists: $$(grep -m1 'BENCH FAIL' $(TAP_NETLIST_DIR)/case.log | cut -c1-120)"; \
+	  else echo "MISSED $$case in tap_start on the netlists"; exit 1; fi
+
+.PHONY: tap-netlist tap-netlist-cases
+
 # Each case patches one SRAM model, which the line "# patches FILE" names,
 # and the run must fail.
 BIST_CASES = $(wildcard tests/cases/bist_*.sed)
@@ -499,8 +541,8 @@ scan-en-shift-cases: $(SCAN_SOURCES) $(SCAN_NETLISTS) $(SCAN_RUN_DIR)/chains.txt
 
 # ================================================================ all checks
 
-CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist counter-wrap abstract-outline
-CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases abstract-outline-cases
+CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist tap-netlist counter-wrap abstract-outline
+CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases tap-netlist-cases abstract-outline-cases
 
 checks:
 	@passed=0; failed=0; for check in $(CHECKS); do \
