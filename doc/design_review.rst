@@ -13,7 +13,7 @@ The findings below came from a review of the plan against the block
 implementation specification. Each gives the failing case, its severity, the
 change made and the test or run that covers it. Runs are named
 by the testbench's plusargs (``test=workload`` and so on), and layout runs by
-their record in ``runs/``. The results of each are given in section 4.
+their record in ``runs/``. The results of each are given in section 5.
 
 =====  ===================================================  ========  ======================================  ==================================
 ID     Failing case                                         Severity  Fix                                     Covered by
@@ -60,19 +60,21 @@ R12    The wrap-around link inside loop 2 leaves            medium    ``ring_in_
 ===============
 
 A second reading of the plan found three cases. Each held for the plan and is
-settled in the specification.
+settled in the specification. Up to release 1.1 they were numbered S1 to S3.
+They are T1 to T3 from release 2.0 on, because the release 2.0 review uses
+those numbers.
 
 =====  ===================================================  ========  ======================================  ==================================
 ID     Failing case                                         Severity  Fix                                     Covered by
 =====  ===================================================  ========  ======================================  ==================================
-S1     With all 64 registers live, 128 tags leave 64 for    high      Tags widened to 8 bits (three with      ``test=workload`` with every
+T1     With all 64 registers live, 128 tags leave 64 for    high      Tags widened to 8 bits (three with      ``test=workload`` with every
        micro-ops in flight, and a tag returns to decode               valid bits take 27 of the 28 header     register live
        after 12 cycles at best, so six per cycle needs 72.            bits), scoreboards of 256 bits,
                                                                       ``wb_tag`` of 64 bits
-S2     A producer issues and its readers issue, decode      high      Renaming rule: a tag is reused only     ``test=steering`` with long
+T2     A producer issues and its readers issue, decode      high      Renaming rule: a tag is reused only     ``test=steering`` with long
        reuses its tag, and its late writeback then clears             after its producer's writeback update   writeback delays
        the new producer's pending bit.                                was shown, or after a flush
-S3     The read count counts a reader that followed         medium    Settled from the reference paper: the   ``test=steering`` directed case
+T3     The read count counts a reader that followed         medium    Settled from the reference paper: the   ``test=steering`` directed case
        another pending source, and the plan did not say               count is the dynamic register fanout,
        which source a reader with two pending sources                 every read counts wherever placed, and
        follows.                                                       the first pending source is followed
@@ -111,13 +113,64 @@ E2     The placement keep of the ECO's frozen check fails   low       The check 
                                                                       matches no change fails the check
 =====  ===================================================  ========  ======================================  ==================================
 
-4 Results
+4 Release 2.0 review
+====================
+
+The plan of release 2.0, a full-layer revision that writes the TAP of release
+1.1 into the RTL with IDCODE version 3 and places spare cells at both levels,
+was reviewed against the block implementation specification and the whole
+plan. Five faults were shown. Four changed the plan, and one (S5) rests on a
+premise that does not hold.
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+S1     IDCODE version 3 breaks the procedure of release     high      The test datasheet lists each version   the bench's TAP runs
+       1.1, which checks bits 31:28 for exactly 2, so a               with its release, BIST procedure and    (``test=tap_start``,
+       1.1 program refuses every good part. A program that            scan pattern set (1: that of release    ``test=tap_legacy`` and the
+       sends every other version to the 1.0 procedure                 1.0, 2 and 3: that of release 1.1),     others of verification, section
+       writes 29 bits under code 1000 without ``rst_n``,              and any other version is refused        2.1) on the RTL and final
+       reads a done left by scan and passes a part whose                                                      netlists of release 2.0, run 11
+       SRAMs were never tested.
+S2     A spare flop put into service by a later metal-only  medium    Spare flops are the kit's scan flops    the own scan check's bad input
+       change is an unscanned functional flop, and a scan             with clock, data, scan enable and       ``scan_spare_clocked``, one spare
+       check that sets ``spare_*`` apart by name still                scan input tied low. The scan check     flop's clock pin on ``clk``
+       passes it.                                                     finds spares by connection (clock on
+                                                                      a tie net), so a connected spare flop
+                                                                      fails until it is stitched into a
+                                                                      chain, which has room for 38 more
+                                                                      flops
+S3     The cluster counts did not follow from the distance  medium    The grid is derived region by region    the floorplan check's distance
+       rule. At the top 35 clusters cannot keep every                 from the rule (block specification,     figure at both levels, run 11,
+       register within 30 um, which needs about 42, and a             section 14.1), 20 um in a partition     and its bad input
+       partition needs only 6 for 30 um.                              (about 12) and 30 um at the top, over   ``floorplan_spare_cluster_removed``
+                                                                      every region that holds registers. The
+                                                                      largest distance is a checked figure
+                                                                      of the floorplan check
+S4     The chain order is not that of release 1.0, since    medium    Count, split, lengths, inversions and   the shift simulation through all
+       placement moves at both levels. Patterns of 1.1 on             lockup latches are kept, the order is   24 chains on the final netlists
+       a part of release 2.0 miscompare on every chain,               new and handed off with release 2.0,    with the chain order file of
+       and a shift simulation that reads 2.0's order file             and patterns belong to one release,     release 2.0, run 11, and the
+       cannot see it.                                                 picked by IDCODE version                test datasheet's version table
+S5     Writing the TAP into ``rtl/`` was taken to break     low       None to the lock, which holds only the  ``signoff lock`` in the working
+       the RTL freeze held by the lock, so that CI's lock             limits files. The change is recorded    tree at the release commit, run
+       check would fail on every landing.                             as the one exception to the freeze,     11
+                                                                      with its reason (runs, section RTL
+                                                                      freeze), and the release is also
+                                                                      checked by ``signoff lock`` in the
+                                                                      working tree, since a clean clone has
+                                                                      no lock beside it
+=====  ===================================================  ========  ======================================  ==================================
+
+5 Results
 =========
 
 The result of each covering test or run is listed below, from the testbench
 at the frozen RTL (commit ``9f6bf5a``) and the layout runs named. The results
 of E1 and E2 come from the patched RTL, the ECO's final netlist and its
-sign-off run (Run 10: release 1.1 ECO).
+sign-off run at commit ``4d384c1`` (Run 10: release 1.1 ECO). Those of S1 to
+S5 come from the release run of release 2.0 (run 11), in which the TAP of E1
+is part of the RTL.
 
 =====  =========================================================================
 ID     Result
@@ -149,18 +202,39 @@ R11    The top routed with no global-route overflow (runs 07 and 08). The
        floorplan check holds pin sides and the corridor.
 R12    Flat timing of the routed levels: the wrap-around link has +211.8 ps
        of setup and +251.9 ps of fast hold slack (run 08).
-S1     ``test=workload`` as R1, with 8-bit tags.
-S2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
+T1     ``test=workload`` as R1, with 8-bit tags.
+T2     ``test=steering``: writeback delays of 1 to 90 cycles; the late
        writeback of an old producer leaves the new producer pending.
-S3     ``test=review``: X follows its first source to cluster 0 and Y, reading
+T3     ``test=review``: X follows its first source to cluster 0 and Y, reading
        only the second register, goes to cluster 3.
 E1     ``test=tap_legacy``, ``test=tap_start`` and ``test=tap_status`` pass on
        the patched RTL and on the ECO's synthesized and final netlists (bench
        and gate simulation of the ECO's sign-off, run 10). ``tap_status``
        fails on release 1.0's RTL, where a status read of 0 or 1 bit restarts
-       BIST and loses the result (``make eco-case-release-1.0``).
+       BIST and loses the result (``make eco-case-release-1.0`` at commit
+       ``4d384c1``).
 E2     The ECO's ``frozen`` check passes 7 of 7 items with the five removed
        TAP gates excepted by name. Cells added 33 (at most 268), cells
        removed 5 (at most 268) and nets rerouted 136 (at most 317), against
        their goals (run 10).
+S1     IDCODE reads ``0x35751001``, and the procedure that the version selects
+       runs BIST to done in 765 ``clk`` cycles after a scan-like load of the
+       done and fail flops, in ``tap_legacy`` on the RTL and on the final
+       netlists (``make tap-netlist``, run 11). The TAP mutants of versions 1
+       and 4 are caught.
+S2     ``scan_spare_clocked`` and ``scan_top_spare_clocked`` are caught by the
+       scan check (``chains/flops``: one functional flop on no chain,
+       ``spare_0_flop``). The final databases pass it with 12 spare flops off
+       the chains in the partition and 56 at the top (run 11).
+S3     The largest distance from a register to a complete cluster is 17.8
+       um in the partition (limit 20) and 27.4 um at the top (limit 30).
+       ``floorplan_spare_cluster_removed`` is caught at both levels (37.7 um
+       in the partition and 51.7 um at the top with one cluster removed; run
+       11).
+S4     The shift simulation through all 24 chains on the final netlists of
+       release 2.0, with its chain order file, reads back all 18,590 flops in
+       order (run 11). The chains' count, lengths, inversions and lockups
+       equal release 1.0's; their order differs.
+S5     ``signoff lock`` in the working tree at commit ``9144dff`` gives LOCK
+       PASS (0 of 2 locked files missing or changed; run 11).
 =====  =========================================================================

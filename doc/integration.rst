@@ -90,23 +90,28 @@ pass through one partition each, with a lockup latch where they enter and
 leave it. The chain order is a hand-off view, made by ``make handoff``
 (section 5), and the test datasheet gives the test pins, modes and
 procedures in full. Shift runs at 100 MHz with ``rst_n`` held inactive. In
-capture, the logic's reset comes from ``rst_n`` directly.
+capture, the logic's reset comes from ``rst_n`` directly. The chain order of
+release 2.0 is new, so its scan patterns are generated again from its own
+chain order file.
 
 Memory BIST is started and read through the TAP (block specification, section
-12). In release 1.1 the TAP writes the BIST start level only under its
-MBIST_START instruction (code 1001), and its MBIST register (code 1000) reads
-status only. A test program checks IDCODE bits 31:28 for 2, applies ``rst_n``
-before every BIST start, writes MBIST_START 0 and then 1 with one-bit scans,
-and polls MBIST, as the test datasheet, section 8, gives in full. A test
-program written for release 1.0 starts no BIST on release 1.1 and can pass a
-part whose SRAMs were never tested (block specification, section 12.5).
+12). The TAP writes the BIST start level only under its MBIST_START
+instruction (code 1001), and its MBIST register (code 1000) reads status
+only. A test program reads IDCODE, whose version field (bits 31:28) is 3 in
+release 2.0, and takes the BIST procedure and the scan pattern set from it.
+For versions 2 and 3 it applies ``rst_n`` before every BIST start, writes
+MBIST_START 0 and then 1 with one-bit scans, and polls MBIST. A part with a
+version that the test datasheet, section 7.4, does not list is refused. A
+test program written for release 1.0 starts no BIST on releases 1.1 and 2.0
+and can pass a part whose SRAMs were never tested (block specification,
+section 12.5), and one written for release 1.1 refuses every part of release
+2.0 until its version check accepts 3 (block specification, section 12.6).
 
-A full March C- pass over all 28 SRAMs is seen done 765 ``clk`` cycles after
-the write of 1 into MBIST_START, by the first poll that captures it (692 after
-the 29-bit write of release 1.0, whose first poll came sooner). ``rst_n`` must
-be applied after a BIST run before functional traffic. Each SRAM's fault sets
-its own fail bit alone, on the RTL and on the final netlists (``make
-fail-bits``).
+A full March C- pass over all 28 SRAMs is seen done 765 ``clk`` cycles
+after the write of 1 into MBIST_START, by the first poll that captures it
+(run 11). ``rst_n`` must be applied after a BIST run before functional
+traffic. Each SRAM's fault sets its own fail bit alone, on the RTL and on the
+final netlists (``make fail-bits``).
 
 5 Hand-off views
 ================
@@ -116,8 +121,8 @@ level's views under ``build/handoff/LEVEL/``, as listed below. None of them
 is committed. The SRAMs are black boxes in the GDS: the kit gives the
 register files no layout, so their cells hold only what the LEF states, and
 sign-off's LVS traces the wires to their LEF pins. The runs that checked each
-view are named in the table of runs. These are the views of release 1.0.
-Section 6 gives those of release 1.1.
+view are named in the table of runs. These are the views of release 2.0, and
+section 6 gives those of the earlier releases.
 
 =================================  ===============================  ================================
 File                               Content                          Made by, checked by
@@ -140,6 +145,8 @@ File                               Content                          Made by, che
                                    written out flat                 final database
 ``LEVEL_chains.txt``               chain order                      traced on the final database;
                                                                     own scan shift simulation
+``LEVEL_spares.txt``               spare-cell list                  read from the final database;
+                                                                    own floorplan check
 =================================  ===============================  ================================
 
 The chain order gives each of the 24 chains with its ``scan_in`` and
@@ -148,13 +155,33 @@ order by hierarchical instance name, lockup latches included. The top's file
 joins the partitions' segments into the top's chains. The test datasheet,
 section 3.3, explains its use.
 
+The spare-cell list gives every spare cell of the level, one a line, with
+the fields below, and ends with a count and area by master. The partition's
+list holds one copy, with names as in the partition's netlist, and serves all
+four copies. The spares are described in the block specification, section
+14.1.
+
+==========  ======================================================================
+Field       Content
+==========  ======================================================================
+instance    ``spare_<k>_<role>``, where ``k`` is the cluster
+master      the kit's cell, for example ``NAND2x1_ASAP7_75t_R``
+x, y        the lower-left corner in the level's routed database, in um
+orient      the placed orientation
+tie_net     ``spare_<k>_tie0``, the net that holds the cell's inputs low (``-``
+            for the high tie cell)
+cluster     ``k``
+==========  ======================================================================
+
 6 Releases
 ==========
 
-6.1 Release 1.0 and release 1.1
--------------------------------
+6.1 Releases and their commits
+------------------------------
 
-The two releases of the block are listed below.
+The releases of the block are listed below. Each is rebuilt from its own
+commit with ``make signoff`` in a fresh clone, which builds its levels to GDS
+and signs them off, and ``make handoff`` then gathers its views.
 
 =======  ======================  ==============================================
 Release  Commit                  Content
@@ -163,59 +190,98 @@ Release  Commit                  Content
 1.1      ``4d384c1``             the top of release 1.0 with a new TAP, made
                                  by a functional ECO, and the partition of
                                  release 1.0
+2.0      ``9144dff``             both levels rebuilt with the TAP of release
+                                 1.1, IDCODE version 3, and spare cells
 =======  ======================  ==============================================
 
 Release 1.1 separates the BIST status from the BIST start in the TAP, because
 the TAP of release 1.0 could restart BIST from a status poll shorter than 29
-bits and clear the result being read. The TAP of release 1.1 is described in
-the interface description, section 3.2, and in the block specification,
-section 12. Its IDCODE reads ``0x25751001``, whose version field (bits 31:28)
-is 2 against 1 in release 1.0, so a test program can tell the releases apart.
+bits and clear the result being read. The top of release 1.1 is the top of
+release 1.0 with the TAP's logic changed in place by an ECO, which added new
+cells, because the layout of release 1.0 has no spare cells. Its chains and
+their order are those of release 1.0.
 
-The top of release 1.1 is the top of release 1.0 with the TAP's logic
-changed in place. Four TAP registers take a new next state. Two of them, bits
-28 and 29 of the data register, keep their logic of release 1.0 behind one
-XOR gate each, and the other two, bit 0 and the start level, take the
-patched TAP's gates. The ports, the pins and their order, the outline, the
-``clk`` tree and the placement of every other cell are those of release 1.0.
-The new cells stand beside their registers, in sites that fill cells held,
-and their nets are routed incrementally. The TAP
-is not scanned, so the chains and their order do not change. The
-partitions are not touched. The ``clk`` side of BIST, the controllers and the
-SRAMs are those of release 1.0.
+Release 2.0 is a full-layer revision. Its TAP is that of release 1.1, with
+the IDCODE version at 3, and its function, ports, pins, outlines, floorplan
+and clock structure are those of release 1.0. Both levels carry spare cells,
+so that a later stepping can be a metal-only change (section 7). Both levels
+were placed and routed again, so every view of section 5 is new, and the
+chain order with it.
 
-A chip that integrated release 1.0 keeps its floorplan, its pin connections
-and the abstract. Its timing model, netlist, parasitics and layout of the top
-are replaced by those of release 1.1, and its test program must follow the
-procedure of release 1.1 (test datasheet, section 8).
+A chip that integrated release 1.0 or 1.1 keeps its floorplan, its pin
+connections and the outline. Its abstract, timing models, netlists,
+parasitics and layout are replaced by those of release 2.0, its test program
+must take its procedure from the IDCODE version (test datasheet, section
+7.4), and its scan patterns are generated again from the chain order of
+release 2.0.
 
 6.2 Hand-off views of each release
 ----------------------------------
 
-The hand-off views of each release are gathered in the folders listed below.
+The hand-off views of each release are built in its own clone, in the
+folders listed below.
 
-======================================  =====================  ==============================================
-Folder                                  Release                Content
-======================================  =====================  ==============================================
-``build/handoff/wiq_cluster/``          1.0 and 1.1            the partition, unchanged, every view of
-                                                               section 5
-``build/handoff/winslow_iq/``           1.0                    the top, every view of section 5
-``build/handoff/winslow_iq_eco/``       1.1                    the top after the ECO: routed database, DEF,
-                                                               GDS, LEF, final netlist, SPEF, Liberty at the
-                                                               slow, typical and fast corners, SDC of the
-                                                               four modes and the chain order
-======================================  =====================  ==============================================
+=======  ===========  ======================================  ==============================================
+Release  Commit       Folder                                  Content
+=======  ===========  ======================================  ==============================================
+1.0      ``8b133ac``  ``build/handoff/wiq_cluster/``          the partition, every view of section 5 but the
+                                                              spare-cell list
+1.0      ``8b133ac``  ``build/handoff/winslow_iq/``           the top, the same views
+1.1      ``4d384c1``  ``build/handoff/wiq_cluster/``          the partition of release 1.0, unchanged
+1.1      ``4d384c1``  ``build/handoff/winslow_iq_eco/``       the top after the ECO, the same views, with
+                                                              the chain order of release 1.0
+2.0      ``9144dff``  ``build/handoff/wiq_cluster/``          the partition, every view of section 5
+2.0      ``9144dff``  ``build/handoff/winslow_iq/``           the top, every view of section 5
+=======  ===========  ======================================  ==============================================
 
 The files of release 1.1 carry the name ``winslow_iq_eco``, while the module
-inside them is still ``winslow_iq``. The chain order of release 1.1, traced
-in the ECO's database, equals that of release 1.0, because the TAP is not
-scanned. Its LEF abstract is drawn again from the ECO's database, with the
-outline and pins of release 1.0, since the ECO moves no pin. The views of release 1.0 stay as they are, and ``make`` rebuilds
-them exactly, because the ECO works on a copy of the frozen sources and
-starts from the routed database of release 1.0.
+inside them is still ``winslow_iq``. The clone of commit ``4d384c1`` also
+builds the views of release 1.0 beside them. The ECO and its own
+configuration are not part of release 2.0, and are rebuilt only from commit
+``4d384c1``.
 
-The top of release 1.1 is signed off with its own configuration, which holds
-the locked limits of release 1.0. It also checks that the ports, the pins,
-the outline, the ``clk`` tree and the placement of every cell other than the
-TAP gates that the ECO removed are those of release 1.0 (Run 10: release 1.1
-ECO). Fill cells gave way to the new cells.
+7 Metal-only changes
+====================
+
+A later stepping of release 2.0 can change the logic of either level by the
+metal and via layers alone, using the spare cells of that level. Such a
+change may alter M1 to M9 and the vias V0 to V8, the routing and the cuts.
+Every base layer stays as it is: the cells, their placement and the fill.
+V0 lies under M1 inside the cells, whose pins are on M1, so a change leaves
+the cells' own V0 shapes alone. A partition routes on M1 to M6 and the top
+on M7, with power on M8 and M9. A change in the partition changes all four
+copies, because the partition is one hardened block.
+
+A spare gate is used as follows. The nearest complete cluster is taken from
+the spare-cell list. Every register has the centre of one within 20 um in a
+partition and within 30 um at the top (block specification, section 14.1).
+The spare gates and tie nets are marked dont_touch in the database, which
+the change clears for the cells that it uses. Each input that the change
+needs is cut from the cluster's tie net ``spare_<k>_tie0`` and wired to its
+new driver. Inputs left unused stay on the tie net. The output is open and is wired to its new loads. TIEHIx1 gives
+a constant 1 where the change needs one.
+
+A spare flop that is put into service is also wired into a scan chain. Its
+``CLK``, ``D``, ``SE`` and ``SI`` are cut from the tie net. ``CLK`` is wired
+to the nearest leaf net of the level's ``clk`` tree, whose load and skew
+sign-off's timing then judges, ``D`` to its logic and ``SE`` to the level's
+scan enable. The flop is stitched into the nearest chain between two of its
+flops, with ``SI`` from the one before and its output to the ``SI`` of the
+one after. The chains average 774.6 flops, and 1.05 times that
+is 813, so each chain has room for 38 more flops within the limit. The
+kit's scan flop inverts, so every flop added also flips the inversion of its
+chain and the polarity of the flops after it. The own scan check finds spare
+flops by their connections, a clock on a tie net, so a connected flop that
+is not stitched fails it. A change that adds a flop to a chain changes the
+chain order, which is handed off with the change and needs its own scan
+pattern set, and so its own IDCODE version (test datasheet, section 7.4).
+The version is a constant of the capture logic of data register bits 28 to
+31 in the TAP, so a new version is itself a small logic change, made from
+the spare gates nearest those registers. No metal-only change, this one
+included, has been tried on release 2.0.
+
+Such a change is signed off with a configuration of its own for each level
+that it touches, with the locked limits and a ``[frozen]`` table whose start
+is the routed database of release 2.0 and whose ``keep`` includes
+``"base_layers"``. That item fails on any cell that is added, removed, moved
+or swapped, fill included, so it judges that the change is metal-only.

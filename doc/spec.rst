@@ -39,8 +39,12 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 48, set from the first synthesis to bring the partition nearest its planned
 size (section 15). The ``parameters`` register gives its value.
 
-This specification describes release 1.1. It differs from release 1.0 only in
-the TAP, whose BIST start moved to an instruction of its own (section 12.5).
+This specification describes release 2.0, a full-layer revision. Its function
+is that of release 1.1, which differs from release 1.0 only in the TAP, whose
+BIST start moved to an instruction of its own (section 12.5). Release 2.0
+raises the IDCODE version to 3 (section 12.6) and places spare cells at both
+levels, so that a later stepping can change the metal and via layers only
+(section 14.1).
 
 2 Micro-ops and tags
 ====================
@@ -475,16 +479,16 @@ falling ``tck`` edge.
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
 ===========  ===========  ==========  ===========================  ===================
-IDCODE       0001         32 bits     ``0x25751001``               none
+IDCODE       0001         32 bits     ``0x35751001``               none
 MBIST        1000         29 bits     ``{fail[27:0], done}``       none
 MBIST_START  1001         1 bit       the start level              the start level
 BYPASS       1111, every  1 bit       0                            none
              other code
 ===========  ===========  ==========  ===========================  ===================
 
-IDCODE is selected after reset. Its version field, bits 31:28, reads 2 in
-release 1.1 and read 1 in release 1.0 (``0x15751001``). Bits 27:0 are those of
-release 1.0.
+IDCODE is selected after reset. Its version field, bits 31:28, gives the
+release and reads 3 in release 2.0. Bits 27:0 are the same in every release.
+The versions are listed in section 12.4.
 
 The MBIST register holds the status of BIST. Bit 0 is done, the top's done
 flop synchronized into ``tck`` by two flops, which is high when all five
@@ -533,13 +537,29 @@ top, or between clock branches, a lockup latch (DLLx1) is placed. No chain ends
 on a synchronizer's first stage. Clock gates are the kit's ICG cells with their
 test enable driven by ``scan_en`` or ``test_mode``. The TAP is not scanned.
 
+The spare flops of section 14.1 have their clock tied low, hold no state and
+are on no chain. The order of the chains follows placement, so each release
+has its own, and a scan pattern set serves one release only (test datasheet,
+section 7.4).
+
 12.4 BIST procedure
 -------------------
 
-A test program runs BIST through the TAP in the steps below.
+A test program reads IDCODE first and takes the BIST procedure from its
+version field, as listed below. A part with any other version is refused.
 
-1. Reset the TAP and read IDCODE. Bits 31:28 must read 2, because the steps
-   below start no BIST on a part of release 1.0.
+=======  =======  ==============  ================================
+Version  Release  IDCODE          BIST procedure
+=======  =======  ==============  ================================
+1        1.0      ``0x15751001``  that of release 1.0 (section 12.5)
+2        1.1      ``0x25751001``  the steps below
+3        2.0      ``0x35751001``  the steps below
+=======  =======  ==============  ================================
+
+The procedure of releases 1.1 and 2.0 has the steps below.
+
+1. Reset the TAP and read IDCODE. Bits 31:28 must read 2 or 3, because the
+   steps below start no BIST on a part of release 1.0.
 2. Apply ``rst_n``. It clears done and the fail bits, which after scan test
    hold whatever the last pattern shifted into them, so a start that is lost
    reads done 0.
@@ -575,8 +595,26 @@ either. Test programs for release 1.1 must follow section 12.4. A full-length
 write under code 1000 is not kept for compatibility, because it would bring
 back a restart from a poll.
 
-The ``clk`` side of BIST, the controllers, the SRAMs, the partitions, the
-ports and the scan chains are those of release 1.0.
+In release 1.1 the ``clk`` side of BIST, the controllers, the SRAMs, the
+partitions, the ports and the scan chains are those of release 1.0.
+
+12.6 Change from release 1.1
+----------------------------
+
+Release 2.0 has the TAP of release 1.1 with the IDCODE version field at 3, so
+that a test program can tell the revision. The BIST procedure is that of
+release 1.1 except for its version check, which accepts 2 and 3. A program
+written for release 1.1 that checks for exactly 2 refuses every part of
+release 2.0. A program that sends every version other than 2 to the procedure
+of release 1.0 is worse, because on a part of release 2.0 that procedure
+starts no BIST and can read a done left by scan, so the part passes with its
+SRAMs untested. Every version outside the table of section 12.4 must
+therefore be refused.
+
+The ``clk`` side of BIST, the controllers, the SRAMs and the ports are those
+of release 1.0. The scan chains keep their count, split between the levels,
+lengths, inversions and lockup latches, and take a new order from the
+placement of release 2.0.
 
 13 Clocks and modes
 ===================
@@ -647,12 +685,87 @@ routed register skew by moving single tree buffers to the next threshold
 flavour, which keeps their outlines and wires. The queue SRAMs' clock gates
 stay on the register tree where the tree builder balances them.
 
+14.1 Spare cells
+----------------
+
+Both levels carry clusters of spare cells, so that a small change of logic
+can be made later by changing the metal and via layers only. Each cluster
+``k`` holds the 14 cells below, all of the kit's regular threshold, with
+instance names ``spare_<k>_<role>``.
+
+=======  ===========  ==========================================================
+Role     Master       Connection
+=======  ===========  ==========================================================
+inv1     INVx1        input on the tie net, output open
+inv2     INVx2        input on the tie net, output open
+buf2     BUFx2        input on the tie net, output open
+buf4     BUFx4        input on the tie net, output open
+nand2    NAND2x1      inputs on the tie net, output open
+nor2     NOR2x1       inputs on the tie net, output open
+and2     AND2x2       inputs on the tie net, output open
+or2      OR2x2        inputs on the tie net, output open
+xor2     XOR2x1       inputs on the tie net, output open
+aoi22    AOI22x1      inputs on the tie net, output open
+oai22    OAI22x1      inputs on the tie net, output open
+flop     SDFHx1       ``CLK``, ``D``, ``SE`` and ``SI`` on the tie net, output open
+tielo    TIELOx1      drives the tie net ``spare_<k>_tie0``
+tiehi    TIEHIx1      output open, a constant 1 for a later change
+=======  ===========  ==========================================================
+
+Every input of a cluster is held low by the cluster's own tie cell, so every
+output is static. The flop's clock is tied low as well, so it is no clock
+sink, holds no state and is on no scan chain. The spare gates and the tie
+nets are marked dont_touch. The flop is not, because the clock tree builder
+stops on such a flop, so the flow records where every spare was placed and
+fails after any stage that loses, moves or changes one.
+
+The clusters are placed after global placement, on the legal sites nearest
+the points of a regular grid, and before the clock tree is built. Every
+register of a level must lie within a set distance of the centre of a
+complete cluster of that level: 20 um in a partition, where logic is dense,
+and 30 um at the top. A cluster at the centre of a grid cell of ``px`` by
+``py`` is at most ``sqrt((px/2)^2 + (py/2)^2)`` from every point of that
+cell. Each region that holds registers is therefore divided into the fewest
+columns and rows whose cells keep that half-diagonal within the distance.
+Where a region is one row of clusters tall, with height ``h``, the pitch
+along it is at most ``2 sqrt(d^2 - (h/2)^2)`` for a distance ``d``.
+
+In a partition the grid covers the core and gives about 12 clusters. At the
+top it covers the west arm together with the corridor west of the notch, one
+row in the corridor east of the notch's west edge, the south strip, and the
+strips between and beside the partitions' halos, where registers of the
+group bus stand. No cluster is placed in the notch or in a partition's
+footprint, and a grid point that falls on an SRAM or its halo moves to the
+nearest legal site. The grid of each region is listed below.
+
+=========  ===============================================  ========  ==============  ===========  =============  ==========
+Level      Region                                           Distance  Columns x rows  Pitch (um)   Half-diagonal  Clusters
+=========  ===============================================  ========  ==============  ===========  =============  ==========
+partition  core                                             20 um     4 x 3           26.5 x 25.0  18.2 um        12
+top        west arm and corridor west of the notch          30 um     8 x 4           38.8 x 37.2  26.9 um        32
+top        corridor east of the notch's west edge           30 um     5 x 1           33.7 x 42.0  26.9 um        5
+top        south strip                                      30 um     9 x 1           53.2 x 5.0   26.7 um        9
+top        strips between and beside the partitions' halos  30 um     1 x 2 each      6.8 x 40.6   20.6 um        10
+=========  ===============================================  ========  ==============  ===========  =============  ==========
+
+The grid gives a partition 12 clusters (168 cells) and the top 56 (784
+cells). The strips take ten of the top's clusters: the top's placement puts
+registers of the group bus and the tag relay into the channels between the
+partitions, over 40 um from the corridor and the south strip, so the
+channels carry clusters as well. The largest distance from a register to the
+centre of the nearest complete cluster is a checked figure of the floorplan
+check at each level, on the legalized placement, and the final stage fails
+where the routed level breaks the rule: 17.8 um in the partition and 27.4
+um at the top (run 11).
+
 15 Sizes
 ========
 
 The sizes below come from the synthesis of the frozen RTL (commit
 ``9f6bf5a``) at ``WINDOW_ENTRIES`` = 24, in run 08 in ``runs/``. They are
-those of release 1.0. Release 1.1 replaces only the TAP's cells.
+those of release 1.0. Release 1.1 replaces only the TAP's cells, and release
+2.0 synthesizes the TAP of release 1.1 with the rest of the top and adds the
+spare cells of section 14.1 after placement.
 
 =============================  ==============  ==============  ==============
 Figure                         Partition       Top (own)       Plan

@@ -16,14 +16,18 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
-This datasheet describes release 1.1, which differs from release 1.0 only in
-the TAP's instructions and hence in the BIST procedure (sections 7 and 8).
-The chains, the clock gates and the SRAMs are those of release 1.0.
+This datasheet describes release 2.0. Its TAP is that of release 1.1, whose
+instructions and BIST procedure differ from those of release 1.0 (sections 7
+and 8), with the IDCODE version at 3. The chains keep the count, split,
+lengths, inversions and lockup latches of release 1.0, and their order is
+new (section 3.3). Both levels also carry spare cells, whose flops are on no
+chain (section 5). The clock gates and the SRAMs are those of release 1.0.
 
 Figures marked run 08 are those of the signed-off databases as recorded in
 the run records. Figures marked run 09 were measured on the final databases
-and netlists of both levels of release 1.0, and hold for release 1.1, whose
-ECO moves no scan flop.
+and netlists of both levels of release 1.0, and hold for release 2.0 where
+they follow from the RTL and the chain plan, which release 2.0 keeps. Figures
+of release 2.0's own layout are marked run 11.
 
 2 Test pins and modes
 =====================
@@ -81,7 +85,9 @@ The final databases hold 18,590 scan flops on the chains, 4,986 in the top
 and 3,401 in each partition (run 09). Each partition has five segments of its
 own, and segment ``i`` of partition ``k`` runs in chain ``5k+i``. Chains 20
 to 23 stay in the top. The chains of the final databases are listed below
-(run 09).
+(run 09). Release 2.0 keeps them, and its scan check on the final databases
+passes 10 of 10 items at each level, with the same 24 lengths,
+inversions and lockups per chain as release 1.0 and a new order (run 11).
 
 ======  ===============  ================  ======  =========  =======  ===================
 Chain   Scan input       Scan output       Length  Inverting  Lockups  Partition segment
@@ -110,8 +116,9 @@ A lockup latch stands wherever a chain enters or leaves a partition, beside
 the partition's pin, 40 in all (run 08). Each is open while ``clk`` is low and
 is clocked from the clock port without inversion, so a bit launched at a
 rising edge is held until the next falling edge, half a period after either
-clock tree captures. Placement puts DLLx1 cells. Timing repair resized some
-of them, and the final top holds 29 DLLx1, 8 DLLx2 and 3 DLLx3 (run 09). A
+clock tree captures. Placement puts DLLx1 cells. Timing repair may resize
+some of them, and the final top of release 2.0 holds 19 DLLx1, 20 DLLx2 and
+one DLLx3 (run 11). A
 lockup latch adds no shift cycle. No lockup is placed between clock branches
 inside a level, which share one tree.
 
@@ -131,8 +138,12 @@ File                                                  Content
                                                       final database
 ====================================================  ============================================
 
-Release 1.1 has the same chains, and the chain order given with its hand-off
-views is that of release 1.0 (integration notes, section 6).
+The order of the chains follows placement. Release 1.1 kept the order of
+release 1.0, because its ECO moved no scan flop. Release 2.0 was placed
+again at both levels, so its order is new and is handed off with it
+(integration notes, section 6). A scan pattern set therefore belongs to one
+release and is chosen by the IDCODE version (section 7.4). Patterns of
+release 1.0 or 1.1 would miscompare on every chain of a part of release 2.0.
 
 Each chain starts with a header line and ends with ``end``. The lines between
 list every flop and lockup latch in shift order from the scan input, as
@@ -163,7 +174,8 @@ netlists takes the lengths and inversions from this file. It then shifts
 16 patterns, one for each bit of a flop's chain and Gray-coded position and
 one of zeros, and reads each of the 18,590 flops back at the position and
 polarity that the file gives. Any two flops of the file, or a flop with the
-wrong polarity, read differently in at least one pattern (run 09).
+wrong polarity, read differently in at least one pattern (run 09). On release
+2.0 the simulation reads the chain order file of release 2.0 (run 11).
 
 4 Clock gates in test
 =====================
@@ -182,24 +194,34 @@ not set by the chains.
 5 What is not scanned
 =====================
 
-The flops off the chains are listed below (run 09). No partition flop is off
-the chains.
+The flops off the chains are listed below. The TAP and the reset
+synchronizer are those of run 09, and the spare flops those of release 2.0
+(run 11). No other partition flop is off the chains.
 
-=========================  =====  ============================================
-Block                      Flops  Reason
-=========================  =====  ============================================
-TAP, ``u_tap``             48     clocked by ``tck`` and reset by ``trst_n``,
-                                  while every chain shifts on ``clk``. It stays
-                                  in reset through shift and capture.
-Reset synchronizer,        2      reset asynchronously by ``rst_n``, and
-``u_reset_sync``                  bypassed in ``test_mode``, so nothing that
-                                  capture sees depends on it
-=========================  =====  ============================================
+=========================  =============  ============================================
+Block                      Flops          Reason
+=========================  =============  ============================================
+TAP, ``u_tap``             48             clocked by ``tck`` and reset by ``trst_n``,
+                                          while every chain shifts on ``clk``. It stays
+                                          in reset through shift and capture.
+Reset synchronizer,        2              reset asynchronously by ``rst_n``, and
+``u_reset_sync``                          bypassed in ``test_mode``, so nothing that
+                                          capture sees depends on it
+Spare flops, top           56             one SDFHx1 in each spare cluster, with
+                                          ``CLK``, ``D``, ``SE`` and ``SI`` tied low.
+                                          It holds no state.
+Spare flops, partition     12             as at the top, in each of the four copies
+=========================  =============  ============================================
 
-The TAP holds 48 flops in both releases, its own two-flop synchronizer of
-BIST done included, since release 1.1 changes only its logic. The
+The TAP holds 48 flops in every release, its own two-flop synchronizer of
+BIST done included, since release 1.1 changed only its logic. The
 two synchronizers on ``clk``, of the register-port request and of the BIST
 start level, are scanned, and neither ends a chain.
+
+The scan check finds spare flops by their connections, a clock pin on a tie
+net, and not by name. A spare flop that a later metal-only change connects
+to ``clk`` is a functional flop and fails the check until it is stitched
+into a chain (integration notes, section 7).
 
 6 Constraints for pattern generation
 ====================================
@@ -216,6 +238,10 @@ of shift.
   scanned start synchronizer, and ``tdo`` at 0.
 * ``clk`` shifts at 10 ns. The scan inputs have a 2 ns input delay and the
   scan outputs a 2 ns output delay on ``clk`` in shift.
+* ``scan_en`` changes only in a ``clk`` cycle of at least 10 ns, the shift
+  period, also where shift gives way to capture. Its paths are timed to
+  that period only, and both testbenches assert this rule (verification,
+  section 2.2).
 * Capture pulses ``clk`` at 1.1111 ns. Every other port keeps its functional
   budget, and the scan ports take a 500 ps delay.
 * The SRAM read data is unknown to the pattern, because the SRAMs are
@@ -231,20 +257,22 @@ of shift.
 
 The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz, with ``trst_n`` as its
 asynchronous reset. The instruction register is 4 bits and captures
-``0001``. Its codes in release 1.1 are listed below.
+``0001``. Its codes in release 2.0, the same as in release 1.1, are listed
+below.
 
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
 ===========  ===========  ==========  ===========================  ===================
-IDCODE       0001         32 bits     ``0x25751001``               none
+IDCODE       0001         32 bits     ``0x35751001``               none
 MBIST        1000         29 bits     ``{fail[27:0], done}``       none
 MBIST_START  1001         1 bit       the start level              the start level
 BYPASS       1111, every  1 bit       0                            none
              other code
 ===========  ===========  ==========  ===========================  ===================
 
-IDCODE is selected after reset. Its bits 31:28 read 2 in release 1.1 and 1 in
-release 1.0 (``0x15751001``), and its other bits are the same in both.
+IDCODE is selected after reset. Its bits 31:28 are the version field, which
+reads 3 in release 2.0 (section 7.4). Its other bits are the same in every
+release.
 
 Registers shift from ``tdi`` toward bit 0, which is the bit on ``tdo``. The
 instruction and the start level are updated on the falling ``tck`` edge in
@@ -292,8 +320,27 @@ set the level to 0, which does not stop a run.
 Release 1.0 had no MBIST_START. Its MBIST register wrote the start level from
 bit 0 at every Update-DR, so a poll that shifted fewer than 29 bits wrote the
 level from a captured fail bit, and a failing queue SRAM 0 could restart BIST
-from a one-bit poll and clear the result. Release 1.1 does not have this
-hazard.
+from a one-bit poll and clear the result. Releases 1.1 and 2.0 do not have
+this hazard.
+
+7.4 Releases by IDCODE version
+------------------------------
+
+A test program reads IDCODE once, before scan test and BIST, and takes both
+the BIST procedure and the scan pattern set from its version field, as listed
+below. A part with any other version is refused and not tested further.
+
+=======  =======  ==============  ==============================  ===================================
+Version  Release  IDCODE          BIST procedure                  Scan pattern set
+=======  =======  ==============  ==============================  ===================================
+1        1.0      ``0x15751001``  of release 1.0 (section 8.2)    release 1.0's, from its chain order
+2        1.1      ``0x25751001``  of release 1.1 (section 8.1)    release 1.0's, the same chain order
+3        2.0      ``0x35751001``  of release 1.1 (section 8.1)    release 2.0's, from its chain order
+=======  =======  ==============  ==============================  ===================================
+
+Each pattern set is generated from the chain order file handed off with its
+release (section 3.3). Releases 1.0 and 1.1 share one chain order and one
+pattern set, and release 2.0 needs its own, because its order is new.
 
 8 BIST procedure
 ================
@@ -313,7 +360,7 @@ Step  Action                                            tck cycles  clk cycles
       ``tms`` high, then ``tms`` low to Run-Test/Idle
 2     read IDCODE: ``tms`` 1, 0, 0, then 32 bits with   37          none
       ``tms`` high on the last, then ``tms`` 1, 0, and
-      check that bits 31:28 read 2
+      check that bits 31:28 read 2 or 3
 3     apply ``rst_n`` low, then high                    none        6 low, as in step 10
 4     load MBIST_START: ``tms`` 1, 1, 0, 0, then        10          none
       ``1001`` from its bit 0 with ``tms`` high on the
@@ -331,11 +378,11 @@ Step  Action                                            tck cycles  clk cycles
 10    apply ``rst_n`` before functional traffic         none        6 in the bench
 ====  ================================================  ==========  =============================
 
-Step 2 tells the releases apart. The steps that follow start no BIST on a
-part of release 1.0, where code 1001 selects BYPASS. Step 3 must come before
-every BIST start. It clears done and the fail bits, which after scan test hold
-whatever the last pattern shifted into them, so a start that is lost reads
-done 0 instead of a result left by scan. Its release through the two-flop
+Step 2 tells the releases apart (section 7.4). The steps that follow start
+no BIST on a part of release 1.0, where code 1001 selects BYPASS. Step 3
+must come before every BIST start. It clears done and the fail bits, which
+after scan test hold whatever the last pattern shifted into them, so a start
+that is lost reads done 0 instead of a result left by scan. Its release through the two-flop
 synchronizer is over long before step 6. Step 5 is needed because a start
 level still high in the TAP gives no rising edge and starts no run.
 
@@ -348,10 +395,11 @@ cycles and the 32-word queue SRAMs in 320. The limit of 2,000 ``clk`` cycles
 at 900 MHz lies within 112 ``tck`` cycles. Done crosses into ``tck`` through
 a two-flop synchronizer, within the three ``tck`` edges that a poll takes
 from Run-Test/Idle to its capture, so done must read 1 in every poll that
-starts 112 ``tck`` cycles or more after step 6. The bench of release 1.1
+starts 112 ``tck`` cycles or more after step 6. The bench of release 2.0
 measured 765 ``clk`` cycles from the end of the write of 1 to the first
-capture that shows done, against 692 in release 1.0, whose first poll came
-after no instruction load. The ``clk`` side of BIST is that of release 1.0.
+capture that shows done (run 11). The bench of release 1.1 measured 765, and
+that of release 1.0 692, because its first poll came after no instruction
+load. The ``clk`` side of BIST is that of release 1.0.
 
 A poll can shift any number of bits, and ``tdi`` is free, because MBIST has
 no update. An access that shifts nothing is harmless too. Step 9 can be
@@ -368,17 +416,29 @@ clears neither, and does not stop a run. The bench applies ``rst_n`` for 6
 
 The procedure of release 1.0 loaded code 1000, wrote all 29 bits twice, with
 0 and then 1 in bit 0, and read the result with a 29-bit scan. It applied no
-``rst_n`` before the start. It starts no BIST on release 1.1. Its 29 bits go
-to the status register, which has no update, so no controller starts. After scan test the
-done and fail flops hold whatever the last pattern shifted into them, so
-without ``rst_n`` such a program can read done with no fail bit and pass a
-part whose SRAMs were never tested.
+``rst_n`` before the start. It starts no BIST on releases 1.1 and 2.0. Its
+29 bits go to the status register, which has no update, so no controller
+starts. After scan test the done and fail flops hold whatever the last
+pattern shifted into them, so without ``rst_n`` such a program can read done
+with no fail bit and pass a part whose SRAMs were never tested.
 
 A program that only changes the code to 1001 writes bit 28 of its 29-bit
 value, normally 0, into the one-bit register, and starts nothing either.
-Every test program must therefore follow section 8.1 on release 1.1. A
-full-length write under code 1000 is not kept for compatibility, because it
-would bring back a restart from a poll (section 7.3).
+Every test program must therefore follow section 8.1 on releases 1.1 and
+2.0. A full-length write under code 1000 is not kept for compatibility,
+because it would bring back a restart from a poll (section 7.3).
+
+8.3 Programs written for release 1.1
+------------------------------------
+
+A program of release 1.1 checks IDCODE bits 31:28 for exactly 2, so it
+refuses every part of release 2.0, whose version is 3. Its BIST steps are
+those of section 8.1, and only the check must accept 3 as well. The check
+must not be widened to send every version other than 2 to the procedure of
+release 1.0. On a part of release 2.0 that procedure starts no BIST and can
+read a done left by scan, so the part would pass with its SRAMs untested.
+Every version outside section 7.4 is refused. The program must also load the
+scan pattern set of release 2.0 (section 7.4).
 
 9 Fail-bit map
 ==============
@@ -389,7 +449,8 @@ group, its lower half (bits 45:0) in queue SRAM ``2b`` and its upper half
 (bits 91:46) in queue SRAM ``2b+1``. Payload SRAM ``j`` of a partition holds
 its window column ``j``. Fail bit ``i`` is bit ``i+1`` of the MBIST register.
 Instance names are those of the final netlists, with a partition's under
-``u_clusterK/``.
+``u_clusterK/``. On the final netlists of release 2.0, 72 of the 72
+fail-bit runs passed (run 11).
 
 ====  ===  =====================================================  =====================  =====================
 Fail  Bit  SRAM instance                                          Content                Shown by

@@ -68,8 +68,8 @@ Run               Checks
                   micro-op writing its own register (``FIGURE uops_per_cycle``
                   6.000), activity for power
 ``bist``          IDCODE, BYPASS, MBIST start and done through the TAP
-                  (``FIGURE bist_cycles`` 692), no group taken and no issue
-                  during BIST
+                  (``FIGURE bist_cycles`` 692 at commit ``9f6bf5a``), no
+                  group taken and no issue during BIST
 ``bist_fault``    BIST through the TAP with one SRAM model stuck at a bit: the
                   fail bit of exactly that SRAM is set and the other 27 are
                   clear, done within 2,000 cycles, and the fail bits read zero
@@ -94,8 +94,8 @@ Run               Checks
 ``wakeup``        the three wakeup distances, tags used in rotation
 ================  ===============================================================
 
-The top's eleven runs take 9.4 s together in Verilator and the partition's ten
-8.8 s, as sign-off's bench check measured them.
+At commit ``9f6bf5a`` the top's eleven runs took 9.4 s together in Verilator
+and the partition's ten 8.8 s, as sign-off's bench check measured them.
 
 The counters wrap at 2\ :sup:`32`, which no run can reach: a counter gains at
 most six events a cycle, so a wrap needs about 7 x 10\ :sup:`8` cycles. A
@@ -104,17 +104,17 @@ seven counters near the top, counts it across through its event inputs and
 reads it through the handshake. It checks the wrap of the counter and of the
 read, which adds the events of the cycle before the access.
 
-2.1 Release 1.1
----------------
+2.1 TAP runs
+------------
 
-Release 1.1 changes only the TAP (test datasheet, sections 7 and 8). Its
-testbench is release 1.0's with the patch in ``eco/``, which ``make
-eco-source`` applies to a copy of the sources under ``build/eco/src``. Every
-BIST start in it, those of ``bist`` and ``bist_fault`` included, follows the
-procedure of release 1.1: IDCODE bits 31:28 must read 2, ``rst_n`` is applied,
-MBIST_START is written 0 and then 1 with one-bit scans, and MBIST is polled
-with one-bit scans until done reads 1. The runs added for the release are
-listed below.
+The TAP of release 1.1 is part of the RTL from release 2.0 on (test
+datasheet, sections 7 and 8), and its runs are part of the testbench. Every
+BIST start in the bench, those of ``bist`` and ``bist_fault`` included, reads
+IDCODE first and follows the procedure that its version selects. On release
+2.0 IDCODE must read ``0x35751001``, and the procedure is that of release
+1.1: ``rst_n`` is applied, MBIST_START is written 0 and then 1 with one-bit
+scans, and MBIST is polled with one-bit scans until done reads 1. The TAP
+runs are listed below.
 
 ================  ===============================================================
 Run               Checks
@@ -124,52 +124,52 @@ Run               Checks
                   bits through Pause-DR, all shifting in ones. Done, the fail
                   bits and the start level must be kept over every read and
                   over a further BIST time
-``tap_start``     the 1.1 procedure (``FIGURE bist_cycles`` 765), zero-shift
-                  accesses to MBIST_START with the level high and low, which
-                  start nothing, and 29-bit writes under code 1001, which leave
-                  the level at bit 28. Then a write of 0 that goes on from
-                  Update-DR straight to the next scan, which must capture it,
-                  and a write of 1 held in Pause-DR for a BIST time and ended
-                  through Exit2-DR, after which one full run must follow
+``tap_start``     the procedure of section 8.1 of the test datasheet
+                  (``FIGURE bist_cycles``), zero-shift accesses to MBIST_START
+                  with the level high and low, which start nothing, and 29-bit
+                  writes under code 1001, which leave the level at bit 28. Then
+                  a write of 0 that goes on from Update-DR straight to the next
+                  scan, which must capture it, and a write of 1 held in Pause-DR
+                  for a BIST time and ended through Exit2-DR, after which one
+                  full run must follow
 ``tap_legacy``    IDCODE after the TAP reset and by its code, BYPASS on the 13
                   other codes, and ``trst_n`` and Test-Logic-Reset each during
                   a run, which go on to the same result. Then release 1.0's
                   procedure after ``rst_n`` starts nothing and reads done 0.
                   After a run and a scan load, which shifts ones into the
-                  chains where there are any, the 1.1 procedure reads done 0
-                  after its ``rst_n`` and then the result of a new run, with
-                  payload SRAM 19 stuck at 0
+                  chains where there are any, the procedure that the version
+                  selects reads done 0 after its ``rst_n`` and then the result
+                  of a new run, with payload SRAM 19 stuck at 0
 ================  ===============================================================
 
-Sign-off's configuration of the ECO takes the twelve runs ``workload``,
+At release 1.1 these runs belonged to the ECO's own sign-off configuration,
+which ran the bench of release 1.0 with the patch in ``eco/`` on a copy of
+the sources. From release 2.0 on they are in the design file's bench list,
+which sign-off runs at both levels, with twelve runs: ``workload``,
 ``bist_fault`` (payload SRAM 21), ``flush``, ``resets``, ``regport``,
-``review``, ``burst``, ``steering``, ``wakeup`` and the three above. It leaves
-out ``bist``, whose figure ``tap_start`` prints, and the ``bist_fault`` run of
-queue SRAM 7, since ``tap_status`` faults a queue SRAM. All twelve pass on the
-patched RTL.
+``review``, ``burst``, ``steering``, ``wakeup`` and the three above. It
+leaves out ``bist``, whose figure ``tap_start`` prints, and the
+``bist_fault`` run of queue SRAM 7, since ``tap_status`` faults a queue SRAM.
 
 ``FIGURE bist_cycles`` is counted from the end of the scan that writes 1 into
-MBIST_START to the capture of the first poll that reads done. It is 765 on
-the bench of release 1.1 and 692 on that of release 1.0, which counted from
-the end of its 29-bit write. The ``clk`` side of BIST is unchanged, and the
-difference lies in the polls. The 1.1 procedure loads MBIST, 10 ``tck``
-cycles, between the write and the first poll, and the polls come every 6
-``tck`` cycles (108 ``clk`` cycles), so the first capture after done falls 4
-``tck`` cycles later. Release 1.0's bench with the same load before its polls
-gives 764.
+MBIST_START to the capture of the first poll that reads done. It is 765
+on the bench of release 2.0, 765 on that of release 1.1 and 692 on that of
+release 1.0, which counted from the end of its 29-bit write. The ``clk`` side
+of BIST is unchanged, and the difference from release 1.0 lies in the polls.
+The procedure of release 1.1 loads MBIST, 10 ``tck`` cycles, between the
+write and the first poll, and the polls come every 6 ``tck`` cycles (108
+``clk`` cycles), so the first capture after done falls 4 ``tck`` cycles
+later. Release 1.0's bench with the same load before its polls gives 764.
 
-``tap_status`` is the failing case of release 1.0. ``make
-eco-case-release-1.0`` runs it, with the arguments of the ECO's bench list,
-on release 1.0's RTL and on the patched RTL, both with the 1.1 testbench, and
-writes the logs to ``build/checks-eco/case``. On release 1.0 the run reports
-IDCODE version 1 as a failure and goes on with that release's procedure,
-29-bit writes of 0 and then 1 under code 1000 and full polls that keep bit 0
-at 1, because code 1001 selects BYPASS there. Every status read then writes
-the start level from the bit that ends in bit 0. After each read that loses
-the result, the run waits for the run that the read started, so that the next
-read meets a result again. The target passes only if a read shorter than 29
-bits loses the result and the run on the patched RTL prints ``BENCH PASS``.
-It prints the lines below.
+``tap_status`` is the failing case of release 1.0. At release 1.1, ``make
+eco-case-release-1.0`` ran it on release 1.0's RTL and on the patched RTL,
+both with the bench of release 1.1. On release 1.0 the run reported IDCODE
+version 1 as a failure and went on with that release's procedure, 29-bit
+writes of 0 and then 1 under code 1000 and full polls that keep bit 0 at 1,
+because code 1001 selects BYPASS there. Every status read then wrote the
+start level from the bit that ends in bit 0. The target passed only if a
+read shorter than 29 bits lost the result and the run on the patched RTL
+printed ``BENCH PASS``. It printed the lines below (run 10).
 
 .. code-block:: text
 
@@ -181,31 +181,93 @@ The zero-shift read restarts BIST from done, because the full check read
 before it had written the level 0, and the one-bit read restarts it from the
 fail bit of queue SRAM 0. The reads of 2 and 28 bits put clear fail bits into
 bit 0 and keep the result. The reads of 29 and 30 bits lose it as well, since
-they put a 1 from ``tdi`` into bit 0. On the patched RTL every read keeps the
-result.
+they put a 1 from ``tdi`` into bit 0. On the TAP of releases 1.1 and 2.0
+every read keeps the result. From release 2.0 on, release 1.0 is rebuilt
+from its own commit, and its status register stands as a TAP mutant below
+(``tap_mutant_release_1_0_status``).
 
-The patched TAP has a mutant set of its own, because sign-off's draw spans
-the whole design and may place few mutants in the TAP. Each of the 20 cases
-in ``tests/cases/tap_mutant_*.sed`` changes one point of the patched
-``wiq_tap.sv``, among them the decode of MBIST and MBIST_START, the value that
-MBIST_START captures, the state, instruction and bit that write the start
-level, the IDCODE version, the order of done and the fail bits, the clearing
-of the level by ``trst_n`` and Test-Logic-Reset, the qualification of the fail
-bits by the synchronized done and the Exit2-DR and Update-DR transitions.
-``make eco-tap-mutants`` runs ``tap_status``, ``tap_start`` and ``tap_legacy``
-with their arguments from the ECO's bench list, and the TAP's unit bench, on
-the patched RTL with each mutant in place and once without one, and writes
-the logs to ``build/checks-eco/mutants``. A mutant counts as caught when one
-of the four runs fails, and every run must pass without a mutant. All 20 are
-caught. Four survived the first version of the tests: a level written in
-Exit1-DR, an Exit2-DR that skips Update-DR, an Update-DR that leaves for
-Select-IR-Scan, and fail bits qualified by done ahead of its synchronizer.
-The last two checks of ``tap_start`` above catch the first three. For the
-fourth, the unit bench raises done half a ``tck`` cycle before a Capture-DR
-under MBIST during a failing run and requires the fail bits to read zero.
-That mutant and the one with unqualified fail bits are caught by the unit
-bench alone, since none of the three runs reads the status while a run is
-under way.
+The TAP has a mutant set of its own, because sign-off's draw spans the whole
+design and may place few mutants in the TAP. Each of the 23 cases in
+``tests/cases/tap_mutant_*.sed`` changes one point of ``rtl/wiq_tap.sv``,
+among them the decode of MBIST and MBIST_START, the value that MBIST_START
+captures, the state, instruction and bit that write the start level, the
+order of done and the fail bits, the clearing of the level by ``trst_n`` and
+Test-Logic-Reset, the qualification of the fail bits by the synchronized done
+and the Exit2-DR and Update-DR transitions. Three of them are new in release
+2.0: an IDCODE version of 1, which selects the procedure of release 1.0, a
+version of 4, which no procedure takes, and status reads that write the start
+level as in release 1.0. The case that leaves the version at 2 replaces the
+one of release 1.1 that left it at 1. ``make tap-mutants`` runs
+``tap_status``, ``tap_start`` and ``tap_legacy`` with their arguments from the
+design file, and the TAP's unit bench, with each mutant in place and once
+without one, and writes the logs to ``build/checks/tap-mutants``. A mutant
+counts as caught when one of the four runs fails, and every run must pass
+without a mutant. At release 1.1 all 20 cases of that release were caught
+(run 10), and in release 2.0 all 24 cases are caught (run 11).
+
+Four mutants survived the first version of the tests at release 1.1: a
+level written in Exit1-DR, an Exit2-DR that skips Update-DR, an Update-DR
+that leaves for Select-IR-Scan, and fail bits qualified by done ahead of its
+synchronizer. The last two checks of ``tap_start`` above catch the first
+three. For the fourth, the unit bench raises done half a ``tck`` cycle
+before a Capture-DR under MBIST during a failing run and requires the fail
+bits to read zero. That mutant and the one with unqualified fail bits are
+caught by the unit bench alone, since none of the three runs reads the
+status while a run is under way.
+
+2.2 Checks of release 2.0
+-------------------------
+
+Release 2.0 adds the checks below to the own scripts, for the spare cells,
+the new chain order, the IDCODE version and the flow's constraints. Each
+check that the project writes is seen to fail on the bad inputs named, which
+are kept in ``tests/cases``.
+
+==========================  ==========================================================  ===========================================
+Check                       Holds                                                       Bad inputs, each must fail
+==========================  ==========================================================  ===========================================
+TAP runs (section 2.1)      IDCODE reads ``0x35751001``, and the procedure that the     the TAP mutants of versions 1, 2 and 4
+                            version selects runs BIST to done within 2,000 cycles       (``make tap-mutants``)
+                            after a scan-like load of done and fail flops, on the RTL
+                            and the final netlists
+scan check                  chain count, lengths and lockup latches as release 1.0,     ``scan_spare_clocked`` and
+(``make scan-check``)       every functional flop on a chain, spare flops found by      ``scan_top_spare_clocked``, one spare
+                            their connections (clock pin on a tie net) and off the      flop's clock pin moved to ``clk`` in the
+                            chains                                                      partition and at the top
+floorplan check             every spare cluster complete and tied, and the largest      ``floorplan_spare_cluster_removed``,
+(``make check``)            distance from a register to the centre of a complete        ``floorplan_spare_clusters_incomplete``
+                            cluster, 20 um in a partition and 30 um at the top          and ``floorplan_spare_input_untied``, at
+                            (block specification, section 14.1), with the other         both levels (CI: the partition)
+                            floorplan targets, on the legalized placement
+flow, every stage,          every spare cell where it was placed, of the same master    ``spares_guard_moved`` and
+``make spare-guard-cases``  and orientation, and none lost, from placement on           ``spares_guard_removed``, a spare flop
+                                                                                        moved one site and a spare gate deleted
+spare-cell list             every cluster complete and every input on its tie net,      none of its own, the floorplan cases
+(``make spare-lists``)      before the list is written                                  judge the same rules
+shift simulation            all 24 chains on the final netlists, read with the chain    the cases of the chain order writer
+(``make scan-sim``)         order file of release 2.0                                   (test datasheet, section 3.3)
+``scan_en`` assertion       every change of ``scan_en`` in a ``clk`` cycle at least     ``scan_en_bench_functional_clock`` and
+(``make scan-en-cases``)    nine functional periods long, in the top's testbench and    ``scan_en_shift_functional_clock``, each
+                            the shift testbench                                         bench shifting at the functional period
+``signoff lock``            the locked limits, run in the working tree at the           none, sign-off's own check
+                            release commit, since a clean clone has no lock beside it
+==========================  ==========================================================  ===========================================
+
+The flow's merged constraints time ``scan_en`` with a multicycle of 9
+functional periods for setup and 8 for hold, that is at the shift period of
+10 ns with hold at the launching edge, as sign-off does in mode shift.
+Release 1.0's flow timed it at the functional period and reported a miss of
+32.9 ps into ``u_cluster1`` that sign-off did not (run 09). The multicycle
+holds only if ``scan_en`` changes in no ``clk`` cycle shorter than nine
+functional periods, which both testbenches assert (test datasheet, section
+6). ``make scan-en-cases`` runs ``tap_legacy``, which loads the chains, on
+the RTL and requires it to pass with changes of ``scan_en`` checked, and
+then each bad input, which must fail on the assertion. The flow also times
+each routed level once a mode with that mode's constraints, as sign-off
+does (``make modes``). In run 11 it found sign-off's worst path of every
+mode at the partition and of mode shift at the top; elsewhere at the top
+the two differ by their parasitics, up to 12 ps on setup and 10 ps on hold
+(run 11, section 3).
 
 3 MBIST fail bits
 =================
@@ -241,7 +303,8 @@ partition's netlist holds only its four payload SRAMs, so its runs cover bits
 The results of run 09, the release run of commit ``8b133ac``, are listed
 below. All 72 runs passed on the final netlists of both levels. The target
 runs six simulations at once, each on one thread, and takes about a minute of
-wall time. ``make signoff`` runs it with the other own checks.
+wall time. ``make signoff`` runs it with the other own checks. On the final
+netlists of release 2.0, 72 of the 72 runs passed (run 11).
 
 =================================================  ===  ====  ===========  =================
 SRAM instance                                      Bit  RTL   Top netlist  Partition netlist
@@ -290,14 +353,17 @@ bits 6 and 7 and on bits 16 to 23.
 Sign-off's coverage and mutant checks give the figures below, for the bench
 at commit ``9f6bf5a``, again with the tests for the survivors added, and once
 more at both levels with the ``bist_fault`` runs (run 08). A mutant that a proof
-shows to change no output is replaced by another draw.
+shows to change no output is replaced by another draw. The rows marked 2.0
+are those of the release run of release 2.0 (run 11).
 
-===========  ==========  ===========  ====================  ====================
-Level        Lines       Branches     Caught, all           Caught, control
-===========  ==========  ===========  ====================  ====================
-winslow_iq   98.9%       94.7%        26, then 28 of 30     17, 19, then 20 of 20
-wiq_cluster  99.4%       99.0%        26, then 28 of 30     18, 19, then 20 of 20
-===========  ==========  ===========  ====================  ====================
+===============  ==========  ===========  ====================  ====================
+Level            Lines       Branches     Caught, all           Caught, control
+===============  ==========  ===========  ====================  ====================
+winslow_iq       98.9%       94.7%        26, then 28 of 30     17, 19, then 20 of 20
+wiq_cluster      99.4%       99.0%        26, then 28 of 30     18, 19, then 20 of 20
+winslow_iq 2.0   99.8%       99.7%        28 of 30              20 of 20
+wiq_cluster 2.0  99.4%       99.0%        28 of 30              20 of 20
+===============  ==========  ===========  ====================  ====================
 
 The added tests caught seven of the twelve survivors, and the ``bist_fault``
 runs one more at each level. The others change nothing that a port can show
@@ -333,8 +399,8 @@ The following are not checked, or only in part:
   at one bit only.
 * The ``resets`` run of the release 1.0 bench asserts ``trst_n`` 2,000 ns
   after the BIST start, after the run of about 720 ns has ended, so on
-  release 1.0 a ``trst_n`` during a run is not exercised. The release 1.1
-  bench asserts it mid-run.
+  release 1.0 a ``trst_n`` during a run is not exercised. The bench of
+  release 1.1 and later asserts it mid-run.
 * The state that finding E1 describes, done high with no fail bit after
   scan, is loaded exactly only in the TAP's unit bench, on the RTL. On the
   netlists ``tap_legacy`` shifts ones through every chain, which also sets
@@ -344,3 +410,12 @@ The following are not checked, or only in part:
   restart adds about 260 to 320.
 * The bench reports a wrong IDCODE version and goes on, where a test
   program would stop.
+* The spare cells are not simulated in function. The bench runs on the RTL,
+  which has none, and on the final netlists, where every spare input is tied
+  low and every output is open. The floorplan check and the flow's spare
+  count judge them.
+* The flow's check that every spare stays in place after each stage has not
+  been seen to fail on a bad input.
+* No metal-only change has been made with the spares. The way such a change
+  uses them (integration notes, section 7) is written from the layout and the
+  checks above and has not been exercised.

@@ -17,29 +17,31 @@ detailed routing leaves (after the ECO round where there is one). Sign-off
 DRC is the count of sign-off's deck, which samples windows of a large die. A
 dash marks a figure that the stage does not give or that was not recorded.
 
-====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
-Run   Commit      Level        Stage             WNS       TNS        Hold WNS  Overflow  Router  Sign-off  Area       Decided
-                                                                                          DRC     DRC
-====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
-01    b472687     wiq_cluster  synthesis         +1        0          --        --        --      --        --         ``WINDOW_ENTRIES`` 24
-01    b472687     winslow_iq   synthesis         -44       -326       --        --        --      --        5,153      loop 1 restructured
-02    a661626     wiq_cluster  global placement  +78       0          --        --        --      --        --         outline from 54%
-02    a661626     winslow_iq   global placement  -21       -42        --        --        --      --        --         partition input budget
-03    8095935     winslow_iq   global placement  -177      -3,728     --        --        --      --        5,911      writeback match registered
-04    8095935     both         global placement  +23/-20   --         --        --        --      --        --         24 chains, 40 lockups
-05    439311a     wiq_cluster  global placement  +53       0          --        --        --      --        3,764      trial netlist placed
-05    439311a     wiq_cluster  route             +24       0          +5.4      0         --      --        4,132      first routed partition
-05    439311a     winslow_iq   global placement  -42       -429       --        --        --      --        5,967      trial netlist placed
-06    832aebe     wiq_cluster  sign-off          +10.6     0          +9.75     0         0       0         4,098      SIGNOFF PASS
-07    4073a95     winslow_iq   route, extracted  +49.6     0          +3.6      0         1,122   --        6,200      first whole sign-off
-08    a8ddc67     wiq_cluster  sign-off          +10.6     0          +9.75     0         0       0         4,098      SIGNOFF PASS again
-08    fc4c1f8     winslow_iq   sign-off          +33.8     0          +5.6      0         1,122   0         6,434      SIGNOFF PASS
-09    8b133ac     wiq_cluster  sign-off          +10.6     0          +9.75     1         0       0         4,098      SIGNOFF PASS, release run
-09    8b133ac     winslow_iq   sign-off          +30.2     0          +7.0      10        0       0         6,360      SIGNOFF PASS, release 1.0
-10    4d384c1     wiq_cluster  sign-off          +10.6     0          +9.75     1         0       0         4,098      SIGNOFF PASS, release run
-10    4d384c1     winslow_iq   sign-off          +30.2     0          +7.0      10        0       0         6,360      SIGNOFF PASS, 1.0 rebuilt
-10    4d384c1     ECO top      ECO, sign-off     +30.2     0          +7.0      --        0       0         6,364      SIGNOFF PASS, release 1.1
-====  ==========  ===========  ================  ========  =========  ========  ========  ======  ========  =========  ==========================
+====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
+Run   Commit      Level        Stage             WNS        TNS        Hold WNS   Overflow   Router     Sign-off   Area       Decided
+                                                                                             DRC        DRC
+====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
+01    b472687     wiq_cluster  synthesis         +1         0          --         --         --         --         --         ``WINDOW_ENTRIES`` 24
+01    b472687     winslow_iq   synthesis         -44        -326       --         --         --         --         5,153      loop 1 restructured
+02    a661626     wiq_cluster  global placement  +78        0          --         --         --         --         --         outline from 54%
+02    a661626     winslow_iq   global placement  -21        -42        --         --         --         --         --         partition input budget
+03    8095935     winslow_iq   global placement  -177       -3,728     --         --         --         --         5,911      writeback match registered
+04    8095935     both         global placement  +23/-20    --         --         --         --         --         --         24 chains, 40 lockups
+05    439311a     wiq_cluster  global placement  +53        0          --         --         --         --         3,764      trial netlist placed
+05    439311a     wiq_cluster  route             +24        0          +5.4       0          --         --         4,132      first routed partition
+05    439311a     winslow_iq   global placement  -42        -429       --         --         --         --         5,967      trial netlist placed
+06    832aebe     wiq_cluster  sign-off          +10.6      0          +9.75      0          0          0          4,098      SIGNOFF PASS
+07    4073a95     winslow_iq   route, extracted  +49.6      0          +3.6       0          1,122      --         6,200      first whole sign-off
+08    a8ddc67     wiq_cluster  sign-off          +10.6      0          +9.75      0          0          0          4,098      SIGNOFF PASS again
+08    fc4c1f8     winslow_iq   sign-off          +33.8      0          +5.6       0          1,122      0          6,434      SIGNOFF PASS
+09    8b133ac     wiq_cluster  sign-off          +10.6      0          +9.75      1          0          0          4,098      SIGNOFF PASS, release run
+09    8b133ac     winslow_iq   sign-off          +30.2      0          +7.0       10         0          0          6,360      SIGNOFF PASS, release 1.0
+10    4d384c1     wiq_cluster  sign-off          +10.6      0          +9.75      1          0          0          4,098      SIGNOFF PASS, release run
+10    4d384c1     winslow_iq   sign-off          +30.2      0          +7.0       10         0          0          6,360      SIGNOFF PASS, 1.0 rebuilt
+10    4d384c1     ECO top      ECO, sign-off     +30.2      0          +7.0       --         0          0          6,364      SIGNOFF PASS, release 1.1
+11    9144dff     wiq_cluster  sign-off          +2.1       0          +7.9       3          0          0          4,114      SIGNOFF PASS, release 2.0
+11    9144dff     winslow_iq   sign-off          +55.0      0          +7.9       54         0          0          6,438      SIGNOFF PASS, release 2.0
+====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 
 RTL freeze
 ==========
@@ -50,7 +52,17 @@ are built from it. Any later change to the RTL needs a reason from a report,
 a review finding or a failing test, and is recorded here with its run.
 
 
-Release 1.1 leaves ``rtl/`` as frozen. Its TAP change is the patch
-``eco/rtl.patch``, which make applies to a copy of the sources under
+Release 1.1 left ``rtl/`` as frozen. Its TAP change was the patch
+``eco/rtl.patch``, which make applied to a copy of the sources under
 ``build/``, for the reason given in the design review (E1) and the block
-specification, section 12.5. Run 10 builds and signs it off.
+specification, section 12.5. Run 10 built and signed it off.
+
+Release 2.0 makes the one change to the frozen RTL. ``rtl/wiq_tap.sv`` takes
+the TAP of release 1.1, for the same reason (release 1.1, design review
+finding E1), with the IDCODE version field at 3 (``0x35751001``), so that a
+test program can tell the revision (block specification, section 12.6). No
+other file in ``rtl/`` changes. Sign-off's lock holds the locked limits
+files only, so the change does not fail it, and the release commit is also
+checked with ``signoff lock`` in the working tree, because a clean clone has
+no lock beside it (design review, S5). Run 11 builds and signs off release
+2.0.
