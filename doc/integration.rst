@@ -98,14 +98,17 @@ Memory BIST is started and read through the TAP (block specification, section
 12). The TAP writes the BIST start level only under its MBIST_START
 instruction (code 1001), and its MBIST register (code 1000) reads status
 only. A test program reads IDCODE, whose version field (bits 31:28) is 3 in
-release 2.0, and takes the BIST procedure and the scan pattern set from it.
-For versions 2 and 3 it applies ``rst_n`` before every BIST start, writes
+release 2.0 and 4 in release 3.0, and takes the BIST procedure and the scan
+pattern set from it. For versions 2 to 4 it applies ``rst_n`` before every
+BIST start, writes
 MBIST_START 0 and then 1 with one-bit scans, and polls MBIST. A part with a
 version that the test datasheet, section 7.4, does not list is refused. A
-test program written for release 1.0 starts no BIST on releases 1.1 and 2.0
+test program written for release 1.0 starts no BIST on release 1.1 or later
 and can pass a part whose SRAMs were never tested (block specification,
-section 12.5), and one written for release 1.1 refuses every part of release
-2.0 until its version check accepts 3 (block specification, section 12.6).
+section 12.5). One written for release 1.1 refuses every part of release 2.0
+until its version check accepts 3, and one written for release 2.0 refuses
+every part of release 3.0 until it accepts 4 (block specification, sections
+12.6 and 12.7).
 
 A full March C- pass over all 28 SRAMs is seen done 765 ``clk`` cycles
 after the write of 1 into MBIST_START, by the first poll that captures it
@@ -192,7 +195,13 @@ Release  Commit                  Content
                                  release 1.0
 2.0      ``9144dff``             both levels rebuilt with the TAP of release
                                  1.1, IDCODE version 3, and spare cells
+3.0      in preparation          IDCODE version 4, power and area recovered
+                                 at the same function
 =======  ======================  ==============================================
+
+Release 2.0 is the signed-off release. The main line is between releases: its
+RTL reads IDCODE version 4 for release 3.0, whose layout is not yet built, so
+a chip integrates the views of release 2.0, built from commit ``9144dff``.
 
 Release 1.1 separates the BIST status from the BIST start in the TAP, because
 the TAP of release 1.0 could restart BIST from a status poll shorter than 29
@@ -214,6 +223,12 @@ parasitics and layout are replaced by those of release 2.0, its test program
 must take its procedure from the IDCODE version (test datasheet, section
 7.4), and its scan patterns are generated again from the chain order of
 release 2.0.
+
+Release 3.0 will keep the function, ports, pins, outlines, floorplan and
+clock structure of release 2.0 and recover power and area in the standard
+cells, with IDCODE version 4. Both levels will be placed again, so its views
+and chain order will replace those of release 2.0, and its test program must
+accept version 4 and load the scan patterns of release 3.0.
 
 6.2 Hand-off views of each release
 ----------------------------------

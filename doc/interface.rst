@@ -96,22 +96,22 @@ specification, section 11.
 -------
 
 The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz with ``trst_n``. The
-instruction register is 4 bits and captures ``0001``. Its instructions in
-release 2.0, the same as in release 1.1, are listed below.
+instruction register is 4 bits and captures ``0001``. Its instructions, the
+same since release 1.1, are listed below with the IDCODE of release 3.0.
 
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
 ===========  ===========  ==========  ===========================  ===================
-IDCODE       0001         32 bits     ``0x35751001``               none
+IDCODE       0001         32 bits     ``0x45751001``               none
 MBIST        1000         29 bits     ``{fail[27:0], done}``       none
 MBIST_START  1001         1 bit       the BIST start level         the start level
 BYPASS       1111, every  1 bit       0                            none
              other code
 ===========  ===========  ==========  ===========================  ===================
 
-IDCODE is selected after reset. Its version field, bits 31:28, reads 3 in
-release 2.0, 2 in release 1.1 and 1 in release 1.0, and bits 27:0 are the
-same in all three. Registers shift from ``tdi`` toward bit 0, which is the bit on
+IDCODE is selected after reset. Its version field, bits 31:28, reads 4 in
+release 3.0 (in preparation), 3 in release 2.0, 2 in release 1.1 and 1 in
+release 1.0, and bits 27:0 are the same in all four. Registers shift from ``tdi`` toward bit 0, which is the bit on
 ``tdo``. The instruction and the start level are updated on the falling
 ``tck`` edge of Update-IR and Update-DR. The fail bit map is given in the
 block specification, section 12.1.
@@ -123,8 +123,8 @@ A rising level starts BIST, synchronized into ``clk``. ``trst_n`` and the
 Test-Logic-Reset state set the level to 0, which does not stop a run.
 
 Release 1.0 had no MBIST_START and wrote the start level from bit 0 of MBIST,
-so its test programs start no BIST on releases 1.1 and 2.0. The block
-specification, sections 12.4 to 12.6, gives the procedure of each version and
+so its test programs start no BIST on releases 1.1 and later. The block
+specification, sections 12.4 to 12.7, gives the procedure of each version and
 the changes.
 
 4 Obligations of the neighbours

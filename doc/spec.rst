@@ -39,12 +39,15 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 48, set from the first synthesis to bring the partition nearest its planned
 size (section 15). The ``parameters`` register gives its value.
 
-This specification describes release 2.0, a full-layer revision. Its function
-is that of release 1.1, which differs from release 1.0 only in the TAP, whose
-BIST start moved to an instruction of its own (section 12.5). Release 2.0
-raises the IDCODE version to 3 (section 12.6) and places spare cells at both
-levels, so that a later stepping can change the metal and via layers only
-(section 14.1).
+This specification describes the block as it stands between releases 2.0
+and 3.0. Release 2.0 is the signed-off release, a full-layer revision. Its
+function is that of release 1.1, which differs from release 1.0 only in the
+TAP, whose BIST start moved to an instruction of its own (section 12.5).
+Release 2.0 raises the IDCODE version to 3 (section 12.6) and places spare
+cells at both levels, so that a later stepping can change the metal and via
+layers only (section 14.1). Release 3.0, in preparation, keeps the function,
+ports, floorplan and limits of release 2.0, recovers power and area in the
+standard cells, and reads IDCODE version 4 (section 12.7).
 
 2 Micro-ops and tags
 ====================
@@ -479,7 +482,7 @@ falling ``tck`` edge.
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
 ===========  ===========  ==========  ===========================  ===================
-IDCODE       0001         32 bits     ``0x35751001``               none
+IDCODE       0001         32 bits     ``0x45751001``               none
 MBIST        1000         29 bits     ``{fail[27:0], done}``       none
 MBIST_START  1001         1 bit       the start level              the start level
 BYPASS       1111, every  1 bit       0                            none
@@ -487,8 +490,9 @@ BYPASS       1111, every  1 bit       0                            none
 ===========  ===========  ==========  ===========================  ===================
 
 IDCODE is selected after reset. Its version field, bits 31:28, gives the
-release and reads 3 in release 2.0. Bits 27:0 are the same in every release.
-The versions are listed in section 12.4.
+release. It reads 4 in the RTL of release 3.0 and read 3 in release 2.0.
+Bits 27:0 are the same in every release. The versions are listed in section
+12.4.
 
 The MBIST register holds the status of BIST. Bit 0 is done, the top's done
 flop synchronized into ``tck`` by two flops, which is high when all five
@@ -546,19 +550,21 @@ section 7.4).
 -------------------
 
 A test program reads IDCODE first and takes the BIST procedure from its
-version field, as listed below. A part with any other version is refused.
+version field, as listed below. A part with any other version, 5 and above
+included, is refused.
 
-=======  =======  ==============  ================================
-Version  Release  IDCODE          BIST procedure
-=======  =======  ==============  ================================
-1        1.0      ``0x15751001``  that of release 1.0 (section 12.5)
-2        1.1      ``0x25751001``  the steps below
-3        2.0      ``0x35751001``  the steps below
-=======  =======  ==============  ================================
+=======  ===================  ==============  ================================
+Version  Release              IDCODE          BIST procedure
+=======  ===================  ==============  ================================
+1        1.0                  ``0x15751001``  that of release 1.0 (section 12.5)
+2        1.1                  ``0x25751001``  the steps below
+3        2.0                  ``0x35751001``  the steps below
+4        3.0, in preparation  ``0x45751001``  the steps below
+=======  ===================  ==============  ================================
 
-The procedure of releases 1.1 and 2.0 has the steps below.
+The procedure of releases 1.1, 2.0 and 3.0 has the steps below.
 
-1. Reset the TAP and read IDCODE. Bits 31:28 must read 2 or 3, because the
+1. Reset the TAP and read IDCODE. Bits 31:28 must read 2, 3 or 4, because the
    steps below start no BIST on a part of release 1.0.
 2. Apply ``rst_n``. It clears done and the fail bits, which after scan test
    hold whatever the last pattern shifted into them, so a start that is lost
@@ -615,6 +621,17 @@ The ``clk`` side of BIST, the controllers, the SRAMs and the ports are those
 of release 1.0. The scan chains keep their count, split between the levels,
 lengths, inversions and lockup latches, and take a new order from the
 placement of release 2.0.
+
+12.7 Change from release 2.0
+----------------------------
+
+Release 3.0 reads IDCODE version 4 (``0x45751001``). It places both levels
+again to recover power and area, so its chain order and scan patterns are new,
+and a test program picks the pattern set by the version. The BIST procedure is
+that of release 1.1, with a version check that accepts 2, 3 and 4. A program
+written for release 2.0 that accepts only 2 and 3 refuses every part of
+release 3.0, which is safe. The TAP, the ``clk`` side of BIST and the chains'
+count, split, lengths, inversions and lockup latches are those of release 2.0.
 
 13 Clocks and modes
 ===================

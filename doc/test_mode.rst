@@ -16,9 +16,11 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
-This datasheet describes release 2.0. Its TAP is that of release 1.1, whose
-instructions and BIST procedure differ from those of release 1.0 (sections 7
-and 8), with the IDCODE version at 3. The chains keep the count, split,
+This datasheet describes release 2.0, the signed-off release, and the
+IDCODE of release 3.0, which is in preparation. The TAP is that of release
+1.1, whose instructions and BIST procedure differ from those of release 1.0
+(sections 7 and 8), with the IDCODE version at 3 in release 2.0 and at 4 in
+release 3.0. The chains keep the count, split,
 lengths, inversions and lockup latches of release 1.0, and their order is
 new (section 3.3). Both levels also carry spare cells, whose flops are on no
 chain (section 5). The clock gates and the SRAMs are those of release 1.0.
@@ -257,13 +259,13 @@ of shift.
 
 The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz, with ``trst_n`` as its
 asynchronous reset. The instruction register is 4 bits and captures
-``0001``. Its codes in release 2.0, the same as in release 1.1, are listed
-below.
+``0001``. Its codes, the same since release 1.1, are listed below with the
+IDCODE of release 3.0.
 
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
 ===========  ===========  ==========  ===========================  ===================
-IDCODE       0001         32 bits     ``0x35751001``               none
+IDCODE       0001         32 bits     ``0x45751001``               none
 MBIST        1000         29 bits     ``{fail[27:0], done}``       none
 MBIST_START  1001         1 bit       the start level              the start level
 BYPASS       1111, every  1 bit       0                            none
@@ -271,7 +273,7 @@ BYPASS       1111, every  1 bit       0                            none
 ===========  ===========  ==========  ===========================  ===================
 
 IDCODE is selected after reset. Its bits 31:28 are the version field, which
-reads 3 in release 2.0 (section 7.4). Its other bits are the same in every
+reads 3 in release 2.0 and 4 in release 3.0 (section 7.4). Its other bits are the same in every
 release.
 
 Registers shift from ``tdi`` toward bit 0, which is the bit on ``tdo``. The
@@ -320,27 +322,30 @@ set the level to 0, which does not stop a run.
 Release 1.0 had no MBIST_START. Its MBIST register wrote the start level from
 bit 0 at every Update-DR, so a poll that shifted fewer than 29 bits wrote the
 level from a captured fail bit, and a failing queue SRAM 0 could restart BIST
-from a one-bit poll and clear the result. Releases 1.1 and 2.0 do not have
-this hazard.
+from a one-bit poll and clear the result. Release 1.1 and every later
+release do not have this hazard.
 
 7.4 Releases by IDCODE version
 ------------------------------
 
 A test program reads IDCODE once, before scan test and BIST, and takes both
 the BIST procedure and the scan pattern set from its version field, as listed
-below. A part with any other version is refused and not tested further.
+below. A part with any other version, 5 and above included, is refused and
+not tested further.
 
-=======  =======  ==============  ==============================  ===================================
-Version  Release  IDCODE          BIST procedure                  Scan pattern set
-=======  =======  ==============  ==============================  ===================================
-1        1.0      ``0x15751001``  of release 1.0 (section 8.2)    release 1.0's, from its chain order
-2        1.1      ``0x25751001``  of release 1.1 (section 8.1)    release 1.0's, the same chain order
-3        2.0      ``0x35751001``  of release 1.1 (section 8.1)    release 2.0's, from its chain order
-=======  =======  ==============  ==============================  ===================================
+=======  ===================  ==============  ==============================  ===================================
+Version  Release              IDCODE          BIST procedure                  Scan pattern set
+=======  ===================  ==============  ==============================  ===================================
+1        1.0                  ``0x15751001``  of release 1.0 (section 8.2)    release 1.0's, from its chain order
+2        1.1                  ``0x25751001``  of release 1.1 (section 8.1)    release 1.0's, the same chain order
+3        2.0                  ``0x35751001``  of release 1.1 (section 8.1)    release 2.0's, from its chain order
+4        3.0, in preparation  ``0x45751001``  of release 1.1 (section 8.1)    release 3.0's, from its chain order
+=======  ===================  ==============  ==============================  ===================================
 
 Each pattern set is generated from the chain order file handed off with its
 release (section 3.3). Releases 1.0 and 1.1 share one chain order and one
-pattern set, and release 2.0 needs its own, because its order is new.
+pattern set. Releases 2.0 and 3.0 each need their own, because both levels
+are placed again and the order is new.
 
 8 BIST procedure
 ================
@@ -360,7 +365,7 @@ Step  Action                                            tck cycles  clk cycles
       ``tms`` high, then ``tms`` low to Run-Test/Idle
 2     read IDCODE: ``tms`` 1, 0, 0, then 32 bits with   37          none
       ``tms`` high on the last, then ``tms`` 1, 0, and
-      check that bits 31:28 read 2 or 3
+      check that bits 31:28 read 2, 3 or 4
 3     apply ``rst_n`` low, then high                    none        6 low, as in step 10
 4     load MBIST_START: ``tms`` 1, 1, 0, 0, then        10          none
       ``1001`` from its bit 0 with ``tms`` high on the
@@ -424,12 +429,12 @@ with no fail bit and pass a part whose SRAMs were never tested.
 
 A program that only changes the code to 1001 writes bit 28 of its 29-bit
 value, normally 0, into the one-bit register, and starts nothing either.
-Every test program must therefore follow section 8.1 on releases 1.1 and
-2.0. A full-length write under code 1000 is not kept for compatibility,
+Every test program must therefore follow section 8.1 on release 1.1 and
+every later release. A full-length write under code 1000 is not kept for compatibility,
 because it would bring back a restart from a poll (section 7.3).
 
-8.3 Programs written for release 1.1
-------------------------------------
+8.3 Programs written for releases 1.1 and 2.0
+---------------------------------------------
 
 A program of release 1.1 checks IDCODE bits 31:28 for exactly 2, so it
 refuses every part of release 2.0, whose version is 3. Its BIST steps are
@@ -439,6 +444,11 @@ release 1.0. On a part of release 2.0 that procedure starts no BIST and can
 read a done left by scan, so the part would pass with its SRAMs untested.
 Every version outside section 7.4 is refused. The program must also load the
 scan pattern set of release 2.0 (section 7.4).
+
+A program of release 2.0 accepts versions 2 and 3 for the procedure of
+section 8.1, so it refuses every part of release 3.0, whose version is 4.
+Only the check must accept 4 as well, and the program must load the scan
+pattern set of release 3.0. Versions 5 and above are refused.
 
 9 Fail-bit map
 ==============

@@ -91,11 +91,21 @@ Run               Checks
                   windows filled with gaps and out of age order
 ``steering``      2,500 random groups, every register read twice while pending,
                   ties, a late writeback after tag reuse
-``wakeup``        the three wakeup distances, tags used in rotation
+``wakeup``        the three wakeup distances, tags used in rotation, and a last
+                  phase of reused tags (design review, P1): a group whose six
+                  micro-ops all go to one cluster takes tags that earlier
+                  producers wrote back, and the next group reads them in every
+                  cluster, so that the clusters that took no slot must clear
+                  them and wake their readers 1, 2 or 3 cycles after the new
+                  producer, never earlier
 ================  ===============================================================
 
-At commit ``9f6bf5a`` the top's eleven runs took 9.4 s together in Verilator
-and the partition's ten 8.8 s, as sign-off's bench check measured them.
+With IDCODE version 4 the top's twelve runs took 19.5 s together in
+Verilator and the partition's ten 7.4 s, as sign-off's bench check measured
+them. ``make scoreboard-clear-cases`` runs ``wakeup`` and its last phase
+alone on RTL whose partitions clear only the destinations of the slots they
+take, and on RTL that loads the group register only when a slot is taken.
+Both must fail and the unchanged RTL must pass.
 
 The counters wrap at 2\ :sup:`32`, which no run can reach: a counter gains at
 most six events a cycle, so a wrap needs about 7 x 10\ :sup:`8` cycles. A
@@ -110,9 +120,9 @@ read, which adds the events of the cycle before the access.
 The TAP of release 1.1 is part of the RTL from release 2.0 on (test
 datasheet, sections 7 and 8), and its runs are part of the testbench. Every
 BIST start in the bench, those of ``bist`` and ``bist_fault`` included, reads
-IDCODE first and follows the procedure that its version selects. On release
-2.0 IDCODE must read ``0x35751001``, and the procedure is that of release
-1.1: ``rst_n`` is applied, MBIST_START is written 0 and then 1 with one-bit
+IDCODE first and follows the procedure that its version selects. IDCODE
+must read ``0x45751001`` (version 4, release 3.0), and versions 2 to 4 take
+the procedure of release 1.1: ``rst_n`` is applied, MBIST_START is written 0 and then 1 with one-bit
 scans, and MBIST is polled with one-bit scans until done reads 1. The TAP
 runs are listed below.
 
@@ -187,7 +197,7 @@ from its own commit, and its status register stands as a TAP mutant below
 (``tap_mutant_release_1_0_status``).
 
 The TAP has a mutant set of its own, because sign-off's draw spans the whole
-design and may place few mutants in the TAP. Each of the 23 cases in
+design and may place few mutants in the TAP. Each of the 24 cases in
 ``tests/cases/tap_mutant_*.sed`` changes one point of ``rtl/wiq_tap.sv``,
 among them the decode of MBIST and MBIST_START, the value that MBIST_START
 captures, the state, instruction and bit that write the start level, the
@@ -195,15 +205,17 @@ order of done and the fail bits, the clearing of the level by ``trst_n`` and
 Test-Logic-Reset, the qualification of the fail bits by the synchronized done
 and the Exit2-DR and Update-DR transitions. Three of them are new in release
 2.0: an IDCODE version of 1, which selects the procedure of release 1.0, a
-version of 4, which no procedure takes, and status reads that write the start
-level as in release 1.0. The case that leaves the version at 2 replaces the
-one of release 1.1 that left it at 1. ``make tap-mutants`` runs
+version that no procedure takes, and status reads that write the start level
+as in release 1.0. With version 4 in the RTL the refused version is 5 and the
+case of a wrong but accepted version leaves it at 3, which the exact IDCODE
+compare catches. ``make tap-mutants`` runs
 ``tap_status``, ``tap_start`` and ``tap_legacy`` with their arguments from the
 design file, and the TAP's unit bench, with each mutant in place and once
 without one, and writes the logs to ``build/checks/tap-mutants``. A mutant
 counts as caught when one of the four runs fails, and every run must pass
 without a mutant. At release 1.1 all 20 cases of that release were caught
-(run 10), and in release 2.0 all 24 cases are caught (run 11).
+(run 10), in release 2.0 all 24 cases were caught (run 11), and with IDCODE
+version 4 all 24 are caught again.
 
 Four mutants survived the first version of the tests at release 1.1: a
 level written in Exit1-DR, an Exit2-DR that skips Update-DR, an Update-DR
@@ -226,7 +238,7 @@ are kept in ``tests/cases``.
 ==========================  ==========================================================  ===========================================
 Check                       Holds                                                       Bad inputs, each must fail
 ==========================  ==========================================================  ===========================================
-TAP runs (section 2.1)      IDCODE reads ``0x35751001``, and the procedure that the     the TAP mutants of versions 1, 2 and 4
+TAP runs (section 2.1)      IDCODE reads ``0x45751001``, and the procedure that the     the TAP mutants of versions 1, 3 and 5
                             version selects runs BIST to done within 2,000 cycles       (``make tap-mutants``)
                             after a scan-like load of done and fail flops, on the RTL
                             and the final netlists
@@ -414,8 +426,10 @@ The following are not checked, or only in part:
   which has none, and on the final netlists, where every spare input is tied
   low and every output is open. The floorplan check and the flow's spare
   count judge them.
-* The flow's check that every spare stays in place after each stage has not
-  been seen to fail on a bad input.
+* The flow's check that every spare stays in place after each stage is seen
+  to fail on a bad input only in the placed partition, where ``make
+  spare-guard-cases`` moves one spare and deletes another and both are
+  caught. It has not been run on a bad input at the top or at a later stage.
 * No metal-only change has been made with the spares. The way such a change
   uses them (integration notes, section 7) is written from the layout and the
   checks above and has not been exercised.

@@ -539,10 +539,76 @@ scan-en-shift-cases: $(SCAN_SOURCES) $(SCAN_NETLISTS) $(SCAN_RUN_DIR)/chains.txt
 
 .PHONY: scan-en-cases scan-en-shift-cases
 
+# ================================================================ scoreboard clear of untaken slots
+
+# Each case is a sed script on one partition file, which its line "# patches
+# FILE" names, that keeps a partition from clearing in its scoreboard the
+# destinations of slots that it does not take. The design file's wakeup run,
+# whose last phase reads reused tags in partitions that took no slot of their
+# producers' group, must fail on the patched RTL, and so must that phase on
+# its own (+wakeup_groups=0). Without a case both runs must pass. The runs
+# build on one thread, four at a time, as the TAP mutants do.
+SCOREBOARD_DIR   = $(CHECKS_DIR)/scoreboard-clear
+SCOREBOARD_CASES = $(wildcard tests/cases/scoreboard_clear_*.sed)
+SCOREBOARD_RUN   = wakeup
+SCOREBOARD_ALONE = +wakeup_groups=0
+SCOREBOARD_LINE  = readers of reused tags in partitions that took no slot
+
+$(SCOREBOARD_DIR)/%/design.log: $(SCOREBOARD_DIR)/%/files
+	@set -f; $(SIMULATOR) $(SIMULATOR_OPTIONS) $(TAP_MUTANT_OPTIONS) --top winslow_iq_tb $$(cat $<) $(RTL_MODELS) \
+	  $(BENCH_SOURCES) $(call design_run_args,$(SCOREBOARD_RUN)) > $@ 2>&1 || echo "RUN ERROR exit $$?" >> $@
+
+$(SCOREBOARD_DIR)/%/alone.log: $(SCOREBOARD_DIR)/%/files
+	@set -f; $(SIMULATOR) $(SIMULATOR_OPTIONS) $(TAP_MUTANT_OPTIONS) --top winslow_iq_tb $$(cat $<) $(RTL_MODELS) \
+	  $(BENCH_SOURCES) $(call design_run_args,$(SCOREBOARD_RUN)) $(SCOREBOARD_ALONE) > $@ 2>&1 || echo "RUN ERROR exit $$?" >> $@
+
+scoreboard-clear-cases:
+	@test -n "$(SCOREBOARD_CASES)" || { echo "FAIL  scoreboard-clear-cases  no case tests/cases/scoreboard_clear_*.sed"; exit 1; }
+	@set -f; test -n '$(call design_run_args,$(SCOREBOARD_RUN))' || \
+	  { echo "FAIL  scoreboard-clear-cases  no run $(SCOREBOARD_RUN) in $(BENCH_DESIGN)"; exit 1; }
+	@rm -rf $(SCOREBOARD_DIR) && mkdir -p $(SCOREBOARD_DIR)/original
+	@echo $(RTL_FILES) > $(SCOREBOARD_DIR)/original/files
+	@failed=0; caught=0; missed=0; names=original; \
+	for case in $(SCOREBOARD_CASES); do \
+	  name=$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	  if ! echo " $(RTL_FILES) " | grep -q " $$target "; then \
+	    echo "MISSED $$case: patches '$$target', not a file of the RTL"; missed=$$((missed + 1)); failed=1; continue; fi; \
+	  mkdir -p $(SCOREBOARD_DIR)/$$name; copy=$(SCOREBOARD_DIR)/$$name/$$(basename $$target); \
+	  if ! sed -f $$case $$target > $$copy || cmp -s $$target $$copy; then \
+	    echo "MISSED $$case: patched nothing"; missed=$$((missed + 1)); failed=1; continue; fi; \
+	  for file in $(RTL_FILES); do if [ $$file = $$target ]; then echo $$copy; else echo $$file; fi; done \
+	    | tr '\n' ' ' > $(SCOREBOARD_DIR)/$$name/files; \
+	  echo $$case > $(SCOREBOARD_DIR)/$$name/case; names="$$names $$name"; \
+	done; \
+	logs=$$(for name in $$names; do echo $(SCOREBOARD_DIR)/$$name/design.log $(SCOREBOARD_DIR)/$$name/alone.log; done); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(TAP_MUTANT_JOBS) THREADS=1 $$logs || failed=1; \
+	for name in $$names; do \
+	  design=$(SCOREBOARD_DIR)/$$name/design.log; alone=$(SCOREBOARD_DIR)/$$name/alone.log; \
+	  verdicts=; for log in $$design $$alone; do \
+	    if grep -q '^BENCH FAIL' $$log; then verdicts="$$verdicts fail"; \
+	    elif grep -q '^BENCH PASS' $$log && ! grep -q '^RUN ERROR' $$log; then verdicts="$$verdicts pass"; \
+	    else verdicts="$$verdicts none"; fi; \
+	  done; \
+	  if [ $$name = original ]; then \
+	    if [ "$$verdicts" = " pass pass" ] && grep -q '$(SCOREBOARD_LINE)' $$design && grep -q '$(SCOREBOARD_LINE)' $$alone; then \
+	      echo "PASS  scoreboard-clear-cases  $(SCOREBOARD_RUN) without a case: $$(grep -m1 -o '[0-9]* $(SCOREBOARD_LINE)' $$alone)"; \
+	    else echo "FAIL  scoreboard-clear-cases  $(SCOREBOARD_RUN) without a case, design run and phase alone:$$verdicts"; failed=1; fi; \
+	  elif [ "$$verdicts" = " fail fail" ]; then \
+	    caught=$$((caught + 1)); \
+	    line=$$(grep -m1 -E '^BENCH FAIL.*(took no slot of G|never showed)' $$alone || grep -m1 '^BENCH FAIL' $$alone); \
+	    echo "caught $$(cat $(SCOREBOARD_DIR)/$$name/case): $$line" | cut -c1-200; \
+	  else missed=$$((missed + 1)); \
+	    echo "MISSED $$(cat $(SCOREBOARD_DIR)/$$name/case): design run and phase alone:$$verdicts"; failed=1; fi; \
+	done; \
+	echo "scoreboard-clear-cases: $$caught caught, $$missed missed"; exit $$failed
+
+.PHONY: scoreboard-clear-cases
+
 # ================================================================ all checks
 
 CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist tap-netlist counter-wrap abstract-outline
-CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases tap-netlist-cases abstract-outline-cases
+CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases tap-netlist-cases abstract-outline-cases \
+              scoreboard-clear-cases
 
 checks:
 	@passed=0; failed=0; for check in $(CHECKS); do \

@@ -17,7 +17,7 @@ CI_LOGS    = $(BUILD)/ci/logs
 
 CI_STREAMS = "function-$(TOP)" \
              "function-$(PARTITION)" \
-             "tap-mutants scan-en-cases" \
+             "tap-mutants scan-en-cases scoreboard-clear-cases" \
              "flow-$(PARTITION) equivalence-$(PARTITION) plan-$(PARTITION) scan-$(PARTITION) early-$(PARTITION)" \
              "early-$(TOP)"
 CI_STEPS = lock $(foreach stream,$(CI_STREAMS),$(subst ",,$(stream)))
@@ -59,12 +59,15 @@ ci-function-$(PARTITION):
 	$(SIGNOFF) run signoff/$(PARTITION).toml --only $(CI_FUNCTION) -j $(PARTITION_FUNCTION_JOBS) \
 	  --out $(CI_SIGNOFF)-$(PARTITION)
 
-# The TAP's mutants, each of which a TAP run or its unit bench must catch, and
-# the bench's scan_en assertion on a bad input
+# The TAP's mutants, each of which a TAP run or its unit bench must catch, the
+# bench's scan_en assertion on a bad input, and the wakeup run on partitions
+# that leave the destinations of untaken slots ready
 
 ci-tap-mutants: tap-mutants
 
 ci-scan-en-cases: scan-en-cases
+
+ci-scoreboard-clear-cases: scoreboard-clear-cases
 
 # ---------------------------------------------------------------- partition flow
 

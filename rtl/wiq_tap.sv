@@ -25,8 +25,8 @@ module wiq_tap (
   localparam logic [3:0]  INSTRUCTION_MBIST       = 4'b1000;
   localparam logic [3:0]  INSTRUCTION_MBIST_START = 4'b1001;
   localparam logic [3:0]  INSTRUCTION_CAPTURE     = 4'b0001;
-  // Version field (bits 31:28) 3: release 2.0 (1: release 1.0, 2: release 1.1)
-  localparam logic [31:0] IDCODE_VALUE            = 32'h3575_1001;
+  // Version field (bits 31:28) 4: release 3.0 (1: 1.0, 2: 1.1, 3: 2.0)
+  localparam logic [31:0] IDCODE_VALUE            = 32'h4575_1001;
 
   typedef enum logic [3:0] {
     STATE_EXIT2_DR         = 4'h0,

@@ -66,3 +66,12 @@ files only, so the change does not fail it, and the release commit is also
 checked with ``signoff lock`` in the working tree, because a clean clone has
 no lock beside it (design review, S5). Run 11 builds and signs off release
 2.0.
+
+Release 3.0 changes the frozen RTL in ``rtl/wiq_tap.sv`` once before its
+recovery: the IDCODE reads ``0x45751001``, version field 4. Release 3.0 places
+both levels again, so its chain order and scan patterns are new, and a test
+program picks its patterns by the version (design review, S4; block
+specification, section 12.7). The change is made with the testbench's version
+table, before the testbench and reference model are locked for the recovery.
+No other file in ``rtl/`` changes in that step. Every later RTL change of
+release 3.0 must give the power report lines that justify it, here.

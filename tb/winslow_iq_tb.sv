@@ -10,7 +10,7 @@ module winslow_iq_tb;
   import wiq_model_pkg::*;
   import wiq_bench_pkg::*;
 
-  localparam int         IDCODE_VALUE     = 32'h3575_1001;
+  localparam int         IDCODE_VALUE     = 32'h4575_1001;
   localparam int         BIST_LIMIT       = 2000;
   localparam int         BIST_SHORTEST    = 500;
   localparam int         MESSAGE_LIMIT    = 25;
@@ -203,6 +203,7 @@ module winslow_iq_tb;
   int           uops_total;
   int           issued_total;
   int           hold_report;
+  int           stale_readers;
 
   // ---------------------------------------------------------------- decode model
 
@@ -277,6 +278,23 @@ module winslow_iq_tb;
     return t;
   endfunction
 
+  // Longest-free tag that an earlier micro-op of this epoch wrote, for a group that must
+  // reuse tags
+  function automatic int allocate_reused_tag(int n);
+    foreach (free_tags[i]) begin
+      int t;
+      t = free_tags[i];
+      if (tag_producer[t] >= 0) begin
+        free_tags.delete(i);
+        if (!tag_reusable(t, n))
+          fail($sformatf("decode model reuses tag %0d before the renaming rule allows", t));
+        return t;
+      end
+    end
+    fail("decode model has no free tag that an earlier micro-op wrote");
+    return allocate_tag(n);
+  endfunction
+
   function automatic uop_t random_uop();
     uop_t u;
     u[31:0]  = rng.word();
@@ -332,7 +350,7 @@ module winslow_iq_tb;
       if (d.dst[s] >= 0) begin
         int t;
         int old;
-        t   = allocate_tag(n);
+        t   = d.reuse ? allocate_reused_tag(n) : allocate_tag(n);
         old = regmap[d.dst[s]];
         tag_mapped[old] = 1'b0;
         retiring.push_back(old);
@@ -1092,14 +1110,14 @@ module winslow_iq_tb;
   endtask
 
   // BIST procedure of each IDCODE version: release 1.0's for version 1, release 1.1's for
-  // versions 2 and 3. A part with any other version is refused.
+  // versions 2, 3 and 4 (releases 1.1, 2.0 and 3.0). A part with any other version is refused.
   typedef enum {PROCEDURE_NONE, PROCEDURE_1_0, PROCEDURE_1_1} procedure_t;
 
   function automatic procedure_t bist_procedure(logic [3:0] version);
     case (version)
-      4'd1:       return PROCEDURE_1_0;
-      4'd2, 4'd3: return PROCEDURE_1_1;
-      default:    return PROCEDURE_NONE;
+      4'd1:             return PROCEDURE_1_0;
+      4'd2, 4'd3, 4'd4: return PROCEDURE_1_1;
+      default:          return PROCEDURE_NONE;
     endcase
   endfunction
 
@@ -1154,7 +1172,7 @@ module winslow_iq_tb;
     end
   endtask
 
-  // BIST start of release 1.1: version 2 or 3 in IDCODE, rst_n so that a lost start reads
+  // BIST start of release 1.1: version 2, 3 or 4 in IDCODE, rst_n so that a lost start reads
   // done at 0, then 0 and 1 into MBIST_START. It leaves MBIST selected for the polls.
   task automatic tap_bist_start(output int start_cycle);
     logic [28:0] value;
@@ -1344,6 +1362,7 @@ module winslow_iq_tb;
     hold_report    = 0;
     tag_stalls     = 0;
     tag_rotate     = 1'b0;
+    stale_readers  = 0;
     foreach (distance_hits[d]) distance_hits[d] = 0;
     foreach (thr_shadow[k]) thr_shadow[k] = entries;
     decode_init();
@@ -2738,21 +2757,155 @@ module winslow_iq_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- reused tags in a partition without a slot
+
+  // Last earlier record that wrote the tag of record id
+  function automatic int previous_producer(int id);
+    int tag;
+    tag = dst_tag(rec_bits[id]);
+    for (int i = id - 1; i >= 0; i--)
+      if (rec_epoch[i] == rec_epoch[id] && dst_valid(rec_bits[i]) && dst_tag(rec_bits[i]) == tag)
+        return i;
+    return -1;
+  endfunction
+
+  // Group G of six takes reused tags, all in cluster taker, behind a chain of twelve that
+  // holds them back. The next group reads them in every other cluster, which took no slot
+  // of G, so its scoreboard must have cleared them at G's P0 although their earlier
+  // producers' broadcasts had left them ready.
+  task automatic stale_tags(int taker);
+    group_desc_t d;
+    int          handle[CLUSTERS];
+    int          producer_first;
+    int          reader_first;
+    int          read_slot[CLUSTERS];
+    int          first;
+    wiq_group    g;
+
+    // tags written once and freed, for G to take
+    for (int z = 0; z < 2; z++) begin
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++) begin
+        put_slot(d, s, 56 + s, -1, -1);
+        d.wb_delay[s] = 1;
+      end
+      void'(push_group(d));
+    end
+    drain(2000);
+
+    // one pending register with no reader yet in each cluster
+    d = empty_group();
+    put_slot(d, 0, 30, -1, -1);
+    put_slot(d, 1, 31, 30, -1);
+    put_slot(d, 2, 32, 30, -1);
+    put_slot(d, 3, 33, 32, -1);
+    put_slot(d, 4, 34, 32, -1);
+    put_slot(d, 5, 35, 34, -1);
+    for (int s = 0; s < SLOTS; s++) d.wb_delay[s] = 400;
+    first = push_group(d);
+    d = empty_group();
+    put_slot(d, 0, 36, 34, -1);
+    d.wb_delay[0] = 400;
+    void'(push_group(d));
+    handle = '{31, 33, 35, 36};
+    drain(2000);
+    for (int k = 0; k < CLUSTERS; k++)
+      expect_cluster(k == 3 ? first + 6 : first + 2 * k + 1, k, "reused tags set-up handle");
+
+    // chain, G and the readers in consecutive groups
+    for (int c = 0; c < 2; c++) begin
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++) begin
+        put_slot(d, s, 50, c == 0 && s == 0 ? handle[taker] : 50, -1);
+        d.wb_delay[s] = 400;
+      end
+      void'(push_group(d));
+    end
+    d = empty_group();
+    for (int s = 0; s < SLOTS; s++) begin
+      put_slot(d, s, 40 + s, s == 0 ? 50 : 40 + s - 1, -1);
+      d.wb_delay[s] = 400;
+    end
+    d.reuse        = 1'b1;
+    producer_first = push_group(d);
+
+    // The taker's own reader comes first, since a read of its register by an earlier slot
+    // would send it to the neighbor.
+    d = empty_group();
+    for (int offset = 0; offset < CLUSTERS; offset++) begin
+      int k;
+      k            = (taker + offset) % CLUSTERS;
+      read_slot[k] = offset == 0 ? SLOTS - 1 : 2 * (offset - 1) + taker % 2;
+      if (offset == 0)
+        put_slot(d, offset, -1, 40 + read_slot[k], -1);
+      else
+        put_slot(d, offset, -1, handle[k], 40 + read_slot[k]);
+    end
+    reader_first = push_group(d);
+    drain(2000);
+
+    // G was taken by one partition alone, and each tag had an earlier producer
+    g = group_list[rec_group[producer_first]];
+    for (int s = 0; s < SLOTS; s++) begin
+      int id;
+      int earlier;
+      id      = producer_first + s;
+      earlier = previous_producer(id);
+      if (g.cluster[s] != taker)
+        fail($sformatf("reused tags set-up: slot %0d of G steered to cluster %0d, not %0d", s, g.cluster[s], taker));
+      if (earlier < 0 || rec_shown[earlier] < 0 || rec_shown[earlier] >= rec_xfer[id])
+        fail($sformatf("reused tags set-up: tag %0d of micro-op %0d has no earlier producer shown before G",
+                       dst_tag(rec_bits[id]), id));
+    end
+
+    // each reader on its producer's broadcast, not on the old ready bit
+    for (int k = 0; k < CLUSTERS; k++) begin
+      int id;
+      int producer;
+      int due;
+      id       = reader_first + (k - taker + CLUSTERS) % CLUSTERS;
+      producer = producer_first + read_slot[k];
+      due      = rec_shown[producer] + ring_distance(taker, k);
+      expect_cluster(id, k, "reader of a reused tag");
+      if (due <= rec_xfer[id] + 11)
+        fail($sformatf("reused tags set-up: producer %0d shown at %0d, too early to tell a stale ready bit", producer,
+                       rec_shown[producer]));
+      if (rec_shown[id] < 0)
+        fail($sformatf("cluster %0d never showed micro-op %0d, a reader of tag %0d", k, id, dst_tag(rec_bits[producer])));
+      else if (rec_shown[id] < due)
+        fail($sformatf("cluster %0d, which took %s of G, woke micro-op %0d on tag %0d %0d cycles before producer %0d's broadcast",
+                       k, k == taker ? "every slot" : "no slot", id, dst_tag(rec_bits[producer]), due - rec_shown[id],
+                       producer));
+      else if (rec_shown[id] > due)
+        fail($sformatf("cluster %0d showed micro-op %0d %0d cycles after producer %0d's broadcast of tag %0d",
+                       k, id, rec_shown[id] - due, producer, dst_tag(rec_bits[producer])));
+      else if (k != taker)
+        stale_readers++;
+    end
+  endtask
+
   // ---------------------------------------------------------------- wakeup timing
 
   task automatic test_wakeup();
+    int groups;
+    groups = 3000;
+    void'($value$plusargs("wakeup_groups=%d", groups));
     tag_rotate = 1'b1;
     wb_min = 2;
     wb_max = 40;
     wb_long_percent = 10;
-    random_traffic(3000, 24, 0);
+    random_traffic(groups, 24, 0);
     slot_percent = 60;
     src2_percent = 60;
     drain(8000);
+    for (int taker = 0; taker < CLUSTERS; taker++)
+      stale_tags(taker);
     $display("wakeup: consumers at the minimum distance, same cluster %0d, neighbor %0d, far %0d",
              distance_hits[1], distance_hits[2], distance_hits[3]);
     if (distance_hits[1] == 0 || distance_hits[2] == 0 || distance_hits[3] == 0)
       fail("a wakeup distance was never reached at its minimum");
+    $display("wakeup: %0d readers of reused tags in partitions that took no slot of the producing group, each shown on its producer's broadcast",
+             stale_readers);
   endtask
 
 

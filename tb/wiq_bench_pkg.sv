@@ -85,6 +85,7 @@ package wiq_bench_pkg;
     int       wb_delay[SLOTS];
     int       gap;
     bit       latency;
+    bit       reuse;
   } group_desc_t;
 
   function automatic group_desc_t empty_group();
@@ -92,6 +93,7 @@ package wiq_bench_pkg;
     d.valid   = '0;
     d.gap     = 0;
     d.latency = 1'b0;
+    d.reuse   = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       d.dst[s]      = -1;
       d.src1[s]     = -1;

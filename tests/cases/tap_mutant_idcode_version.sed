@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
-# tap_mutant_idcode_version.sed  TAP mutant: IDCODE version field left at 2
+# tap_mutant_idcode_version.sed  TAP mutant: IDCODE version field left at 3
 # -----------------------------------------------------------------------------
 # patches rtl/wiq_tap.sv
 
-s/IDCODE_VALUE            = 32'h3575_1001;/IDCODE_VALUE            = 32'h2575_1001;/
+s/IDCODE_VALUE            = 32'h4575_1001;/IDCODE_VALUE            = 32'h3575_1001;/

@@ -433,7 +433,7 @@ module wiq_bist_tap_tb;
 
     // IDCODE after the TAP reset, with a pause in the shift
     tap_shift_dr(32, 32'h0, 15, data_captured);
-    check(data_captured == 32'h3575_1001, $sformatf("IDCODE %h", data_captured));
+    check(data_captured == 32'h4575_1001, $sformatf("IDCODE %h", data_captured));
 
     // BYPASS, by its own code and by an unused one
     tap_shift_ir(4'b1111, 1, instruction_captured);
@@ -447,7 +447,7 @@ module wiq_bist_tap_tb;
     // Test-Logic-Reset selects IDCODE again
     tap_logic_reset();
     tap_shift_dr(32, 32'h0, -1, data_captured);
-    check(data_captured == 32'h3575_1001, "IDCODE after Test-Logic-Reset");
+    check(data_captured == 32'h4575_1001, "IDCODE after Test-Logic-Reset");
 
     // BIST pass started through MBIST_START, status read through MBIST
     tap_shift_ir(4'b1000, -1, instruction_captured);
@@ -596,8 +596,8 @@ module wiq_bist_tap_tb;
     tap_shift_dr(29, 32'h1, -1, data_captured);
     check(data_captured[28:0] == 29'h1, $sformatf("release 1.0 program reads the load %h", data_captured));
 
-    // The IDCODE version picks the procedure: release 1.0's for 1, release 1.1's for 2 and
-    // 3, and none for any other, which refuses the part. A result counts only where done
+    // The IDCODE version picks the procedure: release 1.0's for 1, release 1.1's for 2, 3
+    // and 4, and none for any other, which refuses the part. A result counts only where done
     // read low after the start and high within 2,000 clk cycles of it.
     tap_shift_ir(4'b0001, -1, instruction_captured);
     tap_shift_dr(32, 32'h0, -1, data_captured);
@@ -622,7 +622,7 @@ module wiq_bist_tap_tb;
           wait_count++;
         end
       end
-      4'd2, 4'd3: begin
+      4'd2, 4'd3, 4'd4: begin
         rst_n = 1'b0;
         wait_clk(3);
         rst_n = 1'b1;

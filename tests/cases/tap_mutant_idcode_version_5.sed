@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
-# tap_mutant_idcode_version_4.sed  TAP mutant: IDCODE version field 4, which no procedure takes
+# tap_mutant_idcode_version_5.sed  TAP mutant: IDCODE version field 5, which no procedure takes
 # -----------------------------------------------------------------------------
 # patches rtl/wiq_tap.sv
 
-s/IDCODE_VALUE            = 32'h3575_1001;/IDCODE_VALUE            = 32'h4575_1001;/
+s/IDCODE_VALUE            = 32'h4575_1001;/IDCODE_VALUE            = 32'h5575_1001;/
