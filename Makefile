@@ -480,6 +480,12 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/failbits.mk
 
+# ---------------------------------------------------------------- breakdowns
+
+include mk/timing.mk
+include mk/area.mk
+include mk/power.mk
+
 # ---------------------------------------------------------------- named paths
 
 # The worst paths of both loops, the group bus, the ring and the relay
