@@ -68,4 +68,15 @@ area-breakdown-cases:
 area-stage-case:
 	@$(call area_stage,$(PARTITION),place,$(CASE),-$(CASE_NAME))
 
-.PHONY: area-breakdown area-breakdown-cases area-stage-case
+# ---------------------------------------------------------------- pictures
+
+# Both final databases with each cell coloured by the kind that its level's
+# list of the final stage gives it, for the run record
+ADDED_PICTURE_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(CHECK_BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
+
+added-images:
+	@mkdir -p runs/images
+	@$(foreach level,$(LEVELS),$(PYTHON_EXE) $(CHECK_SCRIPTS)/added_picture.py $(CHECK_BUILD)/$(level)/final.def \
+	  $(AREA_DIR)/$(level)/cells_final.tsv runs/images/$(level)_added.png 900 $(ADDED_PICTURE_LEFS) &&) true
+
+.PHONY: area-breakdown area-breakdown-cases area-stage-case added-images

@@ -10,19 +10,24 @@ GATE_CORNERS  = slow fast
 GATE_PORTS    = grp_*
 GATE_REQUIRED = u_input.u_group_gate.u_cell
 
-gate_report = $(BUILD)/$(PARTITION)/reports/gates_$(1)_$(2).txt
-gate_log    = $(BUILD)/$(PARTITION)/logs/gates_$(1)_$(2).log
+# GATE_PARASITICS may name another extraction of the same database, such as
+# sign-off's, and GATE_REPORTS and GATE_LOGS other folders for its output.
+GATE_PARASITICS ?= $(FINAL).spef
+GATE_REPORTS    ?= $(BUILD)/$(PARTITION)/reports
+gate_report = $(GATE_REPORTS)/gates_$(1)_$(2).txt
+GATE_LOGS       ?= $(BUILD)/$(PARTITION)/logs
+gate_log    = $(GATE_LOGS)/gates_$(1)_$(2).log
 
 # run_gate_report,mode,corner,constraints,report,log
 define run_gate_report
 	@mkdir -p $(dir $(4)) $(dir $(5))
 	@$(call stage_environment,$(PARTITION),gates_$(1)_$(2)) MODE=$(1) CORNER=$(2) MODE_SDC=$(3) \
-	  PARASITICS=$(FINAL).spef GATE_PORTS='$(GATE_PORTS)' GATE_REQUIRED='$(GATE_REQUIRED)' REPORT=$(4) \
+	  PARASITICS=$(GATE_PARASITICS) GATE_PORTS='$(GATE_PORTS)' GATE_REQUIRED='$(GATE_REQUIRED)' REPORT=$(4) \
 	  $(LAYOUT) $(LAYOUT_LOG) $(5) flow/common/gate_report.tcl > /dev/null 2>&1
 endef
 
 define gate_report_rule
-$(call gate_report,$(1),$(2)): $(FINAL).odb $(FINAL).spef constraints/$(PARTITION)/$(1).sdc \
+$(call gate_report,$(1),$(2)): $(FINAL).odb $(GATE_PARASITICS) constraints/$(PARTITION)/$(1).sdc \
                                constraints/$(PARTITION)/common.sdc flow/common/gate_report.tcl \
                                flow/$(PARTITION)/setup.tcl $(COMMON_TCL)
 	@echo "$(PARTITION) gates $(1) $(2): $(call gate_log,$(1),$(2))"

@@ -16,6 +16,8 @@ incremental routing gives none. Router DRC is the count of markers that
 detailed routing leaves (after the ECO round where there is one). Sign-off
 DRC is the count of sign-off's deck, which samples windows of a large die. A
 dash marks a figure that the stage does not give or that was not recorded.
+Run 12 changes nothing: it measures release 2.0 rebuilt from its commit, and
+its figures are sign-off's slack on that rebuild.
 
 ====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 Run   Commit      Level        Stage             WNS        TNS        Hold WNS   Overflow   Router     Sign-off   Area       Decided
@@ -41,6 +43,8 @@ Run   Commit      Level        Stage             WNS        TNS        Hold WNS 
 10    4d384c1     ECO top      ECO, sign-off     +30.2      0          +7.0       --         0          0          6,364      SIGNOFF PASS, release 1.1
 11    9144dff     wiq_cluster  sign-off          +2.1       0          +7.9       3          0          0          4,114      SIGNOFF PASS, release 2.0
 11    9144dff     winslow_iq   sign-off          +55.0      0          +7.9       54         0          0          6,438      SIGNOFF PASS, release 2.0
+12    9144dff     wiq_cluster  breakdown         +2.1       0          +7.9       --         --         --         4,114      2.0 measured, no change
+12    9144dff     winslow_iq   breakdown         +55.0      0          +7.9       --         --         --         6,438      2.0 measured, no change
 ====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 
 RTL freeze
