@@ -162,7 +162,53 @@ S5     Writing the TAP into ``rtl/`` was taken to break     low       None to th
                                                                       no lock beside it
 =====  ===================================================  ========  ======================================  ==================================
 
-5 Results
+5 Release 3.0 review
+====================
+
+The plan of release 3.0, which recovers power and area at the same function,
+was reviewed against the block implementation specification and the whole
+plan. The SRAM power split, the top's power sum, the area growth, the IDCODE
+layout, the function of a payload enable, shift, capture, BIST, flush, the
+top's slack and IR drop were worked through and hold. Five faults were shown,
+and each changed the plan.
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+P1     A payload clock enable sits on the partition's       high      Each slot's enable is its ``grp_take``  sign-off setup of the partition in
+       worst path. ``grp_valid`` into                                 bit with no logic between, the top's    func, capture and mbist with the
+       ``u_input.u_group_gate`` is +2.1 ps at sign-off,               qualification of ``grp_take`` by the    group and slot clock gates' enable
+       with the gate clocked near the tree's root. A                  commit is a port rule, and the enable   paths listed (run 12 for release
+       per-slot enable through an AND gate adds 18 to 48              is adopted only once sign-off reads at  2.0, the recovery's runs after),
+       ps at SS and fails, and even a bare ``grp_take``               least 5 ps on the group clock gates'    the last phase of ``test=wakeup``
+       bit adds six endpoints at about +2 ps against a 5              enable paths                            and ``make
+       ps goal.                                                                                               scoreboard-clear-cases``
+P2     The extraction lever rested on a wrong premise. The  high      The flow extracts as sign-off does,     the flow's and sign-off's worst
+       kit has one set of extraction rules, which sign-off            with the same rules, sign-off's via     setup and hold per mode and corner
+       uses at every corner with its own via resistances              resistances and each corner in a        at both levels, before (run 12)
+       and one corner a session. Maximum RC at SS and                 session of its own, and the worst       and after (the recovery's runs)
+       minimum at FF would read both setup and hold worse             paths are compared with sign-off's at
+       than sign-off and add buffers that sign-off does               extraction before any repair margin is
+       not need.                                                      lowered
+P3     IDCODE version 4 fails the locked testbench, which   high      Two steps. The new IDCODE and its       the whole bench on the RTL with
+       compares IDCODE with ``0x35751001`` and gives                  version-table entry go into the RTL,    IDCODE ``0x45751001``, version 5
+       version 4 no procedure, so every TAP run fails and             bench and documents first with the      refused and the TAP mutant of a
+       no BIST figure is printed at either level.                     breakdown of release 2.0, and the       wrong version caught
+                                                                      bench and model are locked after that
+P4     The top's power goal depended on the partition's     medium    The goals state the split, and the      the power breakdown by level and
+       result. Each copy counts at the partition's own                top's own standard cells get a goal of  group, before (run 12) and after
+       figure, so with the partitions at 16.5 mW the top's            their own (23.4 mW)                     (the recovery's runs)
+       own cells must fall from 26.9 to 23.4 mW, and each
+       0.1 mW missed in the partition costs the top 0.4
+       mW.
+P5     A pending goal cannot pass ``--release``. A level    medium    Release 3.0 counts as signed off only   the release run's verdicts and the
+       with a pending goal is SIGNOFF OPEN, and the top is            with SIGNOFF PASS, also with            README's status (the recovery's
+       then OPEN through its levels check, while the plan             ``--release``, at both levels.          release run)
+       let the release go on with a pending figure.                   Otherwise the README names release 2.0
+                                                                      as the signed-off release
+=====  ===================================================  ========  ======================================  ==================================
+
+6 Results
 =========
 
 The result of each covering test or run is listed below, from the testbench
@@ -170,7 +216,9 @@ at the frozen RTL (commit ``9f6bf5a``) and the layout runs named. The results
 of E1 and E2 come from the patched RTL, the ECO's final netlist and its
 sign-off run at commit ``4d384c1`` (Run 10: release 1.1 ECO). Those of S1 to
 S5 come from the release run of release 2.0 (run 11), in which the TAP of E1
-is part of the RTL.
+is part of the RTL. Those of P1 to P5 come from the testbench at commit
+``fc301e5`` and from run 12, which measures release 2.0; release 3.0's own
+runs are still to come.
 
 =====  =========================================================================
 ID     Result
@@ -237,4 +285,32 @@ S4     The shift simulation through all 24 chains on the final netlists of
        equal release 1.0's; their order differs.
 S5     ``signoff lock`` in the working tree at commit ``9144dff`` gives LOCK
        PASS (0 of 2 locked files missing or changed; run 11).
+P1     The last phase of ``test=wakeup`` passes on the RTL at commit
+       ``fc301e5``: tags reused by groups of which a partition takes no slot
+       are cleared in its scoreboard, and its consumers wake only on their
+       producers' tags. ``make scoreboard-clear-cases`` catches a scoreboard
+       that clears only the taken slots' tags and one that clears only when
+       the group has a slot for it (2 of 2). In release 2.0 the group gate's
+       enable path reads +2.1 ps at sign-off and +7.7 ps in the flow (run 12,
+       section 6), so no payload enable is adopted yet. The enable paths of
+       release 3.0 come from the recovery's runs, not yet made.
+P2     Run 12, section 5, lists the flow's worst setup and hold per mode and
+       corner beside sign-off's at both levels and how the two extractions
+       differ: the same rules and via resistances, one extraction for every
+       corner in both, and about 9% more capacitance from the flow's
+       extractor. The change of the flow's extraction and its comparison
+       after are the recovery's runs, not yet made.
+P3     The whole testbench on the RTL at commit ``fc301e5`` expects IDCODE
+       ``0x45751001`` and passes (12 of 12 runs at the top, 10 of 10 in the
+       partition); ``make tap-mutants`` catches 24 of 24, among them the TAPs
+       that read version 3 (release 2.0's), version 1 and version 5, which
+       the version table refuses.
+P4     Run 12, section 2: the partition's own standard cells take 9.17 mW
+       (sign-off 9.05 mW) of 17.04 mW, the top's 28.10 mW (sign-off 27.03 mW)
+       of 156.24 mW, with each copy counted at the partition's figure. The
+       figures after recovery come from the recovery's runs, not yet made.
+P5     The README and the releases document name release 2.0 as the
+       signed-off release while release 3.0 is in preparation. The verdicts
+       of release 3.0, with and without ``--release``, come from the
+       recovery's release run, not yet made.
 =====  =========================================================================

@@ -67,15 +67,18 @@ Run               Checks
 ``workload``      six micro-ops per cycle with all 64 registers live and every
                   micro-op writing its own register (``FIGURE uops_per_cycle``
                   6.000), activity for power
-``bist``          IDCODE, BYPASS, MBIST start and done through the TAP
-                  (``FIGURE bist_cycles`` 692 at commit ``9f6bf5a``), no
-                  group taken and no issue during BIST
+``bist``          IDCODE, BYPASS, MBIST start and done through the TAP, no
+                  group taken and no issue during BIST. From release 2.0 on
+                  it is in the partition's bench list only; at the top,
+                  ``tap_start`` prints ``FIGURE bist_cycles`` (section 2.1;
+                  692 at commit ``9f6bf5a``)
 ``bist_fault``    BIST through the TAP with one SRAM model stuck at a bit: the
                   fail bit of exactly that SRAM is set and the other 27 are
                   clear, done within 2,000 cycles, and the fail bits read zero
-                  in mid-run. The top faults queue SRAM 7 (bank 3, upper half)
-                  and payload SRAM 21 (partition 2, column 1), the partition's
-                  bench payload SRAM 15 (partition 0, column 3). Every SRAM is
+                  in mid-run. The top faults payload SRAM 21 (partition 2, column
+                  1), the partition's bench payload SRAM 15 (partition 0,
+                  column 3); the top's run of queue SRAM 7 was dropped at
+                  release 2.0, since ``tap_status`` faults queue SRAM 0. Every SRAM is
                   faulted in turn by ``make fail-bits`` (section 3)
 ``flush``         flush with every stage occupied, two flushes in a row, reuse
                   of the discarded tags, occupancy back to zero

@@ -138,10 +138,12 @@ flow reads at +43.5 ps. In capture sign-off's worst is ``rst_n`` into
 ``u_steer.u_map.update_valid[2]`` (+45.0 ps; flow +46.4 ps). Sign-off's worst
 hold path at the top, ``u_tag_relay.relay_tag[3][10]`` into
 ``cluster_reset_n[2]`` at the fast corner (+7.9 ps), the flow reads at +17.6
-ps. The differences are those of the parasitics: sign-off extracts the slow
-corner with maximum and the fast corner with minimum RC, where the flow
-reads one extraction at both corners, so the flow is up to 12 ps pessimistic
-on the top's long setup paths and up to 10 ps optimistic on its hold paths.
+ps. The differences are those of the parasitics, so the flow is up to 12 ps
+pessimistic on the top's long setup paths and up to 10 ps optimistic on its
+hold paths. This record first gave the cause as maximum and minimum RC at
+sign-off's two corners. Run 12 found that sign-off reads one extraction at
+every corner, like the flow, and that the difference lies in the extractor
+(run 12, section 5).
 No flow report shows a miss, and none that sign-off does not. The top's ECO
 round keeps 8 ps of hold in hand for this reason.
 
