@@ -40,7 +40,8 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 size (section 15). The ``parameters`` register gives its value.
 
 This specification describes the block as it stands between releases 2.0
-and 3.0. Release 2.0 is the signed-off release, a full-layer revision. Its
+and 3.0. Release 2.0 (commit ``9144dff``) is the signed-off release, a
+full-layer revision. Its
 function is that of release 1.1, which differs from release 1.0 only in the
 TAP, whose BIST start moved to an instruction of its own (section 12.5).
 Release 2.0 raises the IDCODE version to 3 (section 12.6) and places spare

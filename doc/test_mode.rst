@@ -16,7 +16,8 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
-This datasheet describes release 2.0, the signed-off release, and the
+This datasheet describes release 2.0 (commit ``9144dff``), the signed-off
+release, and the
 IDCODE of release 3.0, which is in preparation. The TAP is that of release
 1.1, whose instructions and BIST procedure differ from those of release 1.0
 (sections 7 and 8), with the IDCODE version at 3 in release 2.0 and at 4 in
