@@ -60,6 +60,26 @@ Command                         Result
                                 output folder of its own (13 and 17 min)
 ==============================  ===========================================================
 
+The ends of sign-off's two reports read (the remaining checks not run, as
+``--only`` leaves them out):
+
+.. code-block:: text
+
+   signoff run signoff/wiq_cluster.toml --only power,slack
+   PASS  slack        72 of 72 items passed, 747 s
+   PASS  power        3 of 3 items passed, 759 s
+   figures: power_mw=17.156 period_ns=1.1111 setup_slack_ns=0.002103 hold_slack_ns=0.007928
+   SIGNOFF PARTIAL wiq_cluster (not signed off): 2 passed; not run: lock, design, ...
+
+   signoff run signoff/winslow_iq.toml --only power,slack
+   PASS  power        3 of 3 items passed, 953 s
+   PASS  slack        90 of 90 items passed, 989 s
+   figures: power_mw=86.455 period_ns=1.1111 setup_slack_ns=0.045042 hold_slack_ns=0.007905
+   SIGNOFF PARTIAL winslow_iq (not signed off): 2 passed; not run: lock, design, ...
+
+The top's ``power_mw`` here leaves out the partition copies (section 2), and
+its worst setup, +45.0 ps, is that of mode capture (section 5.1).
+
 The power breakdown took 7 min 41 s, most of it the netlist run, the area
 breakdown 39 s and the gate paths 16 s. Each breakdown was seen to fail on
 its bad inputs: ``make power-breakdown-cases`` caught an activity file cut
