@@ -13,6 +13,14 @@ proc eco_setup_options {} {
   return {-few_cells}
 }
 
+# Setup repair on global routes otherwise sizes every cell for slack and
+# area together, most of them on paths that met, and in release 2.0 grew
+# 1,734 of them at the top. With -few_cells it changes the cells of failing
+# paths alone.
+proc route_setup_options {} {
+  return {-few_cells}
+}
+
 proc eco_hold_options {} {
   return {-hold_missed_only}
 }
