@@ -244,6 +244,71 @@ flat-timing-run-case:
 
 .PHONY: flat-views flat-timing $(addprefix flat-timing-,$(FLAT_MODES)) flat-timing-cases flat-timing-run-case
 
+# ================================================================ group-bus budgets at the top
+
+# The top's flow check of its group-bus pins against the partition's
+# budgets, run on the routed top of CHECK_BUILD, one corner a session, with
+# the partition views that the top was built with. A partition abstract
+# written before the fast corner's insertion table existed gets that table
+# from the routed partition by the abstract script, in a folder here.
+GROUP_BUDGET_DIR     = $(CHECKS_DIR)/group-budget
+GROUP_BUDGET_VIEWS   = $(GROUP_BUDGET_DIR)/views
+GROUP_BUDGET_CORNERS = slow fast
+GROUP_BUDGET_STAGE  ?= final
+check_abstract       = $(CHECK_BUILD)/$(PARTITION)/abstract
+
+group-budget-views:
+	@mkdir -p $(GROUP_BUDGET_VIEWS) $(GROUP_BUDGET_DIR)/abstract
+	@for file in $(PARTITION).lef $(PARTITION)_clock.txt $(foreach corner,$(VIEW_CORNERS),$(PARTITION)_$(corner).lib); do \
+	  test -f $(check_abstract)/$$file || { echo "FAIL  group-budget  no $(check_abstract)/$$file"; exit 1; }; \
+	  ln -sf $(abspath $(check_abstract))/$$file $(GROUP_BUDGET_VIEWS)/$$file; done
+	@for corner in $(filter-out slow,$(GROUP_BUDGET_CORNERS)); do table=$(PARTITION)_clock_$$corner.txt; \
+	  if [ -f $(check_abstract)/$$table ]; then ln -sf $(abspath $(check_abstract))/$$table $(GROUP_BUDGET_VIEWS)/$$table; \
+	  elif [ $(GROUP_BUDGET_VIEWS)/$$table -nt $(CHECK_BUILD)/$(PARTITION)/final.odb ]; then :; \
+	  else \
+	    $(call stage_environment,$(PARTITION),abstract) BUILD_DIR=$(CHECK_BUILD)/$(PARTITION) CORNER=$$corner \
+	      VIEW_DIR=$(GROUP_BUDGET_DIR)/abstract PARASITICS=$(CHECK_BUILD)/$(PARTITION)/final.spef \
+	      $(LAYOUT) flow/$(PARTITION)/abstract.tcl > $(GROUP_BUDGET_DIR)/abstract_$$corner.log 2>&1 \
+	      && test -f $(GROUP_BUDGET_DIR)/abstract/$$table \
+	      || { tail -15 $(GROUP_BUDGET_DIR)/abstract_$$corner.log; echo "FAIL  group-budget  no $$table"; exit 1; }; \
+	    cp $(GROUP_BUDGET_DIR)/abstract/$$table $(GROUP_BUDGET_VIEWS)/$$table; \
+	    echo "group-budget: $$table written from $(CHECK_BUILD)/$(PARTITION)/final.odb"; \
+	  fi; done
+
+group_budget_libs = $(call cell_libs,$(1)) $(MEMORY_LIBS) $(abspath $(GROUP_BUDGET_VIEWS))/$(PARTITION)_$(1).lib
+
+define group_budget_run
+	@LEVEL=$(TOP) STAGE=$(GROUP_BUDGET_STAGE) BUILD_DIR=$(CHECK_BUILD)/$(TOP) FLOW_DIR=flow CHECK_DIR=$(CHECK_SCRIPTS) \
+	SDC_FILE=$(call sdc_file,$(TOP)) CORNER=$(1) PARASITICS=$(CHECK_BUILD)/$(TOP)/$(GROUP_BUDGET_STAGE).spef \
+	LIBS_SLOW="$(call group_budget_libs,slow)" LIBS_FAST="$(call group_budget_libs,fast)" FAULT=$(2) \
+	  $(LAYOUT) $(CHECK_SCRIPTS)/group_budget.tcl > $(GROUP_BUDGET_DIR)/$(1)$(3).log 2>&1; \
+	$(call show_check,$(GROUP_BUDGET_DIR)/$(1)$(3).log)
+endef
+
+$(foreach corner,$(GROUP_BUDGET_CORNERS),$(eval group-budget-$(corner): group-budget-views ; $$(call group_budget_run,$(corner))))
+
+group-budget: group-budget-views
+	@failed=0; for corner in $(GROUP_BUDGET_CORNERS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory group-budget-$$corner || failed=1; done; exit $$failed
+
+# Each case edits the loaded top at the corner that its line "# fails
+# group_budget/COPY/CORNER" names, and must fail that item.
+GROUP_BUDGET_CASES = $(wildcard tests/cases/group_budget_*.tcl)
+
+group-budget-cases: group-budget-views
+	@failed=0; for case in $(GROUP_BUDGET_CASES); do \
+	  corner=$$(sed -n 's|^# fails group_budget/[^/]*/||p' $$case); name=$$(basename $$case .tcl); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory group-budget-run-case CASE=$$case \
+	    CASE_CORNER=$$corner > /dev/null 2>&1; \
+	  $(call expect_failure,$(GROUP_BUDGET_DIR)/$$corner-$$name.log,$$case) || failed=1; \
+	done; exit $$failed
+
+group-budget-run-case:
+	$(call group_budget_run,$(CASE_CORNER),$(CASE),-$(basename $(notdir $(CASE))))
+
+.PHONY: group-budget-views group-budget $(addprefix group-budget-,$(GROUP_BUDGET_CORNERS)) group-budget-cases \
+        group-budget-run-case
+
 # ================================================================ BIST on the netlists
 
 BIST_DIR   = $(CHECKS_DIR)/bist
@@ -606,9 +671,10 @@ scoreboard-clear-cases:
 
 # ================================================================ all checks
 
-CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing bist tap-netlist counter-wrap abstract-outline
-CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases bist-cases tap-netlist-cases abstract-outline-cases \
-              scoreboard-clear-cases
+CHECKS = xcheck-rtl xcheck-netlist ir targets flat-timing group-budget bist tap-netlist counter-wrap \
+         abstract-outline power-own-cells
+CHECK_CASES = xcheck-cases ir-cases targets-cases flat-timing-cases group-budget-cases bist-cases tap-netlist-cases \
+              abstract-outline-cases scoreboard-clear-cases power-own-cells-cases
 
 checks:
 	@passed=0; failed=0; for check in $(CHECKS); do \

@@ -115,6 +115,46 @@ power-breakdown-cases: $(POWER_SAIF)
 power-run-case:
 	$(call power_run,$(PARTITION),$(CASE),-$(basename $(notdir $(CASE))))
 
+# ---------------------------------------------------------------- own standard cells
+
+# Release 3.0 targets for each level's own standard cells at the workload, in
+# mW. Sign-off's power_mw goals hold the SRAMs and partition copies too, so
+# these limits keep the split between the levels.
+OWN_CELLS_LIMITS = $(PARTITION) 8.4 $(TOP) 25.6
+OWN_CELLS_DIR    = $(POWER_DIR)/own-cells
+OWN_CELLS_CASES  = $(wildcard tests/cases/own_cells_*.tcl)
+
+define own_cells_run
+	@mkdir -p $(OWN_CELLS_DIR)
+	@CHECK_DIR=$(CHECK_SCRIPTS) POWER_DIR=$(POWER_DIR) OUT_DIR=$(OWN_CELLS_DIR) LIMITS="$(OWN_CELLS_LIMITS)" FAULT=$(1) \
+	  tclsh $(CHECK_SCRIPTS)/own_cells_power.tcl > $(OWN_CELLS_DIR)/check$(2).log 2>&1; \
+	  $(call show_check,$(OWN_CELLS_DIR)/check$(2).log)
+endef
+
+# The check reads the group tables of a fresh breakdown of both levels.
+power-own-cells: power-breakdown
+	$(call own_cells_run)
+
+# Each case edits the last breakdown's tables, and must fail the item that its
+# line "# fails ITEM" names with the text of its line "# says TEXT", so that a
+# level that is already over its limit catches no case.
+power-own-cells-cases:
+	@test -n "$(OWN_CELLS_CASES)" || { echo "FAIL  power-own-cells-cases  no case tests/cases/own_cells_*.tcl"; exit 1; }
+	@for level in $(PARTITION) $(TOP); do test -f $(POWER_DIR)/$$level/groups.tsv || \
+	  { echo "FAIL  power-own-cells-cases  no $(POWER_DIR)/$$level/groups.tsv, from make power-breakdown"; exit 1; }; done
+	@failed=0; for case in $(OWN_CELLS_CASES); do \
+	  log=$(OWN_CELLS_DIR)/check-$$(basename $$case .tcl).log; \
+	  item=$$(sed -n 's/^# fails //p' $$case); says=$$(sed -n 's/^# says //p' $$case); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power-own-cells-run-case CASE=$$case > /dev/null 2>&1; \
+	  status=$$?; line=$$(grep -m1 "^FAIL  $$item " $$log 2> /dev/null); \
+	  if [ $$status -ne 0 ] && [ -n "$$item" ] && [ -n "$$says" ] && [[ "$$line" == *"$$says"* ]]; then \
+	    echo "caught $$case: $$line" | cut -c1-200; \
+	  else echo "MISSED $$case"; failed=1; fi; \
+	done; exit $$failed
+
+power-own-cells-run-case:
+	$(call own_cells_run,$(CASE),-$(basename $(notdir $(CASE))))
+
 # ---------------------------------------------------------------- sign-off's figures beside
 
 # Sign-off's power of each instance, summed by the breakdown's groups and
@@ -129,4 +169,4 @@ power-compare:
 	  exit $$failed
 
 .PHONY: power-activity power-breakdown power-breakdown-$(PARTITION) power-breakdown-$(TOP) power-breakdown-cases \
-        power-run-case power-compare
+        power-run-case power-compare power-own-cells power-own-cells-cases power-own-cells-run-case

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# timing.mk  Port paths into the partition's clock gate enables
+# timing.mk  Timing reports of the routed levels beside sign-off's
 # -----------------------------------------------------------------------------
 
 # Each mode and corner of the routed partition is timed in a session of its
@@ -57,3 +57,58 @@ gate-paths-case: $(FINAL).odb $(FINAL).spef flow/common/gate_report.tcl
 	  else echo "MISSED the cut group enable"; exit 1; fi
 
 .PHONY: gate-paths gate-paths-case
+
+# ---------------------------------------------------------------- extraction against sign-off
+
+# The flow's worst setup and hold of each mode at the slow and fast corners,
+# from the mode summaries of both levels under CHECK_BUILD, beside those of a
+# sign-off run under SIGNOFF_DIR. Sign-off's typical corner has no flow figure
+# and stays out of the table.
+SIGNOFF_DIR    ?= build/signoff
+EXTRACTION_DIR ?= $(CHECKS_DIR)/extraction
+
+# run_extraction_compare,build,sign-off folder,output folder
+define run_extraction_compare
+	@mkdir -p $(3)
+	@python3 $(CHECK_SCRIPTS)/extraction_compare.py $(3)/compare.tsv "$(MODES)" \
+	  $(foreach level,$(LEVELS),$(level) $(1)/$(level)/reports $(2)/$(level)/report.json) > $(3)/compare.log 2>&1
+endef
+
+extraction-compare:
+	$(call run_extraction_compare,$(CHECK_BUILD),$(SIGNOFF_DIR),$(EXTRACTION_DIR)); \
+	  status=$$?; cat $(EXTRACTION_DIR)/compare.log; \
+	  grep -qE '^extraction_compare: [0-9]+ passed, [0-9]+ failed' $(EXTRACTION_DIR)/compare.log && exit $$status
+
+# ---------------------------------------------------------------- bad inputs
+
+# Each case edits one file of a copy of the inputs, which its line
+# "# patches FILE" names, and must fail the item that its line "# fails ITEM"
+# names. The unedited copy must pass first, so that a case fails by its edit.
+EXTRACTION_CASES    = $(wildcard tests/cases/extraction_compare_*.sed)
+EXTRACTION_CASE_DIR = $(EXTRACTION_DIR)/cases
+extraction_inputs   = $(EXTRACTION_CASE_DIR)/inputs
+
+# extraction_case_run,folder of the inputs
+extraction_case_run = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory extraction-compare \
+                      CHECK_BUILD=$(1)/flow SIGNOFF_DIR=$(1)/signoff EXTRACTION_DIR=$(1) > /dev/null 2>&1
+
+extraction-compare-cases:
+	@if [ -z "$(EXTRACTION_CASES)" ]; then echo "no case tests/cases/extraction_compare_*.sed"; exit 1; fi; \
+	rm -rf $(EXTRACTION_CASE_DIR); \
+	for level in $(LEVELS); do \
+	  mkdir -p $(extraction_inputs)/flow/$$level/reports $(extraction_inputs)/signoff/$$level && \
+	  cp $(foreach mode,$(MODES),$(CHECK_BUILD)/$$level/reports/mode_$(mode).txt) $(extraction_inputs)/flow/$$level/reports && \
+	  cp $(SIGNOFF_DIR)/$$level/report.json $(extraction_inputs)/signoff/$$level || exit 1; \
+	done; \
+	$(call extraction_case_run,$(extraction_inputs)) \
+	  || { echo "the unedited inputs fail: $(extraction_inputs)/compare.log"; exit 1; }; \
+	failed=0; for case in $(EXTRACTION_CASES); do \
+	  copy=$(EXTRACTION_CASE_DIR)/$$(basename $$case .sed); target=$$(sed -n 's/^# patches //p' $$case); \
+	  mkdir -p $$copy; cp -r $(extraction_inputs)/flow $(extraction_inputs)/signoff $$copy; \
+	  sed -i -f $$case $$copy/$$target; \
+	  if cmp -s $(extraction_inputs)/$$target $$copy/$$target; then echo "MISSED $$case: patched nothing"; failed=1; continue; fi; \
+	  $(call extraction_case_run,$$copy); \
+	  $(call expect_failure,$$copy/compare.log,$$case) || failed=1; \
+	done; exit $$failed
+
+.PHONY: extraction-compare extraction-compare-cases
