@@ -31,7 +31,8 @@ module wiq_cluster_input
   output logic                             bist_start_q
 );
 
-  logic group_clock;
+  logic             group_clock;
+  logic [SLOTS-1:0] payload_clock;
 
   // Control inputs
   // The registered flush empties the group register at the same edge as the rest of the partition.
@@ -60,6 +61,11 @@ module wiq_cluster_input
   end
 
   // Group register
+  // Every slot's header loads with the group, because the scoreboard clear
+  // and the in-group ready rule read the headers of slots that other
+  // partitions take. A payload loads only in a slot that this partition
+  // takes. The top qualifies grp_take with the commit of the group, so each
+  // payload gate takes its grp_take bit with no logic between.
   wiq_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (grp_valid),
@@ -67,8 +73,21 @@ module wiq_cluster_input
     .gated_clk   (group_clock)
   );
 
-  always_ff @(posedge group_clock) begin
-    uop_q <= grp_uop;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    wiq_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (grp_take[s]),
+      .test_enable (test_enable),
+      .gated_clk   (payload_clock[s])
+    );
+
+    always_ff @(posedge group_clock) begin
+      uop_q[UOP_BITS*s +: HEADER_BITS] <= grp_uop[UOP_BITS*s +: HEADER_BITS];
+    end
+
+    always_ff @(posedge payload_clock[s]) begin
+      uop_q[UOP_BITS*s + HEADER_BITS +: PAYLOAD_BITS] <= grp_uop[UOP_BITS*s + HEADER_BITS +: PAYLOAD_BITS];
+    end
   end
 
 endmodule

@@ -79,3 +79,22 @@ specification, section 12.7). The change is made with the testbench's version
 table, before the testbench and reference model are locked for the recovery.
 No other file in ``rtl/`` changes in that step. Every later RTL change of
 release 3.0 must give the power report lines that justify it, here.
+
+Release 3.0's recovery changes ``rtl/wiq_cluster_input.sv`` once, for the
+reason that run 12's power breakdown of release 2.0 gives (section 3):
+
+.. code-block:: text
+
+   input register   773 cells  clock 0.003  regs 1.306  comb 0.161  total 1.470 mW
+   the input register takes 1.47 mW, 1.31 mW of it in its 620 registers, which
+   load all 552 bits of every group in every cycle although the partition takes
+   1.5 of the 6 slots on average
+
+Every slot's 28-bit header still loads on the group gate, because the
+scoreboard clear and the in-group ready rule read the headers of slots that
+other partitions take. Each slot's 64-bit payload loads on a clock gate of
+its own, enabled by the slot's ``grp_take`` bit with no logic between (design
+review, P1; block specification, section 7.1). The change was adopted once
+the partition's sign-off, with the group bus's new late budgets, read
++147.6 ps on the group gate's enable and +274.8 ps on the payload gates'
+(run 13). No other file in ``rtl/`` changes.
