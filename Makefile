@@ -67,8 +67,10 @@ BENCH_DIR       ?= tb
 MODEL_DIR       ?= model
 CHECK_RTL_FILES  = $(patsubst $(RTL_DIR)/%,$(CHECK_RTL_DIR)/%,$(RTL_FILES))
 
-# The merged constraints of the modes drive the flow.
-sdc_file = constraints/$(1)/flow.sdc
+# The merged constraints of the modes drive the flow. A stage redoes when
+# either file that they read changes.
+sdc_file   = constraints/$(1)/flow.sdc
+sdc_inputs = $(call sdc_file,$(1)) constraints/$(1)/common.sdc
 
 SYNTH_EFFORT = medium
 SLVT_PRICE   = 0.04
@@ -77,6 +79,7 @@ ABSTRACT_DIR  = $(BUILD)/$(PARTITION)/abstract
 ABSTRACT_LEF  = $(ABSTRACT_DIR)/$(PARTITION).lef
 abstract_lib  = $(ABSTRACT_DIR)/$(PARTITION)_$(1).lib
 ABSTRACT_CLOCK = $(ABSTRACT_DIR)/$(PARTITION)_clock.txt
+abstract_clock = $(ABSTRACT_DIR)/$(PARTITION)_clock_$(1).txt
 VIEW_CORNERS  = slow typical fast
 
 black_boxes_$(PARTITION) =
@@ -137,7 +140,7 @@ endef
 define level_rules
 
 # synthesis
-$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) tools/synth.tcl $(call sdc_file,$(1)) $(call macro_libs_$(1),slow) FORCE
+$(BUILD)/$(1)/stamps/synth.sha: $(RTL_FILES) tools/synth.tcl $(call sdc_inputs,$(1)) $(call macro_libs_$(1),slow) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(SYNTHESIS_VERSION) $(SYNTH_EFFORT) $(SLVT_PRICE) '$(DONT_USE_CELLS)' $(black_boxes_$(1)) $(call cell_libs,slow))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha
@@ -154,7 +157,7 @@ $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 
 # floorplan
 $(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-                                    $(COMMON_TCL) $(call sdc_file,$(1)) $(macro_lefs_$(1)) \
+                                    $(COMMON_TCL) $(call sdc_inputs,$(1)) $(macro_lefs_$(1)) \
                                     $(call macro_libs_$(1),slow) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
@@ -168,7 +171,7 @@ $(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/pdn.odb flow/$(1)/setup.tcl flow/$(
 # Scan stitching joins global placement through its hook, once it exists.
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/scan.odb flow/$(1)/setup.tcl flow/$(1)/place.tcl \
                                 $(wildcard flow/$(1)/stitch.tcl flow/common/stitch.tcl) \
-                                $(COMMON_TCL) $(call sdc_file,$(1)) $(call macro_libs_$(1),slow) FORCE
+                                $(COMMON_TCL) $(call sdc_inputs,$(1)) $(call macro_libs_$(1),slow) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
 $(foreach stage,$(STAGES),
@@ -216,7 +219,7 @@ $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(PARTITION)/route.def: THREADS = $(ROU
 
 define partition_stage
 $(BUILD)/$(PARTITION)/stamps/$(1).sha: $(BUILD)/$(PARTITION)/$(previous_$(1)).odb flow/$(PARTITION)/setup.tcl \
-                                       flow/$(PARTITION)/$(1).tcl $(COMMON_TCL) $(call sdc_file,$(PARTITION)) \
+                                       flow/$(PARTITION)/$(1).tcl $(COMMON_TCL) $(call sdc_inputs,$(PARTITION)) \
                                        $(call macro_libs_$(PARTITION),slow) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
@@ -238,7 +241,7 @@ $(FINAL).v: $(FINAL).odb
 
 # parasitics of the routed partition
 $(BUILD)/$(PARTITION)/stamps/extract.sha: $(FINAL).odb flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/extract.tcl \
-                                          $(COMMON_TCL) $(call sdc_file,$(PARTITION)) FORCE
+                                          $(COMMON_TCL) $(call sdc_inputs,$(PARTITION)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(RC_RULES))
 
 $(FINAL).spef: $(BUILD)/$(PARTITION)/stamps/extract.sha
@@ -271,18 +274,20 @@ $(PARTITION)-routed: $(FINAL).def $(FINAL).gds $(FINAL).spef
 # corner's timing model comes from a session of its own, since a session
 # with several corners loaded gives every view the slow clock-to-output.
 $(BUILD)/$(PARTITION)/stamps/abstract.sha: $(FINAL).odb $(FINAL).spef flow/$(PARTITION)/setup.tcl \
-                                           flow/$(PARTITION)/abstract.tcl $(COMMON_TCL) $(call sdc_file,$(PARTITION)) FORCE
+                                           flow/$(PARTITION)/abstract.tcl $(COMMON_TCL) $(call sdc_inputs,$(PARTITION)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
 
 define view_rule
-$(call abstract_lib,$(1)) $(if $(filter slow,$(1)),$(ABSTRACT_LEF) $(ABSTRACT_CLOCK)) &: $(BUILD)/$(PARTITION)/stamps/abstract.sha
+$(call abstract_lib,$(1)) $(if $(filter slow,$(1)),$(ABSTRACT_LEF) $(ABSTRACT_CLOCK),$(call abstract_clock,$(1))) &: \
+  $(BUILD)/$(PARTITION)/stamps/abstract.sha
 	@mkdir -p $(ABSTRACT_DIR)
 	$$(call run_layout,$(PARTITION),abstract,CORNER=$(1) VIEW_DIR=$(ABSTRACT_DIR) PARASITICS=$(FINAL).spef,_$(1))
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
-$(PARTITION)-abstract: $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+$(PARTITION)-abstract: $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner))) \
+                      $(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(call abstract_clock,$(corner)))
 
 # ---------------------------------------------------------------- top from placement to routing
 
@@ -290,14 +295,15 @@ $(PARTITION)-abstract: $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW
 # the partition's views of every corner.
 TOP_STAGES     = $(PARTITION_STAGES)
 TOP_FINAL      = $(BUILD)/$(TOP)/final
-top_views      = $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
+top_views      = $(ABSTRACT_LEF) $(ABSTRACT_CLOCK) $(call abstract_clock,fast) \
+                 $(foreach corner,$(VIEW_CORNERS),$(call abstract_lib,$(corner)))
 
 # private, so that the stages before it keep their own thread count
 $(BUILD)/$(TOP)/route.odb $(BUILD)/$(TOP)/route.def: private THREADS = $(ROUTE_THREADS)
 
 define top_stage
 $(BUILD)/$(TOP)/stamps/$(1).sha: $(BUILD)/$(TOP)/$(previous_$(1)).odb flow/$(TOP)/setup.tcl flow/$(TOP)/$(1).tcl \
-                                 $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+                                 $(COMMON_TCL) $(call sdc_inputs,$(TOP)) $(top_views) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) '$(DONT_USE_CELLS)')
 
 $(BUILD)/$(TOP)/$(1).odb $(BUILD)/$(TOP)/$(1).def &: $(BUILD)/$(TOP)/stamps/$(1).sha
@@ -313,7 +319,7 @@ $(TOP_FINAL).v: $(TOP_FINAL).odb
 
 # parasitics of the routed top, and its paths across the partitions
 $(BUILD)/$(TOP)/stamps/extract.sha: $(TOP_FINAL).odb flow/$(TOP)/setup.tcl flow/$(TOP)/extract.tcl \
-                                    $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+                                    $(COMMON_TCL) $(call sdc_inputs,$(TOP)) $(top_views) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(RC_RULES))
 
 $(TOP_FINAL).spef: $(BUILD)/$(TOP)/stamps/extract.sha
@@ -350,7 +356,7 @@ TOP_VIEW_DIR  = $(HANDOFF_DIR)/$(TOP)
 top_view_lib  = $(TOP_VIEW_DIR)/$(TOP)_$(1).lib
 
 $(BUILD)/$(TOP)/stamps/abstract.sha: $(TOP_FINAL).odb $(TOP_FINAL).spef flow/$(TOP)/setup.tcl \
-                                     flow/$(TOP)/abstract.tcl $(COMMON_TCL) $(call sdc_file,$(TOP)) $(top_views) FORCE
+                                     flow/$(TOP)/abstract.tcl $(COMMON_TCL) $(call sdc_inputs,$(TOP)) $(top_views) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(VIEW_CORNERS))
 
 define top_view_rule
@@ -396,23 +402,35 @@ handoff: $(foreach file,$(PARTITION_HANDOFF),$(call handoff_name,$(PARTITION),$(
 
 # ---------------------------------------------------------------- worst paths per mode
 
-# Each routed level is timed once a mode, with that mode's constraints, as
-# sign-off times it, on the flow's own extraction at both corners.
-define mode_report_rule
-$(BUILD)/$(1)/reports/mode_$(2).txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)/$(2).sdc \
-                                     constraints/$(1)/common.sdc flow/common/mode_report.tcl flow/$(1)/setup.tcl \
-                                     $(COMMON_TCL) $(if $(filter $(TOP),$(1)),$(top_views))
+# Each routed level is timed in one session a mode and corner, on the flow's
+# own extraction, as sign-off times it. The mode's summary joins the lines of
+# its corners under one head.
+MODE_CORNERS = slow fast
+mode_corner_report = $(BUILD)/$(1)/reports/mode_$(2)_$(3).txt
+mode_corner_log    = $(BUILD)/$(1)/logs/mode_$(2)_$(3).log
+
+define mode_corner_rule
+$(call mode_corner_report,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1)/$(2).sdc \
+                                           constraints/$(1)/common.sdc flow/common/mode_report.tcl \
+                                           flow/$(1)/setup.tcl $(COMMON_TCL) $(if $(filter $(TOP),$(1)),$(top_views))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	@echo "$(1) $(2) paths: $(BUILD)/$(1)/logs/mode_$(2).log"
-	@$(call stage_environment,$(1),mode_$(2)) MODE=$(2) MODE_SDC=constraints/$(1)/$(2).sdc \
+	@echo "$(1) $(2) $(3) paths: $(call mode_corner_log,$(1),$(2),$(3))"
+	@$(call stage_environment,$(1),mode_$(2)_$(3)) MODE=$(2) CORNER=$(3) MODE_SDC=constraints/$(1)/$(2).sdc \
 	  PARASITICS=$(BUILD)/$(1)/final.spef \
-	  $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/$(1)/logs/mode_$(2).log flow/common/mode_report.tcl > /dev/null 2>&1 \
-	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/mode_$(2).log; exit 1; }
-	@if grep -E '$(LAYOUT_FAULTS)' $(BUILD)/$(1)/logs/mode_$(2).log; then rm -f $$@; exit 1; fi
+	  $(LAYOUT) $(LAYOUT_LOG) $(call mode_corner_log,$(1),$(2),$(3)) flow/common/mode_report.tcl > /dev/null 2>&1 \
+	  || { rm -f $$@; tail -20 $(call mode_corner_log,$(1),$(2),$(3)); exit 1; }
+	@if grep -E '$(LAYOUT_FAULTS)' $(call mode_corner_log,$(1),$(2),$(3)); then rm -f $$@; exit 1; fi
+endef
+
+define mode_report_rule
+$(BUILD)/$(1)/reports/mode_$(2).txt: $(foreach corner,$(MODE_CORNERS),$(call mode_corner_report,$(1),$(2),$(corner)))
+	@{ head -1 $$<; for report in $$^; do tail -n +2 $$$$report; done; } > $$@
 	@cat $$@
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_report_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+  $(foreach corner,$(MODE_CORNERS),$(eval $(call mode_corner_rule,$(level),$(mode),$(corner))))\
+  $(eval $(call mode_report_rule,$(level),$(mode)))))
 
 modes: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/reports/mode_$(mode).txt))
 
@@ -554,9 +572,21 @@ TOP_SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS    ?= --record
 OWN_LOG           = $(BUILD)/checks/own.log
 
+# The partition signs off first, into sign-off's default folder, and then the
+# top, which counts each partition copy at the power_mw of the report there.
+# Where that report is missing the top counts the copies as nothing, so the
+# step between the two runs fails the target when the report or its figure
+# is missing.
+PARTITION_REPORT = build/signoff/$(PARTITION)/report.json
+partition_power  = import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+                   assert isinstance(power, (int, float)) and power > 0; print(power)
+
 signoff: all
 	@mkdir -p $(dir $(OWN_LOG)); failed=0; \
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	power=$$(python3 -c '$(partition_power)' $(PARTITION_REPORT) 2> /dev/null); \
+	if [ -n "$$power" ]; then echo "signoff: the top counts each partition copy at $$power mW, $(PARTITION_REPORT)"; \
+	else echo "FAIL  signoff  no power_mw in $(PARTITION_REPORT), so the top would count no partition copy"; failed=1; fi; \
 	( status=0; \
 	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_STAGE=final || status=1; \
 	  $(MAKE) --no-print-directory -k checks check-cases-own || status=1; \
@@ -565,6 +595,7 @@ signoff: all
 	  $(MAKE) --no-print-directory -k tap-mutants scan-en-cases scan-en-shift-cases || status=1; \
 	  exit $$status ) > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory extraction-compare extraction-compare-cases || failed=1; \
 	wait $$own || failed=1; \
 	echo "---- own checks: $(OWN_LOG)"; cat $(OWN_LOG); \
 	test $$failed -eq 0

@@ -154,6 +154,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, through the partitions' scan_in pins, which synthesis ties low and each partition reads only while scan_en is high"
 
+# ---------------------------------------------------------------- goals
+
+# release 3.0 targets: power at the sustained workload, 155.08 mW in release 2.0
+# The top alone, its own cells and SRAMs, takes about 86 mW and the four
+# partition copies about 66 to 69 mW, so no full count falls under 120 mW.
+# The top counts the copies only where it finds the partition's sign-off
+# report, and the lower bound fails a run that read the top alone.
+[[goal]]
+figure = "power_mw"
+min    = 120
+max    = 151.1
+
+# release 3.0 targets: standard-cell area, 6,438 um2 in release 2.0
+[[goal]]
+figure = "cell_area_um2"
+max    = 5800
+
+# release 3.0 targets: setup slack, the worst of every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+# release 3.0 targets: hold slack, the worst of every mode and corner
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
 # ---------------------------------------------------------------- generated files
 
 # The bump feed points are written by the power grid stage and committed, so

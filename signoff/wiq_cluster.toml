@@ -57,6 +57,24 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 name      = ["iss_valid", "iss_uop"]
 output_ns = [0.0, 0.52]
 
+# The group bus is budgeted from flat timing of all four copies, in the
+# specification's section on partition port budgets.
+[[timing.port]]
+name     = ["grp_valid"]
+input_ns = [0.03, 0.69]
+
+[[timing.port]]
+name     = ["grp_take"]
+input_ns = [0.03, 0.53]
+
+[[timing.port]]
+name     = ["grp_slot_valid"]
+input_ns = [0.03, 0.71]
+
+[[timing.port]]
+name     = ["grp_uop"]
+input_ns = [0.03, 0.8]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.8]
@@ -74,3 +92,23 @@ min    = 6.0
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 2000
+
+# release 3.0 targets: power at the sustained workload, 17.16 mW in release 2.0
+[[goal]]
+figure = "power_mw"
+max    = 16.5
+
+# release 3.0 targets: standard-cell area, 4,114 um2 in release 2.0
+[[goal]]
+figure = "cell_area_um2"
+max    = 3950
+
+# release 3.0 targets: setup slack, the worst of every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+# release 3.0 targets: hold slack, the worst of every mode and corner
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

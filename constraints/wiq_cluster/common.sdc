@@ -42,12 +42,26 @@ set clk_outside [at_mean_arrival clk]
 # Inputs from the top and the left neighbor, each registered at the edge
 set edge_inputs [get_ports {
   rst_n flush bist_start
-  grp_valid grp_slot_valid[*] grp_take[*] grp_uop[*]
   ring_in_valid[*] ring_in_tag[*] far_valid[*] far_tag[*]
   scan_in[*]
 }]
 set_input_delay  {*}$clk_outside -max 800 $edge_inputs
 set_input_delay  {*}$clk_outside -min 0   $edge_inputs
+
+# Group bus from the top's Q3 registers, late and early budgets in ps. They
+# come from flat timing of all four copies and keep at least 40 ps to the
+# arrivals there. The top's flow holds its group-bus pins to them and reads
+# them from this list.
+set group_budgets {
+  grp_valid          690  30
+  grp_take[*]        530  30
+  grp_slot_valid[*]  710  30
+  grp_uop[*]         800  30
+}
+foreach {ports late early} $group_budgets {
+  set_input_delay {*}$clk_outside -max $late  [get_ports $ports]
+  set_input_delay {*}$clk_outside -min $early [get_ports $ports]
+}
 
 # Outputs to the top and the right neighbor
 set north_outputs [get_ports {

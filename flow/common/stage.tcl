@@ -11,6 +11,7 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 } else {
   proc tree_options {max_skew} { return {} }
   proc eco_setup_options {} { return {} }
+  proc route_setup_options {} { return {} }
   proc eco_hold_options {} { return {} }
 }
 
@@ -188,13 +189,19 @@ proc report_stage {} {
 }
 
 # Hold repair marks the cells that it adds, so that their share of the cell
-# area can be counted in every later stage.
+# area can be counted in every later stage. It may take the kit's delay cells,
+# which the rule against the smallest sizes bars elsewhere: one HB4 gives about
+# 34 ps at the fast corner in the area of a BUFx4, where a BUFx2 gives 13 ps.
+set plan(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 proc repair_hold {args} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
   }
+  unset_dont_use [get_lib_cells $::plan(hold_cells)]
   repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::plan(hold_cells)]
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -208,7 +215,9 @@ proc repair_hold {args} {
 # Each switching port meets a buffer or inverter of its own, so that the top
 # sees the same driver and load at every pin. Inputs that reach any other
 # cell and outputs that any other cell drives get one, which repairs keep.
-proc buffer_bare_ports {cell skipped} {
+# An input's buffer drives a few pins close by and takes the smaller cell. A
+# delay cell that hold repair put at an input serves as its buffer.
+proc buffer_bare_ports {input_cell output_cell skipped} {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -217,12 +226,13 @@ proc buffer_bare_ports {cell skipped} {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-      set buffer [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+      set buffer [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
       if {!$buffer && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
         set bare 1
       }
     }
     if {$bare} {
+      set cell [expr {[$bterm getIoType] eq "INPUT" ? $input_cell : $output_cell}]
       set inst [insert_buffer -buffer_cell $cell -net [$net getName] \
                   -buffer_name port_buffer -net_name port_net]
       set_dont_touch $inst

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 # ASAP7's scan flop has only QN, so every flop inverts the scan bit.
 set plan(scan_master)      SDFH*
 set plan(scan_in_pin)      SI
+set plan(flop_clock_pin)   CLK
 set plan(inverting_output) QN
 set plan(lockup_latch)     DLLx1_ASAP7_75t_R
 set plan(lockup_data_pin)  D
@@ -208,6 +209,53 @@ proc serpentine {units along forward} {
     set sense [expr {$sense eq "increasing" ? "decreasing" : "increasing"}]
   }
   return $order
+}
+
+# A flop's clock-gate domain: the clock gate whose output is its clock net,
+# or the clock net itself where no gate drives it. Stitching comes before
+# the tree, so each gated flop still hangs on its gate's output.
+proc clock_domain {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm $::plan(flop_clock_pin)]
+  set net [$net getNet]
+  if {$net eq "NULL"} {
+    error "$name has no clock net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# The units of an order regrouped by clock-gate domain. Each domain keeps its
+# units in their order, and the domains follow one another by the mean place
+# of their units in it. A scan hop between two domains joins branches that
+# the tree balances only coarsely and pays for hold with delay cells: in
+# the partition's first build of release 3.0, half the hops crossed domains
+# and carried nine tenths of its scan hold cells.
+proc group_by_domain {order} {
+  set domains [dict create]
+  set index 0
+  foreach unit $order {
+    dict lappend domains [clock_domain [lindex $unit 2]] [list $index $unit]
+    incr index
+  }
+  set places {}
+  dict for {domain members} $domains {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend places [list $domain [expr {double($sum) / [llength $members]}]]
+  }
+  set grouped {}
+  foreach place [lsort -real -index 1 $places] {
+    foreach member [dict get $domains [lindex $place 0]] {
+      lappend grouped [lindex $member 1]
+    }
+  }
+  return $grouped
 }
 
 # Greedy path from a point, always to the nearest unit left

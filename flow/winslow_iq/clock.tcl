@@ -325,6 +325,11 @@ puts "clock: [llength [lsort -unique $bypass]] cells of the reset bypass kept: [
 
 # ---------------------------------------------------------------- repair
 
+# Group-bus branches that reach a partition later than its budget allows are
+# held to the budget, which setup repair then meets.
+source $::env(FLOW_DIR)/common/group_budget.tcl
+hold_group_late_budgets
+
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin)
 repair_hold -hold_margin $plan(hold_margin)

@@ -10,6 +10,10 @@ extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
 
+# group bus against the partition's budgets
+source $::env(FLOW_DIR)/common/group_budget.tcl
+check_group_budgets
+
 foreach corner $plan(repair_corners) {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
     > $::env(BUILD_DIR)/reports/extract_paths_max_$corner.txt

@@ -21,16 +21,25 @@ estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- repair on routes
 
+# Group-bus branches are held to the partitions' late budgets, and those
+# that reach a partition early are padded to its early budget and the
+# margin, which setup and hold repair then meet.
+source $::env(FLOW_DIR)/common/group_budget.tcl
+hold_group_late_budgets
+pad_group_budgets $plan(group_margin) $plan(hold_margin)
+
 # Slew, load and fanout were repaired at placement and behind the clock tree.
 # Repairing them again on global routes buffers about 15,000 nets that run
 # over the partitions against coupling, which no limit asks for, and adds a
 # third to the cell area.
 global_route -start_incremental
-repair_timing -setup -setup_margin $plan(setup_margin)
+repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
 repair_hold -hold_margin $plan(hold_margin)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+check_group_budgets
 
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/global_route_antennas.txt

@@ -178,6 +178,11 @@ set plan(hold_margin)        10
 set plan(slvt_share)         0.35
 set plan(hold_area_share)    0.08
 
+# The group bus keeps this much in hand at every copy against the partition's
+# early budget: the partition's clock mismatch of 30 ps and the 10 ps by
+# which the flow reads the top's hold better than sign-off.
+set plan(group_margin)       40
+
 # ---------------------------------------------------------------- routing
 
 # Share of each layer's tracks that global routing holds back for the

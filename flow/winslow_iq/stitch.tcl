@@ -136,8 +136,8 @@ foreach anchor [lsort -real -decreasing -index 3 $anchors] {
     lassign [cut_units [lsort -real -index 0 $group] \
       [list [expr {([unit_flops $group] + 1) / 2}] [expr {[unit_flops $group] / 2}]]] before after
 
-    set before [lreverse [nearest_path $before {*}[iterm_centre $pin_in]]]
-    set after  [nearest_path $after {*}[iterm_centre $pin_out]]
+    set before [group_by_domain [lreverse [nearest_path $before {*}[iterm_centre $pin_in]]]]
+    set after  [group_by_domain [nearest_path $after {*}[iterm_centre $pin_out]]]
     lockup_beside scan_lockup_entry_$chain $pin_in $clock_net
     lockup_beside scan_lockup_exit_$chain $pin_out $clock_net
 
@@ -173,7 +173,7 @@ set bands [cut_units [lsort -real -decreasing -index 1 $units] [lmap chain $rest
 foreach chain $rest band $bands {
   lassign [cut_units [lsort -real -decreasing -index 1 $band] [balanced [unit_flops $band] 2]] upper lower
   set elements {}
-  foreach unit [concat [serpentine $upper x 1] [serpentine $lower x -1]] {
+  foreach unit [concat [group_by_domain [serpentine $upper x 1]] [group_by_domain [serpentine $lower x -1]]] {
     foreach name [lrange $unit 2 end] {
       lappend elements [list flop $name]
     }

@@ -17,19 +17,20 @@ read_spef $::env(PARASITICS)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(VIEW_DIR)/$::env(LEVEL)_$corner.lib
 
-if {$corner ne "slow"} {
-  exit
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(LEVEL).lef
 }
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(LEVEL).lef
 
 # ---------------------------------------------------------------- insertion delay
 
 # The top balances its own trees to the mean arrival at the registers, which
 # the model's clock tree paths do not give, since they carry the derates and
 # span the fastest and slowest register. The mean is tabled against the slew
-# at the clock pin.
+# at the clock pin, at every corner, since the top's group-bus check counts
+# the fast corner's early budget from it. The slow table keeps its old name.
 unset_timing_derate
-set insertion [open $::env(VIEW_DIR)/$::env(LEVEL)_clock.txt w]
+set table [expr {$corner eq "slow" ? "$::env(LEVEL)_clock.txt" : "$::env(LEVEL)_clock_$corner.txt"}]
+set insertion [open $::env(VIEW_DIR)/$table w]
 puts $insertion "# slew_ps  mean_ps  min_ps  max_ps  registers"
 foreach slew {5 10 20 40 80} {
   set_input_transition $slew [get_ports clk]

@@ -20,12 +20,12 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $plan(setup_margin)
+repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
 repair_hold -hold_margin $plan(hold_margin)
 
 # Hold repair has put buffers on most inputs by now, so only the ports that
 # still meet logic get one here.
-buffer_bare_ports $plan(port_buffer) $plan(clock_port)
+buffer_bare_ports $plan(input_buffer) $plan(port_buffer) $plan(clock_port)
 detailed_placement
 global_route -end_incremental
 

@@ -52,6 +52,7 @@ set plan(clock_pin)      {north 0.50 clk}
 
 set plan(density)        0.62
 set plan(port_buffer)    BUFx4_ASAP7_75t_R
+set plan(input_buffer)   BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------- spare cells
 
