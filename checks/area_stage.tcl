@@ -190,7 +190,17 @@ proc is_clock_root {root} {
       }
       pin {
         set inst [$::block findInst [lindex $root 1]]
-        if {![string match ICG* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+          # an inverter of the logic that clocks falling-edge registers
+          set input [lindex [input_iterms $inst] 0]
+          if {$input eq "" || [$input getNet] eq "NULL"} {
+            return 0
+          }
+          set root [net_root [$input getNet]]
+          continue
+        }
+        if {![string match ICG* $master]} {
           return 0
         }
         set clock [$inst findITerm CLK]
