@@ -321,6 +321,12 @@ while {$swaps < 24} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Group-bus branches that the routed wires bring to a partition earlier than
+# its early budget and the margin are padded again on the extracted routes,
+# since global routing reads these paths a little slower than they are.
+source $::env(FLOW_DIR)/common/group_budget.tcl
+pad_group_budgets $plan(group_margin) $plan(eco_hold_margin)
+
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $hold_slack]
