@@ -231,9 +231,10 @@ proc clock_domain {name} {
 # The units of an order regrouped by clock-gate domain. Each domain keeps its
 # units in their order, and the domains follow one another by the mean place
 # of their units in it. A scan hop between two domains joins branches that
-# the tree balances only coarsely and pays for hold with delay cells: in
-# the partition's first build of release 3.0, half the hops crossed domains
-# and carried nine tenths of its scan hold cells.
+# the tree balances only coarsely and pays for hold with delay cells. The
+# top's chains take it, where it cut the scan chains' hold cells from 133 to
+# 17 um2. The partition's do not: there it cut them from 50 to 5 um2, but its
+# tree grew from 282 to 340 buffers and two levels, for no area in all.
 proc group_by_domain {order} {
   set domains [dict create]
   set index 0

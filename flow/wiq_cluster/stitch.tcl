@@ -33,7 +33,7 @@ foreach pin $by_pin strip $strips {
   lassign [expr {$pin_x <= $middle ? [list $west $east] : [list $east $west]}] out back
   set centre [expr {([lindex [lsort -real -index 1 $strip] 0 1] + [lindex [lsort -real -index 1 $strip] end 1]) / 2}]
   set away [expr {$pin_y > $centre ? -1 : 1}]
-  set order [concat [group_by_domain [serpentine $out y $away]] [group_by_domain [serpentine $back y [expr {-$away}]]]]
+  set order [concat [serpentine $out y $away] [serpentine $back y [expr {-$away}]]]
   set elements {}
   foreach unit $order {
     foreach name [lrange $unit 2 end] {
