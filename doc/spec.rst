@@ -48,7 +48,10 @@ Release 2.0 raises the IDCODE version to 3 (section 12.6) and places spare
 cells at both levels, so that a later stepping can change the metal and via
 layers only (section 14.1). Release 3.0, in preparation, keeps the function,
 ports, floorplan and limits of release 2.0, recovers power and area in the
-standard cells, and reads IDCODE version 4 (section 12.7).
+standard cells, and reads IDCODE version 4 (section 12.7). In release 3.0 a
+partition loads each slot's payload only when it takes the slot (section
+7.1), and the group bus has budgets of its own, derived from flat timing of
+all four copies (section 16.4).
 
 2 Micro-ops and tags
 ====================
@@ -269,6 +272,29 @@ length.
 All four partitions see every group on the group bus. The top computes a take
 mask for each partition, the slots assigned to it. The partition registers the
 group bus at its edge (P0).
+
+The input register loads in two parts. Every slot's 28-bit header loads on
+the group clock gate ``u_input.u_group_gate``, whose enable is ``grp_valid``,
+because the scoreboard clear (section 7.4) and the in-group ready rule read
+the headers of slots that other partitions take. Each slot's 64-bit payload
+loads on a clock gate of its own, ``u_input.g_slot[s].u_payload_gate``, whose
+enable is ``grp_take[s]`` with no logic between. A payload register of a slot
+that the partition does not take keeps its old value, which nothing reads.
+Up to release 2.0 all 92 bits of every slot loaded on the group gate.
+
+The payload gates rely on a port rule. The top asserts ``grp_take[s]`` of a
+partition only in a cycle in which ``grp_valid`` is high, that is only for a
+committed group. Its Q3 register loads ``grp_take`` with the commit, the slot
+valid bits and the assignment, and ``grp_valid`` with the commit, at the same
+edge. The take mask that the partition registers for the crossbar is still
+qualified by ``grp_valid`` and ``grp_slot_valid``.
+
+A payload gate's enable is a port path into a clock gate, of the same kind as
+the group gate's enable, which was the partition's worst path in release 2.0
+because the gate is clocked ahead of the registers that it gates (section
+14). The payload gates were adopted only after the partition's sign-off read
+at least 5 ps on the group clock gates' enable paths with the late budgets
+of section 16.4.
 
 7.2 Dispatch buffer and crossbar
 --------------------------------
@@ -633,6 +659,8 @@ that of release 1.1, with a version check that accepts 2, 3 and 4. A program
 written for release 2.0 that accepts only 2 and 3 refuses every part of
 release 3.0, which is safe. The TAP, the ``clk`` side of BIST and the chains'
 count, split, lengths, inversions and lockup latches are those of release 2.0.
+The six payload clock gates of each partition (section 7.1) take their test
+enable like every other clock gate (section 12.3) and add no flop.
 
 13 Clocks and modes
 ===================
@@ -675,6 +703,17 @@ for each 32x46 SRAM as estimates.
 double width and spacing drives one clock pin on each partition's north edge
 through matched branches. The top's own trees are balanced to the partitions'
 insertion delay, and the SRAM clock pins hang on the register trees.
+
+Two kinds of clock gate in a partition take their enables from the group-bus
+ports. The group gate ``u_input.u_group_gate`` is enabled by ``grp_valid``
+and clocks every slot's header, and from release 3.0 the six payload gates
+``u_input.g_slot[s].u_payload_gate`` are enabled by ``grp_take[s]`` and clock
+the payload of slot ``s`` (section 7.1). A gate's clock pin lies ahead of its
+registers in the tree, so its enable must settle earlier than a register's
+data would. The group gate hangs on the root net, about 130 ps ahead of the
+registers that it gates at SS in release 2.0 (run 12, section 6). The late
+budgets of ``grp_valid`` and ``grp_take`` lie below the 800 ps of the other
+inputs, and the time between goes to these enables (section 16.4).
 
 The clock targets below follow from the port budgets of section 16, which
 count from the mean clock arrival at a level's registers. Arrivals are taken
@@ -776,6 +815,36 @@ check at each level, on the legalized placement, and the final stage fails
 where the routed level breaks the rule: 17.8 um in the partition and 27.4
 um at the top (run 11).
 
+14.2 Timing repair
+------------------
+
+The flow repairs setup and hold at placement, behind the clock tree and on
+global routes. Release 3.0 changes the repair in three ways, each aimed at
+area that release 2.0's repair added where no path needed it (run 12,
+section 7).
+
+Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, of the regular
+threshold. The flow keeps the kit's smallest sizes out everywhere else,
+because they crowd the pins, and hold repair is the one exception. An
+HB4xp67 gives about 34 ps at FF in the area of a BUFx4, where a BUFx2 gives
+13 ps, so one delay cell can take the place of two or three buffers. A delay
+cell drives little, so one whose output slew comes out over 288 ps, 90% of
+the kit's 320 ps limit, becomes a BUFx2, and hold repair then pads the ends
+that miss. In release 3.0's first release build a delay cell before a
+payload SRAM's data pin read 320.9 ps at sign-off, which led to this rule.
+
+Setup repair on global routes changes only the cells of failing paths. In
+release 2.0 it grew 1,734 cells at the top on paths that met.
+
+Every switching port of a partition meets a buffer of its own, so that the
+top sees the same driver and load at every pin. An input whose first cell is
+a delay cell of hold repair takes no separate port buffer, since the delay
+cell serves as one. An input's port buffer drives a few pins close by and is
+a BUFx2. Output port buffers stay BUFx4.
+
+At the top, hold repair also pads the group-bus branches that reach a
+partition early, to the minimum delays of section 16.4.
+
 15 Sizes
 ========
 
@@ -830,8 +899,10 @@ hold in the worst of the four placements. That is the ring's wrap-around link
 from ``ring_out_*`` of ``u_cluster3`` to ``ring_in_*`` of ``u_cluster0``, about
 510 um of repeated top wire through the corridor in the first floorplan, which
 takes about 370 ps at SS (230 to 290 ps for 400 um, scaled). The group bus to ``u_cluster3`` and the relayed tags to the far end of the
-row are no longer, and every link between the levels takes the same budgets,
-so that one set of views serves every copy.
+row are no longer. Every link between the levels but the group bus takes the
+same budgets, and the group bus has budgets of its own from release 3.0 on
+(section 16.4). Each budget holds for every copy, so that one set of views
+serves all four.
 
 Every partition input is registered at the edge. ``ring_out_*`` and ``tag_*``
 are driven from the grant register through the tag mux, and every other output
@@ -877,14 +948,21 @@ which gives 520 ps and leaves the issue register 558 ps.
 16.2 Budgets
 ------------
 
-The budgets of every partition port are listed below. They hold in every mode,
-and the shift mode applies them at its 10 ns period.
+The budgets of every partition port in release 3.0 are listed below. They
+hold in every mode, and the shift mode applies them at its 10 ns period. Up
+to release 2.0 the four group-bus ports took 800 ps and 0 ps like the other
+inputs.
 
 ====================================  =====  ==========================  =======  =======
 Ports                                 Dir    Inside the partition        Max      Min
 ====================================  =====  ==========================  =======  =======
 ``rst_n``, ``flush``, ``bist_start``  in     edge register               800 ps   0 ps
-``grp_*``                             in     input register (P0)         800 ps   0 ps
+``grp_valid``                         in     group gate's enable,        690 ps   30 ps
+                                             input register (P0)
+``grp_slot_valid``                    in     input register (P0)         710 ps   30 ps
+``grp_take``                          in     payload gates' enables,     530 ps   30 ps
+                                             input register (P0)
+``grp_uop``                           in     input register (P0)         800 ps   30 ps
 ``ring_in_*``                         in     edge register               800 ps   0 ps
 ``far_*``                             in     edge register               800 ps   0 ps
 ``scan_in``                           in     first flop of a segment     800 ps   0 ps
@@ -897,8 +975,9 @@ Ports                                 Dir    Inside the partition        Max    
 The minimum budgets are zero at both ends, because the ring link between
 neighbors crosses a 12 um channel with almost no wire delay. Each partition
 must therefore hold its own edge registers and outputs with no help from the
-outside. The top's timing through the partition's views checks the real clock
-arrivals of every copy.
+outside. The group bus is the exception, since the top pads its early
+branches (section 16.4). The top's timing through the partition's views
+checks the real clock arrivals of every copy.
 
 16.3 Drivers and loads
 ----------------------
@@ -907,3 +986,144 @@ Every input of either level, the clocks included, is driven by a BUFx2 cell,
 the size of a repeater at the end of a neighbor's wire. Every output is loaded
 with 4 fF, one repeater input and about 20 um of wire at 0.17 fF/um, because
 the receiving block's first repeater or register is placed at its edge.
+
+16.4 Group-bus budgets
+----------------------
+
+Up to release 2.0 the group bus took the budgets of every other input, 800 ps
+late and 0 ps early. The partition met the early budget of 0 ps with 2,036
+hold buffers on the group bus (run 12, section 4). Flat timing read the bus
+only into ``u_cluster3``, the copy farthest from steering, while the top
+places Q3 registers of the group bus in the channels between the partitions,
+so a nearer copy sees little more than a register's clock to output (design
+review, finding P6). Release 3.0 sets the budgets of the four group-bus ports
+from flat timing of all four copies, in the order below.
+
+1. Both levels are built with the other changes of release 3.0 (section
+   14.2), the group bus still at 800 ps late and 0 ps early.
+2. Flat timing reads the group bus into all four copies (``u_cluster*/grp_*``)
+   at SS for the latest arrival and at FF for the earliest.
+3. The budgets are set once from these arrivals, with at least 40 ps of
+   margin.
+4. The partition is rebuilt to the budgets, with the payload gates of section
+   7.1 only where its sign-off reads at least 5 ps on the group clock gates'
+   enable paths.
+5. The top is rebuilt with the partition's new views. Its flow pads the early
+   branches and checks every group-bus pin against the budgets.
+
+From then on the budgets stay fixed, and a miss is repaired at the top.
+
+The arrivals of the first build of release 3.0 are listed below, in ps from
+each copy's own mean register clock arrival in the corner, as the earliest
+at FF and the latest at SS. They are the same in all four modes.
+
+==============  ===============  ==================  ===============  ===============
+Copy            ``grp_valid``    ``grp_slot_valid``  ``grp_take``     ``grp_uop``
+==============  ===============  ==================  ===============  ===============
+``u_cluster0``  +97.4 / +337.2   +84.3 / +320.5      +72.1 / +279.4   +56.8 / +757.5
+``u_cluster1``  +98.7 / +339.9   +80.5 / +306.7      +66.5 / +271.7   +38.4 / +561.0
+``u_cluster2``  +191.1 / +547.0  +166.2 / +529.8     +119.0 / +394.2  +31.6 / +625.8
+``u_cluster3``  +235.9 / +643.7  +214.5 / +668.5     +168.3 / +484.8  +69.6 / +753.5
+==============  ===============  ==================  ===============  ===============
+
+The numbers of ``grp_uop`` bits, of 552, that reach ``u_cluster2`` and
+``u_cluster3`` at FF before 60, 80 and 100 ps are listed below. The
+flat-timing check writes the same counts for every copy.
+
+==============  ======  ======  =======
+Copy            60 ps   80 ps   100 ps
+==============  ======  ======  =======
+``u_cluster2``  21      149     217
+``u_cluster3``  0       1       28
+==============  ======  ======  =======
+
+The late budget of each port lies above its latest arrival at SS, over all
+four copies, by at least 40 ps, as listed below.
+
+==================  ==============  ==============  ===========  =======
+Port                Latest at SS    Copy            Late budget  Margin
+==================  ==============  ==============  ===========  =======
+``grp_valid``       643.7 ps        ``u_cluster3``  690 ps       46.3 ps
+``grp_take``        484.8 ps        ``u_cluster3``  530 ps       45.2 ps
+``grp_slot_valid``  668.5 ps        ``u_cluster3``  710 ps       41.5 ps
+``grp_uop``         757.5 ps        ``u_cluster0``  800 ps       42.5 ps
+==================  ==============  ==============  ===========  =======
+
+``grp_uop`` keeps the 800 ps of release 2.0. The budgets of ``grp_valid`` and
+``grp_take`` leave 110 and 270 ps more inside the partition to the enables of
+the group gate and the payload gates (section 14).
+
+The early budget is 30 ps at every group-bus port. It is chosen for the
+partition and not taken from the earliest arrival. The group input registers
+take their clock through the group gate or a payload gate, and their hold
+check keeps the partition's hold repair margin of 10 ps and the hold
+uncertainty of 8 ps. An early budget of 30 ps is what lets them drop most of
+their hold buffers.
+
+The early budget keeps a margin of 40 ps, which is the partition clock
+mismatch ``K`` of 30 ps (section 16.1) plus the 10 ps by which the flow reads
+the top's hold better than sign-off. A branch must therefore reach its copy at
+least 70 ps after the copy's mean at FF. Every ``grp_valid`` and
+``grp_slot_valid`` branch does, and every ``grp_take`` branch but some into
+``u_cluster1`` (66.5 ps). The earliest ``grp_uop`` bits of every copy do not.
+One bit at ``u_cluster3`` and between 21 and 149 at ``u_cluster2`` arrive
+before 70 ps.
+
+The top pads every group-bus branch that reaches a copy earlier than 70 ps at
+FF up to 70 ps. It sets a minimum delay on that pin, from the pin's arrival
+and hold slack, which the top's hold repair then meets, at global route and
+again in the ECO round on the extracted routes, because global routing reads
+these paths slower than the routed wires are. The padding is the top's cost
+of the early budget and counts in the top's goals.
+
+The partition's view asks less than the late budgets, because the partition
+is built to them and its paths behind these pins are short. The top
+therefore also sets a maximum delay on every group-bus pin, from its arrival
+and setup slack, so that setup repair behind the clock tree and on global
+routes brings each branch within the late budget of its port.
+
+The top of release 3.0 that was built with the partition's new views reached
+its copies as listed below, in ps from each copy's mean, the earliest at FF
+and the latest at SS (run 13, flat timing of the final netlists).
+
+==============  ===============  ==================  ===============  ===============
+Copy            ``grp_valid``    ``grp_slot_valid``  ``grp_take``     ``grp_uop``
+==============  ===============  ==================  ===============  ===============
+``u_cluster0``  +88.7 / +293.0   +85.5 / +369.3      +77.4 / +311.8   +73.6 / +761.3
+``u_cluster1``  +87.8 / +288.5   +83.6 / +375.3      +76.5 / +325.4   +72.3 / +576.4
+``u_cluster2``  +194.6 / +508.0  +153.0 / +566.6     +130.7 / +433.9  +73.7 / +681.8
+``u_cluster3``  +253.6 / +612.3  +213.5 / +685.4     +149.2 / +465.7  +76.1 / +797.8
+==============  ===============  ==================  ===============  ===============
+
+Every early arrival keeps the 40 ps margin. The latest ``grp_uop`` bit into
+``u_cluster3`` comes within 2.2 ps of its late budget in flat timing and
+10.9 ps in the top's own check, which the budget still meets. At the top
+the group bus carries 595 hold cells (41.0 um2) on its early branches and
+612 more repair buffers (39.3 um2) than the top of release 2.0's flow, whose
+group bus met no budget but the view's.
+
+The top's flow checks every ``u_cluster*/grp_*`` pin against the budgets at
+global route and again after extraction. The latest arrival at SS must be at
+most the late budget and the earliest at FF at least the early budget, each
+counted from the copy's own mean register clock arrival in that corner, and
+a miss fails the stage. A copy's mean is the trunk's arrival at its clock pin
+plus the partition's mean insertion at that pin's slew. ``make
+group-budget`` runs the same check on the routed top, and ``make
+group-budget-cases`` runs it on a bad input, one copy's clock leaf slowed by
+150 ps at FF, which must fail.
+
+The budgets are written once in the partition's constraints, the list
+``group_budgets`` of ``constraints/wiq_cluster/common.sdc``, which the top's
+check reads. The ``[[timing.port]]`` entries of ``signoff/wiq_cluster.toml``
+give the same figures, against which sign-off judges the partition's
+constraints.
+
+The partition's views give its mean register clock insertion against the
+slew at its clock pin at every corner, beside the Liberty view of the corner:
+``wiq_cluster_clock.txt`` at SS, which the top's clock stage balances to,
+and ``wiq_cluster_clock_typical.txt`` and ``wiq_cluster_clock_fast.txt``.
+Release 2.0 wrote the SS table only. The FF table is new, because the top's
+early check counts from the copy's mean at FF.
+
+Every other partition port keeps the budgets of release 2.0, 800 ps and 0 ps
+at the inputs and 700 or 520 ps and 0 ps at the outputs (section 16.2).

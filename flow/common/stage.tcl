@@ -194,7 +194,7 @@ proc report_stage {} {
 # 34 ps at the fast corner in the area of a BUFx4, where a BUFx2 gives 13 ps.
 set plan(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-proc repair_hold {args} {
+proc repair_hold_once {args} {
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
@@ -209,7 +209,34 @@ proc repair_hold {args} {
       incr added
     }
   }
-  puts "hold repair: $added cells added"
+  return $added
+}
+
+# A delay cell drives little. One that hold repair put before a large load,
+# such as an SRAM's data pin, can come out over the slew limit, which no later
+# stage repairs, so it becomes a buffer and hold repair runs once more, on
+# the ends that then miss alone; the new cell drives the buffer's input.
+set plan(hold_cell_slew)  288
+set plan(hold_cell_swap)  BUFx2_ASAP7_75t_R
+
+proc repair_hold {args} {
+  set added [repair_hold_once {*}$args]
+  set weak {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst hold_buffer] eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slew_max] > $::plan(hold_cell_slew)} {
+      lappend weak [$inst getName]
+    }
+  }
+  foreach name $weak {
+    replace_cell $name $::plan(hold_cell_swap)
+  }
+  if {[llength $weak] > 0} {
+    incr added [repair_hold_once {*}$args {*}[eco_hold_options]]
+  }
+  puts "hold repair: $added cells added, [llength $weak] delay cells made buffers for their slew"
 }
 
 # Each switching port meets a buffer or inverter of its own, so that the top
