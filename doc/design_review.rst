@@ -208,6 +208,53 @@ P5     A pending goal cannot pass ``--release``. A level    medium    Release 3.
                                                                       as the signed-off release
 =====  ===================================================  ========  ======================================  ==================================
 
+After run 12 the plan of release 3.0 gained the measured breakdown, new
+budgets for the group bus, a possible split of the group clock gate, and
+goals set from the breakdown (25.0 mW for the top's own standard cells and
+150.5 mW for the top's power). The amendment was reviewed against the block
+implementation specification, the whole plan, run 12 and the partition port
+budgets of the block specification. The goals' arithmetic, the late budget's
+effect on the group gate, the split of the gate, shift and capture at FF,
+flush, reset and BIST were worked through and hold. Three faults were shown,
+and each changed the plan.
+
+=====  ===================================================  ========  ======================================  ==================================
+ID     Failing case                                         Severity  Fix                                     Covered by
+=====  ===================================================  ========  ======================================  ==================================
+P6     The early budget was judged from the farthest copy.  high      Flat timing reads the group bus into    flat timing of the group bus at
+       Flat timing's +107.6 ps of hold at FF on the group             all four copies at SS and FF. The       all four copies and the
+       bus is read only into ``u_cluster3``, while the top            early budget is a fixed 30 ps, and the  group-budget check (``make
+       places Q3 registers of the bus in the channels                 top pads the branches that arrive       group-budget``), run 13
+       between the partitions. At the nearest copy a bit              early and repairs their hold (block
+       arrives about 12 to 45 ps after the copy's mean at             specification, section 16.4)
+       FF, so an early budget from the earliest of the
+       2,260 pin arrivals, less a margin, is about 0 to 20
+       ps and removes only about 40% of the 2,036 hold
+       buffers.
+P7     The budget derivation was circular and its margin    medium    A stated order (block specification,    the group-budget check and its bad
+       too small. Arrivals measured on a top built against            section 16.4) with 40 ps of margin.     input, flat timing and sign-off of
+       release 2.0's partition views do not belong to the             The top's flow checks the group-bus     both levels, run 13
+       top that is signed off, which is placed and                    pins against the budgets, a check seen
+       repaired again once the views change. The partition            to fail once on a bad input (``make
+       balance moved about 18 ps between runs 08 and 11               group-budget-cases``), and the budgets
+       with no budget change, and the flow reads the top's            are fixed after
+       hold up to 10 ps better than sign-off, against a 25
+       ps margin. Nothing held the top to the budgets, and
+       the partition's views gave its clock table at SS
+       only.
+P8     The top's goals needed the excluded skid enable. Of  medium    The top's goals come from the capped    the power by level and group
+       the group bus's 5.46 mW, 4.47 mW is wire switching             sum: own standard cells at most 25.6    before and after in the run
+       that repeater planning keeps, so removing 40 to 53%            mW and ``power_mw`` at most 151.1 mW.   record, and the top's goals at
+       of the repeaters saves 0.40 to 0.55 mW, not 0.6 to             The skid enable stays out of release    sign-off, run 13
+       1.0. The levers then give -1.40 to -1.95 mW, the               3.0, because it lies on loop 1
+       top's own cells 25.08 to 25.63 mW against the
+       amended goal of 25.0 mW, and the total 150.5 to
+       151.1 mW against 150.5 mW, so both top goals miss.
+=====  ===================================================  ========  ======================================  ==================================
+
+Finding P8 replaces the goal of 23.4 mW that P4 set for the top's own
+standard cells.
+
 6 Results
 =========
 
@@ -217,8 +264,10 @@ of E1 and E2 come from the patched RTL, the ECO's final netlist and its
 sign-off run at commit ``4d384c1`` (Run 10: release 1.1 ECO). Those of S1 to
 S5 come from the release run of release 2.0 (run 11), in which the TAP of E1
 is part of the RTL. Those of P1 to P5 come from the testbench at commit
-``fc301e5`` and from run 12, which measures release 2.0; release 3.0's own
-runs are still to come.
+``fc301e5`` and from run 12, which measures release 2.0. The adoption of the
+payload gates (P1) and the flow's new timing of release 2.0's partition (P2)
+were measured after run 12. Release 3.0's own runs, which also cover P6 to
+P8, are still to come.
 
 =====  =========================================================================
 ID     Result
@@ -292,14 +341,20 @@ P1     The last phase of ``test=wakeup`` passes on the RTL at commit
        that clears only the taken slots' tags and one that clears only when
        the group has a slot for it (2 of 2). In release 2.0 the group gate's
        enable path reads +2.1 ps at sign-off and +7.7 ps in the flow (run 12,
-       section 6), so no payload enable is adopted yet. The enable paths of
-       release 3.0 come from the recovery's runs, not yet made.
+       section 6), too little for a payload enable. With the late budgets of
+       release 3.0 the partition's sign-off read at least 5 ps on the group
+       clock gates' enable paths, and the payload gates were adopted (block
+       specification, section 7.1).
 P2     Run 12, section 5, lists the flow's worst setup and hold per mode and
        corner beside sign-off's at both levels and how the two extractions
        differ: the same rules and via resistances, one extraction for every
        corner in both, and about 9% more capacitance from the flow's
-       extractor. The change of the flow's extraction and its comparison
-       after are the recovery's runs, not yet made.
+       extractor. With each mode and corner timed in a session of its own and
+       the SPEF read before the constraints, the flow reads release 2.0's
+       partition 1.4 ps pessimistic against sign-off on setup at SS (5.6 ps
+       optimistic before) and 0.8 ps pessimistic at FF (4.8 ps optimistic
+       before), with hold unchanged (verification, section 2.2). ``make
+       extraction-compare`` tables both levels by mode and corner.
 P3     The whole testbench on the RTL at commit ``fc301e5`` expects IDCODE
        ``0x45751001`` and passes (12 of 12 runs at the top, 10 of 10 in the
        partition); ``make tap-mutants`` catches 24 of 24, among them the TAPs

@@ -225,10 +225,28 @@ must take its procedure from the IDCODE version (test datasheet, section
 release 2.0.
 
 Release 3.0 will keep the function, ports, pins, outlines, floorplan and
-clock structure of release 2.0 and recover power and area in the standard
-cells, with IDCODE version 4. Both levels will be placed again, so its views
-and chain order will replace those of release 2.0, and its test program must
-accept version 4 and load the scan patterns of release 3.0.
+clock trees of release 2.0 and recover power and area in the standard cells,
+with IDCODE version 4. Both levels will be placed again, so its views and
+chain order will replace those of release 2.0, and its test program must
+accept version 4 and load the scan patterns of release 3.0. Each partition
+gains six clock gates for the payloads of its input register, whose test
+enable is that of every other gate (test datasheet, section 4).
+
+Inside the macro, release 3.0 changes how the top and the partitions meet
+on the group bus. The partition budgets ``grp_valid``, ``grp_slot_valid``,
+``grp_take`` and ``grp_uop`` at 690, 710, 530 and 800 ps late and 30 ps
+early, set once from flat timing of all four copies (block specification,
+section 16.4). Every other partition port keeps its budget of release 2.0.
+The top pads every group-bus branch that reaches a copy earlier than
+70 ps at FF up to 70 ps with its hold repair. Its flow checks every
+``u_cluster*/grp_*`` pin against the budgets at global route and after
+extraction, counted from each copy's own mean register clock arrival, and a
+miss fails the stage. A partition rebuilt within its budgets therefore still
+fits the top, and a miss is repaired at the top. The partition's views give
+its mean clock insertion against the slew at its clock pin at every corner,
+beside the Liberty view of that corner. The FF table is new, because the
+top's early check counts from the mean at FF, and a top built from a
+partition's views needs it.
 
 6.2 Hand-off views of each release
 ----------------------------------

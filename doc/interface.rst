@@ -83,6 +83,27 @@ Port                 Dir    Width   Edge              Function
 ``bist_fail``        out    4       north             failing payload SRAMs, column order
 ===================  =====  ======  ================  ====================================================
 
+2.1 Group bus
+-------------
+
+The top drives the group bus of every partition from its Q3 register. That
+register loads ``grp_valid`` with the commit of Q2, and ``grp_take`` with the
+commit, the slot valid bits and the assignment, at the same edge. A partition's
+``grp_take[s]`` is therefore high only in a cycle in which ``grp_valid`` is
+high, that is only for a committed group, and only for a slot whose
+``grp_slot_valid`` bit is high. From release 3.0 on the partition relies on
+this rule.
+
+In a cycle in which ``grp_valid`` is high the partition loads the header of
+all six slots, bits ``92*s+27`` to ``92*s``, because its scoreboard clear and
+the in-group ready rule read the headers of slots that other partitions take.
+It loads the payload of slot ``s``, bits ``92*s+91`` to ``92*s+28``, only in a
+cycle in which ``grp_take[s]`` is high, through a clock gate whose enable is
+that bit with no logic between. A payload register of a slot that the
+partition does not take keeps its old value, which nothing reads. Up to
+release 2.0 every bit loaded with ``grp_valid``. The budgets of the four
+ports are given in the block specification, section 16.4.
+
 3 Registers and TAP
 ===================
 

@@ -40,42 +40,92 @@ datasheet, section 7.4.
 =============
 
 Release 3.0 keeps the function, cycle timing, ports, floorplan, outlines,
-SRAMs, clock structure, chain count and split, spare-cell rules and limits of
+SRAMs, clock trees, chain count and split, spare-cell rules and limits of
 release 2.0, and recovers power and area in the standard cells. It is in
-preparation and has not been built or signed off.
+preparation and is not signed off. Run 12 measures the power and area of
+release 2.0 by group, unit and flow stage, from which the recovery starts,
+and estimates each change (run 12, sections 7 and 8).
 
-Its first step has landed on the main line:
-
-* ``rtl/wiq_tap.sv`` reads IDCODE ``0x45751001``, version field 4, because
-  release 3.0 places both levels again and its scan patterns are new (block
-  specification, section 12.7). No other RTL changes.
-* The testbench expects version 4. It gives version 1 the procedure of
-  release 1.0 and versions 2 to 4 that of release 1.1, and refuses every
-  other version. Finding P1's case, a
-  partition that takes no slot of a group whose destinations its later
-  micro-ops read, is part of the bench (design review, section 5).
-* Run 12 measures the power and area of release 2.0 by group, unit and flow
-  stage, which the recovery starts from, and estimates each lever against
-  the goals below (run 12, sections 7 and 8).
+2.1 Goals
+---------
 
 The goals of release 3.0 are listed below, beside the locked limits, which
 are unchanged. The top counts each partition copy at the partition's own
-power.
+power, so each level's own standard cells carry a goal of their own. The
+SRAMs' power stays as it is, so the partition's own cells must reach
+16.5 - 8.11 = 8.39 mW. The top's goals are the sum of the changes without
+the enable of the skid register, which lies on loop 1 and is not part of
+release 3.0 (design review, finding P8).
 
 ========================================  ===================  ====================
 Figure                                    Partition            Top
 ========================================  ===================  ====================
-Power at the sustained workload           16.5 mW or less      149.0 mW or less
-Power of the level's own standard cells   8.7 mW or less       23.4 mW or less
+Power at the sustained workload           16.5 mW or less      151.1 mW or less
+Power of the level's own standard cells   8.4 mW or less       25.6 mW or less
 Standard-cell area                        3,950 um2 or less    5,800 um2 or less
 Setup slack, every mode                   +5 ps or more        +5 ps or more
 Hold slack, every mode                    +5 ps or more        +5 ps or more
 ========================================  ===================  ====================
 
+Flat timing across both levels must also keep at least +5 ps of setup and
+hold in every mode. Sign-off holds the power, area and slack of each level as
+goals of its configuration. The own standard cells are judged by the
+project's power breakdown (``make power-own-cells``), because sign-off's
+power holds the SRAMs and, at the top, the partition copies as well. Run 12,
+section 8, judged the reach of earlier goals (149.0 mW for the top's power,
+8.7 and 23.4 mW for the own standard cells), which the goals above replace.
+
 Release 3.0 counts as signed off only with SIGNOFF PASS, also with
 ``--release``, at both levels. A goal missed after three well-founded
 attempts is listed as pending with its best value, which leaves its level
 SIGNOFF OPEN and release 2.0 the signed-off release.
+
+2.2 Changes
+-----------
+
+Release 3.0 differs from release 2.0 as follows.
+
+* ``rtl/wiq_tap.sv`` reads IDCODE ``0x45751001``, version field 4, because
+  release 3.0 places both levels again and its scan patterns are new (block
+  specification, section 12.7). The testbench expects version 4. It gives
+  version 1 the procedure of release 1.0 and versions 2 to 4 that of release
+  1.1, and refuses every other version. This change came first, before the
+  testbench and model were locked (design review, finding P3).
+* Each partition loads every slot's header on the group clock gate and each
+  slot's payload on a clock gate of its own, whose enable is the slot's
+  ``grp_take`` bit with no logic between. The top asserts ``grp_take`` only
+  with ``grp_valid``, for a committed group. The payload gates were adopted
+  after the partition's sign-off read at least 5 ps on the group clock
+  gates' enable paths (block specification, section 7.1, and design review,
+  finding P1). Finding P1's case, a partition that takes no slot of a group
+  whose destinations its later micro-ops read, is part of the bench.
+* The four group-bus ports have budgets of their own, set once from flat
+  timing of all four copies. The late budgets are 690 ps for ``grp_valid``,
+  710 ps for ``grp_slot_valid``, 530 ps for ``grp_take`` and 800 ps for
+  ``grp_uop``, and the early budget is 30 ps for all four. The top holds every
+  group-bus pin to its late budget behind the clock tree and on global
+  routes, pads every branch that reaches a copy earlier than 70 ps at FF at
+  global route and again in the ECO round, and its flow checks every
+  group-bus pin against the budgets at global route and after extraction. The partition's views give its mean clock insertion at every
+  corner, the FF table being new (block specification, section 16.4, and
+  design review, findings P6 and P7).
+* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and one whose
+  output slew exceeds 288 ps becomes a BUFx2. Setup repair on global routes
+  changes only the cells of failing paths. The top's scan chains keep each
+  clock-gate domain together, which cut their hold cells from 165 to 14 um2;
+  the partition's chains are stitched by placement alone as before. A partition input
+  takes a BUFx2 as its port buffer, or none where hold repair put a delay
+  cell first, and outputs keep BUFx4 (block specification, section 14.2).
+* The flow times each mode and corner of a routed level in a session of its
+  own and reads the SPEF before the constraints, as sign-off does, and ``make
+  extraction-compare`` sets its worst paths beside sign-off's (verification,
+  section 2.2, and design review, finding P2).
+* Both levels are placed again, so the chain order is new and is handed off
+  with release 3.0, which needs its own scan pattern set (test datasheet,
+  section 7.4). The chains keep their count, split, lengths, inversions and
+  lockup latches.
+* The spare cells are placed again at both levels, by the rules and grid of
+  release 2.0 (block specification, section 14.1).
 
 3 Release 2.0
 =============

@@ -1084,23 +1084,22 @@ routes brings each branch within the late budget of its port.
 
 The top of release 3.0 that was built with the partition's new views reached
 its copies as listed below, in ps from each copy's mean, the earliest at FF
-and the latest at SS (run 13, flat timing of the final netlists).
+and the latest at SS (run 13, flat timing of the final netlists of commit
+``8608382``).
 
 ==============  ===============  ==================  ===============  ===============
 Copy            ``grp_valid``    ``grp_slot_valid``  ``grp_take``     ``grp_uop``
 ==============  ===============  ==================  ===============  ===============
-``u_cluster0``  +88.7 / +293.0   +85.5 / +369.3      +77.4 / +311.8   +73.6 / +761.3
-``u_cluster1``  +87.8 / +288.5   +83.6 / +375.3      +76.5 / +325.4   +72.3 / +576.4
-``u_cluster2``  +194.6 / +508.0  +153.0 / +566.6     +130.7 / +433.9  +73.7 / +681.8
-``u_cluster3``  +253.6 / +612.3  +213.5 / +685.4     +149.2 / +465.7  +76.1 / +797.8
+``u_cluster0``  +98.7 / +324.3   +140.5 / +447.9     +99.0 / +341.2   +75.6 / +727.6
+``u_cluster1``  +97.1 / +301.3   +75.9 / +329.1      +76.3 / +359.9   +71.2 / +560.4
+``u_cluster2``  +181.5 / +448.0  +99.7 / +440.6      +77.6 / +301.3   +73.4 / +602.9
+``u_cluster3``  +257.4 / +583.0  +180.4 / +552.5     +113.6 / +394.3  +79.7 / +743.6
 ==============  ===============  ==================  ===============  ===============
 
-Every early arrival keeps the 40 ps margin. The latest ``grp_uop`` bit into
-``u_cluster3`` comes within 2.2 ps of its late budget in flat timing and
-10.9 ps in the top's own check, which the budget still meets. At the top
-the group bus carries 595 hold cells (41.0 um2) on its early branches and
-612 more repair buffers (39.3 um2) than the top of release 2.0's flow, whose
-group bus met no budget but the view's.
+Every arrival keeps at least 40 ps to its budgets: 41.2 ps to the early
+budget at ``u_cluster1/grp_uop`` and 56.4 ps to the late one at
+``u_cluster3/grp_uop``. The padding of the early branches is the top's cost
+of the early budget (run 13, section 3).
 
 The top's flow checks every ``u_cluster*/grp_*`` pin against the budgets at
 global route and again after extraction. The latest arrival at SS must be at

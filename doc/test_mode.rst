@@ -26,6 +26,14 @@ lengths, inversions and lockup latches of release 1.0, and their order is
 new (section 3.3). Both levels also carry spare cells, whose flops are on no
 chain (section 5). The clock gates and the SRAMs are those of release 1.0.
 
+Release 3.0 changes three things for test. IDCODE reads version 4 (section
+7.4). Both levels are placed again, so the chain order is new again and
+release 3.0 needs a scan pattern set of its own, generated from its own
+chain order file, while the chains keep their count, split, lengths,
+inversions and lockup latches (section 3.3). Each partition gains six clock
+gates, one for each slot's payload in its input register, whose test enable
+is driven like that of every other gate (section 4).
+
 Figures marked run 08 are those of the signed-off databases as recorded in
 the run records. Figures marked run 09 were measured on the final databases
 and netlists of both levels of release 1.0, and hold for release 2.0 where
@@ -147,6 +155,8 @@ again at both levels, so its order is new and is handed off with it
 (integration notes, section 6). A scan pattern set therefore belongs to one
 release and is chosen by the IDCODE version (section 7.4). Patterns of
 release 1.0 or 1.1 would miscompare on every chain of a part of release 2.0.
+Release 3.0 is placed again at both levels, so its order is new as well and
+is handed off with it.
 
 Each chain starts with a header line and ends with ``end``. The lines between
 list every flop and lockup latch in shift order from the scan input, as
@@ -189,6 +199,16 @@ shift and capture, and follows its enable in func and mbist. The top holds
 93 clock gates and each partition 47 (run 09). Of the top's, 24 are the
 ICGx4 cells that clock the read and write ports of the 12 queue SRAMs. Each
 partition gates the ports of its four payload SRAMs in the same way.
+
+In release 2.0 the group gate ``u_input.u_group_gate`` of a partition's
+input register, enabled by ``grp_valid``, clocks all 552 bits of the group.
+From release 3.0 it clocks every slot's header only, and six payload gates
+``u_input.g_slot[s].u_payload_gate``, enabled by ``grp_take[s]``, each clock
+the 64-bit payload of one slot (block specification, section 7.1). The
+payload gates take the same test enable as the group gate and every other
+gate, so they are open in shift and capture, and the payload registers shift
+and capture like the rest of the chain. Release 3.0 adds six gates to each
+partition and no flop.
 
 The SRAMs are not on the chains. Their port clocks run in shift and capture,
 with the read and write enables that the logic gives, so their contents are

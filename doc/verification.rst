@@ -277,12 +277,24 @@ holds only if ``scan_en`` changes in no ``clk`` cycle shorter than nine
 functional periods, which both testbenches assert (test datasheet, section
 6). ``make scan-en-cases`` runs ``tap_legacy``, which loads the chains, on
 the RTL and requires it to pass with changes of ``scan_en`` checked, and
-then each bad input, which must fail on the assertion. The flow also times
-each routed level once a mode with that mode's constraints, as sign-off
-does (``make modes``). In run 11 it found sign-off's worst path of every
-mode at the partition and of mode shift at the top; elsewhere at the top
-the two differ by their parasitics, up to 12 ps on setup and 10 ps on hold
-(run 11, section 3).
+then each bad input, which must fail on the assertion.
+
+The flow also reports the worst paths of each routed level by mode (``make
+modes``). In release 2.0 it timed each level once a mode, with both corners
+in one session and the constraints read before the parasitics. In run 11 it
+found sign-off's worst path of every mode at the partition and of mode shift
+at the top, and elsewhere at the top the two differed by their parasitics,
+up to 12 ps on setup and 10 ps on hold (run 11, section 3). From release 3.0
+on it times each mode and corner in a session of its own and reads the SPEF
+before the mode's constraints, as sign-off does. The order matters because
+the port budgets count from the register nearest the mean clock arrival,
+which is chosen while the constraints are read. On release 2.0's partition
+the change moved the flow from 5.6 ps optimistic to 1.4 ps pessimistic
+against sign-off on setup at SS, and from 4.8 ps optimistic to 0.8 ps
+pessimistic on setup at FF. Hold did not move, as the flow and sign-off time
+the same placement. ``make extraction-compare`` tables the flow's worst setup
+and hold beside sign-off's for each mode and corner at both levels, from the
+mode reports and a sign-off run's report.
 
 3 MBIST fail bits
 =================
