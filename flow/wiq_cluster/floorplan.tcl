@@ -13,13 +13,10 @@ read_sdc $::env(SDC_FILE)
 # ---------------------------------------------------------------- outline
 
 # The core holds the synthesized cells and SRAMs at the planned utilization,
-# in rows of whole sites and an even number of rows.
+# in rows of whole sites and an even number of rows, at the size fixed at
+# RTL freeze.
 lassign [cell_areas] cell_area memory_area
-set core_area   [expr {($cell_area + $memory_area) / $plan(utilization)}]
-set core_width  [expr {sqrt($core_area / $plan(aspect))}]
-set core_height [expr {$core_area / $core_width}]
-set core_width  [expr {round($core_width / $plan(site_width)) * $plan(site_width)}]
-set core_height [expr {2 * round($core_height / (2 * $plan(row_height))) * $plan(row_height)}]
+lassign $plan(core_size) core_width core_height
 
 set margin     $plan(die_margin)
 set die_width  [expr {$core_width + 2 * $margin}]

@@ -11,6 +11,12 @@ source $::env(FLOW_DIR)/common/pins.tcl
 # flat (about 100 x 71 um) so that the group bus lands on its north edge.
 set plan(utilization)  0.54
 set plan(aspect)       0.71
+
+# The core was fixed at RTL freeze from the synthesized cells and SRAMs at
+# that utilization, and the top's L is built from it. Later RTL changes leave
+# it as it is: release 3.0's payload gates add 5.8 um2 of synthesized cells,
+# which would widen the core by one site and move every bump of the top.
+set plan(core_size)    {106.002 75.060}
 set plan(die_margin)   1.08
 set plan(site)         asap7sc7p5t
 set plan(site_width)   0.054
