@@ -1085,21 +1085,24 @@ routes brings each branch within the late budget of its port.
 The top of release 3.0 that was built with the partition's new views reached
 its copies as listed below, in ps from each copy's mean, the earliest at FF
 and the latest at SS (run 13, flat timing of the final netlists of commit
-``8608382``).
+``d7480b8``).
 
 ==============  ===============  ==================  ===============  ===============
 Copy            ``grp_valid``    ``grp_slot_valid``  ``grp_take``     ``grp_uop``
 ==============  ===============  ==================  ===============  ===============
-``u_cluster0``  +98.7 / +324.3   +140.5 / +447.9     +99.0 / +341.2   +75.6 / +727.6
-``u_cluster1``  +97.1 / +301.3   +75.9 / +329.1      +76.3 / +359.9   +71.2 / +560.4
-``u_cluster2``  +181.5 / +448.0  +99.7 / +440.6      +77.6 / +301.3   +73.4 / +602.9
-``u_cluster3``  +257.4 / +583.0  +180.4 / +552.5     +113.6 / +394.3  +79.7 / +743.6
+``u_cluster0``  +95.4 / +319.6   +84.2 / +344.3      +74.6 / +327.5   +79.6 / +751.7
+``u_cluster1``  +105.1 / +335.8  +79.8 / +332.6      +80.6 / +379.3   +71.4 / +604.6
+``u_cluster2``  +193.0 / +480.8  +155.6 / +481.4     +117.2 / +425.8  +71.0 / +580.3
+``u_cluster3``  +247.6 / +566.3  +212.9 / +647.1     +136.2 / +508.8  +89.9 / +744.0
 ==============  ===============  ==================  ===============  ===============
 
-Every arrival keeps at least 40 ps to its budgets: 41.2 ps to the early
-budget at ``u_cluster1/grp_uop`` and 56.4 ps to the late one at
-``u_cluster3/grp_uop``. The padding of the early branches is the top's cost
-of the early budget (run 13, section 3).
+Every arrival meets its budgets. Every early arrival keeps the 40 ps margin
+(41.0 ps at ``u_cluster2/grp_uop``), and so does every late one but that of
+``grp_take`` into ``u_cluster3``, which comes within 21.2 ps of its 530 ps
+budget: the rebuilt top reaches that copy 24 ps later than the first build
+did, and its flow holds the pin to the budget, not to the budget less the
+margin. The padding of the early branches is the top's cost of the early
+budget (run 13, section 3).
 
 The top's flow checks every ``u_cluster*/grp_*`` pin against the budgets at
 global route and again after extraction. The latest arrival at SS must be at
