@@ -266,8 +266,8 @@ S5 come from the release run of release 2.0 (run 11), in which the TAP of E1
 is part of the RTL. Those of P1 to P5 come from the testbench at commit
 ``fc301e5`` and from run 12, which measures release 2.0. The adoption of the
 payload gates (P1) and the flow's new timing of release 2.0's partition (P2)
-were measured after run 12. Release 3.0's own runs, which also cover P6 to
-P8, are still to come.
+were measured after run 12. Those of P6 to P8 come from run 13, release
+3.0's release run.
 
 =====  =========================================================================
 ID     Result
@@ -366,6 +366,24 @@ P4     Run 12, section 2: the partition's own standard cells take 9.17 mW
        figures after recovery come from the recovery's runs, not yet made.
 P5     The README and the releases document name release 2.0 as the
        signed-off release while release 3.0 is in preparation. The verdicts
-       of release 3.0, with and without ``--release``, come from the
-       recovery's release run, not yet made.
+       of release 3.0 come from its release run (run 13): SIGNOFF OPEN at
+       both levels with the goals of the pending list, so ``--release`` was
+       not run and release 2.0 stays the signed-off release.
+P6     Flat timing of the group bus into all four copies at SS and FF in every
+       mode (run 13, commit ``d7480b8``): setup at least +194.6 ps, hold at FF
+       at least +64.3 ps; the earliest branch reaches its copy +71.0 ps after
+       the copy's mean at FF, 41.0 ps above the early budget of 30 ps. The
+       partition's group-bus hold cells fell from 2,036 (177.6 um2) to 674
+       (42.2 um2), and the top carries 233 padding cells (15.3 um2).
+P7     The budgets were set once from flat timing of the first build and stay
+       fixed. The top that was rebuilt with the new views missed them by up to
+       91.4 ps until its flow held the pins to the late budgets; in the
+       release build the top's check passes on every copy at global route
+       and after extraction, and ``make group-budget-cases`` catches a copy
+       whose clock leaf is slowed by 150 ps at FF. ``grp_take`` into
+       ``u_cluster3`` keeps 21.2 ps of the 40 ps margin (run 13, section 3).
+P8     The top's power_mw at sign-off is 151.30 mW against 151.1 and its own
+       standard cells 27.97 mW against 25.6 by the breakdown, both pending;
+       the group bus's repeaters (5.84 mW) and the clock tree rose while the
+       partition copies fell by 3.6 mW (run 13, section 4).
 =====  =========================================================================

@@ -25,8 +25,8 @@ Release  Commit           Run     Content
 2.0      ``9144dff``      11      full-layer revision: the TAP of release 1.1 in
                                   the RTL with IDCODE version 3, spare cells at
                                   both levels, both levels built again
-3.0      in preparation   --      IDCODE version 4, power and area recovered at
-                                  the same function
+3.0      ``d7480b8``      13      IDCODE version 4, power and area recovered at
+                                  the same function, not signed off
 =======  ===============  ======  ==============================================
 
 Release 2.0 is the signed-off release. A level is signed off only where the
@@ -41,10 +41,18 @@ datasheet, section 7.4.
 
 Release 3.0 keeps the function, cycle timing, ports, floorplan, outlines,
 SRAMs, clock trees, chain count and split, spare-cell rules and limits of
-release 2.0, and recovers power and area in the standard cells. It is in
-preparation and is not signed off. Run 12 measures the power and area of
-release 2.0 by group, unit and flow stage, from which the recovery starts,
-and estimates each change (run 12, sections 7 and 8).
+release 2.0, and recovers power and area in the standard cells. Run 12
+measures the power and area of release 2.0 by group, unit and flow stage,
+from which the recovery starts, and run 13 builds release 3.0 and runs its sign-off
+from a clean clone of commit ``d7480b8``.
+
+Release 3.0 is not signed off. Both levels give SIGNOFF OPEN: the partition
+meets its power goal (16.25 mW) and every limit but misses its area goal
+(3,997.8 against 3,950 um2), and the top misses its area goal (6,164.3
+against 5,800 um2), its power goal (151.30 against 151.1 mW) and its
+own-cell goal (27.97 against 25.6 mW). Each miss stands in the pending list
+with its figure and the attempts behind it, and release 2.0 stays the
+signed-off release.
 
 2.1 Goals
 ---------

@@ -9,10 +9,11 @@ Run 13: release 3.0 power and area recovery
 Run 13 builds release 3.0 from run 12's breakdown of release 2.0. It changes
 the flow's repair, sets the group bus's budgets from flat timing of all four
 copies, loads each slot's payload only in a partition that takes it, and
-signs both levels off from a clean clone. The partition meets its power goal
-and misses its area goal by 41 um2. The top misses its area goal and its
-own-cell power goal, so release 3.0 is not signed off and release 2.0
-(``9144dff``) stays the signed-off release.
+runs sign-off on both levels from a clean clone. The partition meets its
+power goal (16.25 mW) and misses its area goal by 48 um2. The top misses its
+area goal by 364 um2, its power goal by 0.20 mW and its own-cell power goal
+by 2.4 mW. Both levels are SIGNOFF OPEN, so release 3.0 is not signed off and
+release 2.0 (``9144dff``) stays the signed-off release.
 
 .. image:: images/wiq_cluster_release30.png
    :alt: Routed partition of release 3.0
@@ -220,7 +221,20 @@ ps, from the flow's per-mode reports (``make modes``, each mode and corner
 in a session of its own in sign-off's order, on the flow's extraction) and
 from sign-off's release run. Setup at FF and hold at SS are given as well.
 
-@@TIMING@@
+The table gives flow / sign-off in ps for each mode and corner.
+
+===========  ========  =================  =================  =================  =================
+Level        Mode      Setup SS           Hold SS            Setup FF           Hold FF
+===========  ========  =================  =================  =================  =================
+wiq_cluster  func      +21.8 / +25.2      +7.5 / +10.1       +160.7 / +161.0    +9.7 / +9.4
+wiq_cluster  shift     +8910.7 / +8914.1  +7.5 / +10.1       +9049.6 / +9049.9  +9.7 / +9.4
+wiq_cluster  capture   +21.8 / +25.2      +7.5 / +10.1       +160.7 / +161.0    +9.7 / +9.4
+wiq_cluster  mbist     +21.8 / +25.2      +7.5 / +10.1       +160.7 / +161.0    +9.7 / +9.4
+winslow_iq   func      +34.9 / +50.2      +27.9 / +27.7      +302.2 / +306.4    +8.1 / +6.5
+winslow_iq   shift     +63.5 / +73.3      +27.9 / +27.7      +554.4 / +559.5    +8.1 / +6.5
+winslow_iq   capture   +34.9 / +50.2      +27.9 / +27.7      +294.8 / +296.4    +8.1 / +6.5
+winslow_iq   mbist     +34.9 / +50.2      +27.9 / +27.7      +302.2 / +306.4    +8.1 / +6.5
+===========  ========  =================  =================  =================  =================
 
 Flat timing of both final levels (``make flat-timing``) reads at least
 +34.9 ps of setup at SS in func, capture and mbist and +63.5 ps in shift, and
@@ -235,19 +249,143 @@ bar of 5 ps. Release 2.0's flat figures were +42.9, +24.3 (capture) and
 per mode and corner at both levels, on the release run's databases (finding
 P2). The differences are flow minus sign-off, in ps.
 
-@@EXTRACTION@@
+The flow reads sign-off's order and extraction rules with its own
+extractor. At the partition it now lies within 3.4 ps of sign-off and on
+the pessimistic side for setup at SS (-3.4 ps) and hold at SS (-2.6 ps),
+and within 0.3 ps at FF. At the top it reads setup at SS 9.8 to 15.3 ps
+worse than sign-off and hold at FF 1.6 ps better, with other worst
+endpoints, as its longer top wires take more of the extractor's 9% more
+capacitance. Release 2.0's flow read the partition 5.6 ps optimistic on SS
+setup and 4.8 ps optimistic on FF setup in its one-session order
+(verification document, section 2.2). The repair margins stay as they were:
+the top's hold margin of 10 ps covers its 1.6 ps of optimism, and no margin
+was lowered.
 
 8 Release run
 =============
 
-@@RELEASE@@
+Three release runs were started, each ``make signoff`` in a fresh clone
+with an empty ``build/`` and the locked files beside it. The first two
+stopped on faults that their own sign-off found, and each fault was mended
+in the flow before the next:
+
+=========  ===========  ==============================================================
+Run        Commit       Stopped on
+=========  ===========  ==============================================================
+first      ``c08ce65``  the partition's electrical check: one HB1 delay cell before a
+                        payload SRAM's data pin at 320.9 ps of slew against 320 ps
+second     ``8608382``  the partition's goals (its area row keyed
+                        ``cell_area_um2/max``, where sign-off names a single-bound
+                        goal by its figure alone) and the top's rebuilt check (the
+                        partition's core had grown by a site with the payload gates,
+                        moving every bump of the top by 0.108 um)
+third      ``d7480b8``  ran through
+=========  ===========  ==============================================================
+
+The third run's partition sign-off read the partition's power and so the
+top's power_mw (151.30 mW) before the top's run started. The row for that
+goal went into the pending list by commit ``2c5b38e``, which changes only the
+pending list, the specification's arrival table and this record's draft,
+and which the clone took before the top's sign-off read its pending list.
+
+The third run gave the verdicts below (``make signoff`` in 87 min 51 s,
+``build/signoff`` of the clone):
+
+.. code-block:: text
+
+   OPEN  goals        7 of 8 items passed
+           fail cell_area_um2: 3997.8 (at most 3950) [open: ...]
+   SIGNOFF OPEN wiq_cluster (not signed off): 27 passed; open: goals
+   signoff: the top counts each partition copy at 16.25066187540788 mW
+   OPEN  levels       0 of 1 items passed
+           fail wiq_cluster: build/signoff/wiq_cluster/report.json says OPEN
+   OPEN  goals        7 of 9 items passed
+           fail power_mw/max: 151.3 (at most 151.1) [open: ...]
+           fail cell_area_um2: 6164.3 (at most 5800) [open: ...]
+   SIGNOFF OPEN winslow_iq (not signed off): 28 passed; open: levels, goals
+   PASS  extraction/compare  32 rows
+   FAIL  power/own_cells_winslow_iq  27.971 mW of own standard cells at TT,
+         2.371 mW over the limit of 25.6 mW
+   checks: 10 passed, 1 failed
+
+Every other check of sign-off passed at both levels, slack, electrical,
+power, IR drop, DRC and LVS, gate simulation, mutants and coverage among
+them, and every other own check and every bad-input case passed, so
+``make signoff`` ended on the own-cell check alone. Both levels are SIGNOFF
+OPEN with the goals of ``signoff/pending``, which a ``--release`` run cannot
+pass (design review, P5). ``signoff run --release`` was not run on release
+3.0 in this session, whose time went to the three release runs.
+``signoff lock`` in the working tree gives LOCK PASS. The hand-off views,
+chain order and spare lists were rebuilt by ``make`` in the clone.
+
+
 
 9 Other targets
 ===============
 
-@@TARGETS@@
+The specification's other targets hold on the release build, as listed
+below.
+
+==================================  =====================  ==========================================
+Target                              Limit                  Release 3.0 (run 13)
+==================================  =====================  ==========================================
+Sustained throughput                6.0 micro-ops/cycle    6.000 at both levels (sign-off)
+Scan chains                         24, within 1.05 x      24 chains of 774 and 775 flops (limit 813.3),
+                                    their mean             40 lockup latches; shift simulation reads
+                                                           back all 18,590 flops in the new order
+BIST, final netlists                2,000 clk cycles       765 cycles
+MBIST fail bits                     one bit per SRAM       72 of 72 runs on the RTL and netlists
+TAP mutants                         --                     24 of 24 caught
+Hold buffers                        8% of cell area        2.96% partition, 3.37% top
+SLVT share                          35% of cells           6.3% partition, 4.0% top
+Static IR drop, partition           0.6% per rail          own 0.270% / 0.284%; sign-off 0.121%
+Static IR drop, top                 2.4% per rail          own 0.977% / 0.965%; sign-off 2.101%
+Partition utilization               54%                    54.2% at the outline, 62.0% at final
+Partition channels                  12 um at most          10.83 um
+Die areas                           goals                  8,352.3 um2 and 114,084.7 um2 (sign-off)
+Spare distance                      20 um and 30 um        17.8 um and 27.5 um, 12 and 56 clusters
+Register skew, insertion            25 ps, 250 ps          partition 12.8 ps, 231.5 ps; top 22.7 ps
+Partition balance                   30 ps                  +7.4 to +11.8 ps of the top's mean
+Router markers, sign-off DRC        0                      0 at both levels
+==================================  =====================  ==========================================
+
 
 10 What failed and what went unchecked
 ======================================
 
-@@UNCHECKED@@
+The goals that release 3.0 misses stand in ``signoff/pending`` with their
+figures and the attempts behind them: the partition's cell area (3,997.8
+against 3,950 um2), the top's cell area (6,164.3 against 5,800 um2), the
+top's power_mw (151.30 against 151.1 mW) and, among the project's own
+checks, the top's own standard cells (27.97 against 25.6 mW). Release 3.0 is
+therefore not signed off, and release 2.0 (``9144dff``) stays the
+signed-off release.
+
+The following went unchecked or were left:
+
+* The top's repeaters of the group bus were not planned on the upper layers
+  at a designed spacing. Holding the bus to M6 and M7 by query gave more
+  repeaters, and no planned trunk was built. Release 3.0's late budgets make
+  the top hold the bus faster, which added repeaters.
+* Shared tie cells were not tried. The partition's 255 tie cells, one at
+  each tied SRAM pin, take 11.2 um2.
+* The late budget of ``grp_take`` into ``u_cluster3`` keeps 21.2 ps in the
+  release build, less than the 40 ps of margin that the budgets were set
+  with, although the budget is met. The top's flow holds the pins to the
+  budget, not to the budget less the margin.
+* The top's area moved by up to 128 um2 between rebuilds whose partition
+  views differed by a few cells. Each attempt's figure is one build, and no
+  two settings were compared over several draws.
+* The payload gates were adopted on the partition's sign-off of a build that
+  already carried them (+147.6 ps on the group gate's enable, +274.8 ps on
+  the payload gates'), since their enables do not load the group gate's
+  path. The release run reads +163.5 and +280.9 ps.
+* The own-cell check reads the power breakdown, whose extraction gives about
+  9% more capacitance than sign-off's, so its figures lie above sign-off's.
+* Each change's power share was measured as the breakdown of whole builds,
+  not lever by lever at the top.
+* The known limits of release 2.0 that no change touched still hold: DRC is
+  sampled by sign-off's deck, the SRAMs are the kit's register files with one
+  typical view, two mutants survive at each level, and counter wrap is
+  checked in a unit bench only (releases document, section 3.2).
+

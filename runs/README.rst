@@ -45,6 +45,8 @@ Run   Commit      Level        Stage             WNS        TNS        Hold WNS 
 11    9144dff     winslow_iq   sign-off          +55.0      0          +7.9       54         0          0          6,438      SIGNOFF PASS, release 2.0
 12    9144dff     wiq_cluster  breakdown         +2.1       0          +7.9       --         --         --         4,114      2.0 measured, no change
 12    9144dff     winslow_iq   breakdown         +55.0      0          +7.9       --         --         --         6,438      2.0 measured, no change
+13    d7480b8     wiq_cluster  sign-off          +25.2      0          +9.4       3          0          0          3,998      SIGNOFF OPEN, area goal
+13    d7480b8     winslow_iq   sign-off          +50.2      0          +6.5       58         0          0          6,164      SIGNOFF OPEN, area, power
 ====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 
 RTL freeze
