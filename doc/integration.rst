@@ -237,8 +237,10 @@ on the group bus. The partition budgets ``grp_valid``, ``grp_slot_valid``,
 ``grp_take`` and ``grp_uop`` at 690, 710, 530 and 800 ps late and 30 ps
 early, set once from flat timing of all four copies (block specification,
 section 16.4). Every other partition port keeps its budget of release 2.0.
-The top pads every group-bus branch that reaches a copy earlier than
-70 ps at FF up to 70 ps with its hold repair. Its flow checks every
+The top holds every group-bus pin to its late budget with setup repair
+behind the clock tree and on global routes, and pads every branch that
+reaches a copy earlier than 70 ps at FF up to 70 ps with its hold repair, at
+global route and again in the ECO round. Its flow checks every
 ``u_cluster*/grp_*`` pin against the budgets at global route and after
 extraction, counted from each copy's own mean register clock arrival, and a
 miss fails the stage. A partition rebuilt within its budgets therefore still
