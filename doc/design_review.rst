@@ -367,8 +367,9 @@ P4     Run 12, section 2: the partition's own standard cells take 9.17 mW
 P5     The README and the releases document name release 2.0 as the
        signed-off release while release 3.0 is in preparation. The verdicts
        of release 3.0 come from its release run (run 13): SIGNOFF OPEN at
-       both levels with the goals of the pending list, so ``--release`` was
-       not run and release 2.0 stays the signed-off release.
+       both levels with the goals of the pending list, and ``--release``
+       FAIL at both on those goals alone (and the partition's level at the
+       top), so release 2.0 stays the signed-off release.
 P6     Flat timing of the group bus into all four copies at SS and FF in every
        mode (run 13, commit ``d7480b8``): setup at least +194.6 ps, hold at FF
        at least +64.3 ps; the earliest branch reaches its copy +71.0 ps after

@@ -313,8 +313,18 @@ power, IR drop, DRC and LVS, gate simulation, mutants and coverage among
 them, and every other own check and every bad-input case passed, so
 ``make signoff`` ended on the own-cell check alone. Both levels are SIGNOFF
 OPEN with the goals of ``signoff/pending``, which a ``--release`` run cannot
-pass (design review, P5). ``signoff run --release`` was not run on release
-3.0 in this session, whose time went to the three release runs.
+pass (design review, P5). ``signoff run --release`` in the same clone, each
+level with an output folder of its own, confirms it:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL wiq_cluster (not signed off): 28 passed; failed: goals        (34 min)
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL winslow_iq (not signed off): 29 passed; failed: levels, goals (58 min)
+
+Every release bar but the open goals, and at the top the partition's level,
+passed, the record of sign-off's figures among them.
 ``signoff lock`` in the working tree gives LOCK PASS. The hand-off views,
 chain order and spare lists were rebuilt by ``make`` in the clone.
 
