@@ -51,8 +51,9 @@ meets its power goal (16.25 mW) and every limit but misses its area goal
 (3,997.8 against 3,950 um2), and the top misses its area goal (6,164.3
 against 5,800 um2), its power goal (151.30 against 151.1 mW) and its
 own-cell goal (27.97 against 25.6 mW). Each miss stands in the pending list
-with its figure and the attempts behind it, and release 2.0 stays the
-signed-off release.
+with its figure and the attempts behind it, and ``signoff run --release``
+fails both levels on those goals alone, so release 2.0 stays the signed-off
+release.
 
 2.1 Goals
 ---------
