@@ -9,6 +9,12 @@ THREADS ?= 4
 SYNTHESIS         = gatesyn tools/synth.tcl
 SYNTHESIS_VERSION = $(shell gatesyn --version)
 
+# gatesyn's effort max searches longer on the sized cells and keeps the best
+# of its builds at max, high and medium: 1.0% less cell area in the partition
+# and 2.0% at the top after synthesis than medium gave (run 14), in about a
+# minute and a half a level.
+SYNTH_EFFORT = max
+
 # ---------------------------------------------------------------- layout
 
 # Every stage script runs in one session that exits at its end.

@@ -24,3 +24,9 @@ proc route_setup_options {} {
 proc eco_hold_options {} {
   return {-hold_missed_only}
 }
+
+# laypnr's estimates foretell its extraction once the kit's rules are read,
+# and -flow keeps them in force over the platform's setRC.tcl.
+proc estimate_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
