@@ -72,7 +72,6 @@ CHECK_RTL_FILES  = $(patsubst $(RTL_DIR)/%,$(CHECK_RTL_DIR)/%,$(RTL_FILES))
 sdc_file   = constraints/$(1)/flow.sdc
 sdc_inputs = $(call sdc_file,$(1)) constraints/$(1)/common.sdc
 
-SYNTH_EFFORT = medium
 SLVT_PRICE   = 0.04
 
 ABSTRACT_DIR  = $(BUILD)/$(PARTITION)/abstract

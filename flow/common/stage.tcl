@@ -13,6 +13,7 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
   proc eco_setup_options {} { return {} }
   proc route_setup_options {} { return {} }
   proc eco_hold_options {} { return {} }
+  proc estimate_rules {rules} {}
 }
 
 proc read_libraries {corner} {
@@ -67,8 +68,14 @@ proc save_stage {} {
   write_def $::env(BUILD_DIR)/$::env(STAGE).def
 }
 
-# Layer values of the kit, and the cells that neither synthesis nor repair may use
+# Layer values of the kit, and the cells that neither synthesis nor repair may
+# use. Where the layout tool can, estimates of wires foretell the extraction
+# from the kit's rules, so that a long wire of the top is priced by the layers
+# that it will take, not at the platform's one value per micron, fitted on
+# small blocks, at which placement repair buffered the top's long nets more
+# than their routes need (run 14).
 proc set_kit_rules {} {
+  estimate_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }

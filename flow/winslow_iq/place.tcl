@@ -16,7 +16,10 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 
 # ---------------------------------------------------------------- placement
 
-global_placement -timing_driven -routability_driven -density $plan(density)
+# Placement keeps none of the repair that it times with: with estimates that
+# foretell the extraction, the repair after legalization and behind the tree
+# gives 26 um2 less at global route and 39 um2 less at the end (run 14).
+global_placement -timing_driven -routability_driven -density $plan(density) -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- scan chains
