@@ -302,3 +302,260 @@ proc block_macro_halos {halo} {
     }
   }
 }
+
+# ---------------------------------------------------------------- downsizing
+
+# Repair sizes repeaters and gates for slew and load on estimated wires, and
+# keeps those sizes where the paths through them have slack to spare. Each
+# combinational cell whose paths keep at least the margin takes the next
+# smaller drive of its function and threshold, while its output net stays
+# under the slew bound, most slack first. Clock tree cells, port buffers,
+# spares, hold cells, cells under dont_touch and the cone of the kept ports
+# keep their size, and the cells behind the given pins of hardened blocks
+# keep a margin of their own.
+proc cell_area_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+set ::smaller_cells [dict create]
+proc smaller_cell {master} {
+  if {[dict exists $::smaller_cells $master]} {
+    return [dict get $::smaller_cells $master]
+  }
+  set best {}
+  if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_(?:R|L|SL))$} $master -> base flavour]} {
+    set area [cell_area_of $master]
+    foreach cell [get_lib_cells -quiet */${base}x*${flavour}] {
+      set name [get_property $cell name]
+      if {![regexp "^${base}x\[0-9p\]+f?${flavour}\$" $name] || [get_property $cell dont_use]} {
+        continue
+      }
+      set smaller [cell_area_of $name]
+      if {$smaller ne "" && $smaller < $area && ([llength $best] == 0 || $smaller > [lindex $best 1])} {
+        set best [list $name $smaller]
+      }
+    }
+  }
+  dict set ::smaller_cells $master [lindex $best 0]
+  return [lindex $best 0]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Combinational cells that a port reaches before any register
+proc port_cone {ports} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set nets {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]
+          || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Combinational cells behind the pins of hardened blocks that match a
+# pattern, back to the registers that drive them
+proc block_pin_cone {pattern} {
+  set block [ord::get_db_block]
+  set cone [dict create]
+  set nets {}
+  if {$pattern eq ""} {
+    return $cone
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [string match $pattern [[$iterm getMTerm] getName]]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} {
+      continue
+    }
+    dict set cone [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+proc downsize_cells {setup_margin slew_bound {kept_ports {}} {bus_pins {}} {bus_margin 0}} {
+  set block [ord::get_db_block]
+  set kept [port_cone $kept_ports]
+  set bus [block_pin_cone $bus_pins]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"
+        || [dict exists $kept $name]
+        || [regexp {^(clkbuf|clock_|port_buffer|spare)} $name] || [$inst isDoNotTouch]
+        || [odb::dbBoolProperty_find $inst hold_buffer] ne "NULL"
+        || [smaller_cell [$master getName]] eq ""} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set output [lindex $outputs 0]
+    set pin [get_pins $name/[[$output getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    set margin [expr {[dict exists $bus $name] ? $bus_margin : $setup_margin}]
+    if {$slack ne "INF" && $slack >= $margin} {
+      lappend candidates [list $inst $slack $pin [$output getNet] $margin]
+    }
+  }
+  set steps 0
+  set saved 0.0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate inst slack pin net margin
+    while {[set smaller [smaller_cell [set master [[$inst getMaster] getName]]]] ne ""} {
+      replace_cell [$inst getName] $smaller
+      if {[get_property $pin slack_max] < $margin || [net_slew $net] > $slew_bound} {
+        replace_cell [$inst getName] $master
+        break
+      }
+      set saved [expr {$saved + [cell_area_of $master] - [cell_area_of $smaller]}]
+      incr steps
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "downsize: %d steps down on %d cells with %.0f ps or more, %.1f um2 less" \
+    $steps [llength $candidates] $setup_margin [expr {$saved / $dbu / $dbu}]]
+}
+
+# ---------------------------------------------------------------- shared ties
+
+# The SRAMs' constant pins (the write masks) would each get a tie cell of
+# their own from repair, one per pin. A tie cell drives a run of neighbouring
+# pins of one SRAM instead, as many as keep its load well under its
+# capacitance limit, and repair then leaves that net whole.
+proc share_memory_ties {loads_per_tie} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fakeregfile_* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      dict lappend groups [list $inst [[$driver getInst] getMaster] [$driver getMTerm]] $iterm
+    }
+  }
+  set ties 0
+  set pins 0
+  dict for {key iterms} $groups {
+    lassign $key memory tie_master tie_output
+    set box [$memory getBBox]
+    set placed {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $iterm $x $y]
+    }
+    set placed [lsort -integer -index 2 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first $loads_per_tie} {
+      set run [lrange $placed $first [expr {$first + $loads_per_tie - 1}]]
+      set name "memory_tie_$ties"
+      set tie [odb::dbInst_create $block $tie_master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$tie findITerm [$tie_output getName]] connect $net
+      set xs [lmap pin $run {lindex $pin 1}]
+      set ys [lmap pin $run {lindex $pin 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set x [tcl::mathfunc::min {*}$xs]
+      # just outside the SRAM's edge that holds the pins
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - int(3.0 * $dbu)}]
+      } else {
+        set x [expr {[$box xMax] + int(2.0 * $dbu)}]
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      foreach pin $run {
+        set iterm [lindex $pin 0]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        incr pins
+      }
+      set_dont_touch [get_nets "${name}_net"]
+      incr ties
+    }
+  }
+  # ties left without a load go
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match memory_tie_* [$inst getName]]} {
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+        }
+      }
+      if {$loads == 0 && ![$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  puts "ties: $pins SRAM pins on $ties shared tie cells of up to $loads_per_tie loads"
+}

@@ -12,6 +12,7 @@ set_kit_rules
 
 # The scan chains were stitched after global placement, so slew, load and
 # fanout are repaired again, scan_en's tree included.
+share_memory_ties $plan(memory_tie_loads)
 estimate_parasitics -placement
 repair_design
 

@@ -32,8 +32,12 @@ pad_group_budgets $plan(group_margin) $plan(hold_margin)
 # Repairing them again on global routes buffers about 15,000 nets that run
 # over the partitions against coupling, which no limit asks for, and adds a
 # third to the cell area.
+# Cells are downsized here and not behind the tree, where the estimates read
+# the group bus faster than the routes do: downsized there, its branches came
+# late to u_cluster3 here and took more buffers and padding than they saved.
 global_route -start_incremental
 repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
+downsize_cells $plan(downsize_margin) $plan(downsize_slew) {} $plan(downsize_bus_pins) $plan(downsize_bus_margin)
 repair_hold -hold_margin $plan(hold_margin)
 detailed_placement
 global_route -end_incremental

@@ -174,6 +174,23 @@ set plan(clock_delay_limit)  16
 # Slack kept in hand in ps at the slow and fast corners
 set plan(repair_corners)     {slow fast}
 set plan(setup_margin)       10
+
+# Cells keep their size unless the paths through them keep twice the setup
+# margin, and the nets that they drive stay under the slew bound, in ps: the
+# kit allows 320 ps, and repair aims under 192 ps at the partitions' pins.
+set plan(downsize_margin)    20
+set plan(downsize_slew)      180
+
+# The group bus's cells keep the group margin beyond that: global routes read
+# its long branches to u_cluster3 up to 35 ps faster than their extraction,
+# and downsized to 20 ps there one branch ended 23 ps past its late budget,
+# beyond what the ECO round's few cells could mend (run 14).
+set plan(downsize_bus_pins)  grp_*
+set plan(downsize_bus_margin) 60
+
+# SRAM pins that one tie cell drives: six write-mask pins of 5 fF load a
+# TIEHIx1 to about two thirds of its 46 fF limit with their wire.
+set plan(memory_tie_loads)   6
 set plan(hold_margin)        10
 set plan(slvt_share)         0.35
 set plan(hold_area_share)    0.08

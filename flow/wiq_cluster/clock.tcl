@@ -75,6 +75,7 @@ report_clock_skew > $::env(BUILD_DIR)/reports/clock_skew_before_repair.txt
 
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin)
+downsize_cells $plan(downsize_margin) $plan(downsize_slew) $plan(downsize_kept_ports)
 repair_hold -hold_margin $plan(hold_margin)
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
+downsize_cells $plan(downsize_margin) $plan(downsize_slew) $plan(downsize_kept_ports)
 repair_hold -hold_margin $plan(hold_margin)
 
 # Hold repair has put buffers on most inputs by now, so only the ports that

@@ -101,6 +101,22 @@ set plan(clock_root_spacing) *2
 # the flat timing of the top than alone, so hold keeps a margin too.
 set plan(repair_corners)     {slow fast}
 set plan(setup_margin)       10
+
+# Cells keep their size unless the paths through them keep twice the setup
+# margin, and the nets that they drive stay under the slew bound, in ps: the
+# kit allows 320 ps, and repair aims under 192 ps at the partitions' pins.
+set plan(downsize_margin)    20
+set plan(downsize_slew)      180
+
+# test_mode is timed in the flow alone, as an input that arrives with the
+# clock, and the top reaches the farthest copy's pin about 290 ps after it,
+# which the partition's view allows only with its tree at repair's sizes: so
+# downsized, the tree took the top's path to u_cluster3 to -5.8 ps (run 14).
+set plan(downsize_kept_ports) {test_mode}
+
+# SRAM pins that one tie cell drives: six write-mask pins of 5 fF load a
+# TIEHIx1 to about two thirds of its 46 fF limit with their wire.
+set plan(memory_tie_loads)   6
 set plan(hold_margin)        10
 set plan(slvt_share)         0.35
 set plan(hold_area_share)    0.08
