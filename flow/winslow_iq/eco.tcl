@@ -327,21 +327,39 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/group_budget.tcl
 pad_group_budgets $plan(group_margin) $plan(eco_hold_margin)
 
+# Branches that the routed wires bring to a partition later than its late
+# budget are held to it, so that the round's setup repair meets it: global
+# routes read the long branches to u_cluster3 up to 25 ps faster than their
+# extraction once their cells were downsized (run 14).
+hold_group_late_budgets
+
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before the round" $setup_slack $hold_slack]
 
 # ---------------------------------------------------------------- timing round
 
-if {$setup_slack < 0 || $hold_slack < $plan(eco_hold_margin)} {
+# A round repairs on the estimates of the wires that it changes, and its new
+# wires can read several ps worse once routed and extracted. A further round
+# runs while the extracted hold stays under the floor, up to a fixed count.
+set round 0
+set aim $plan(eco_hold_margin)
+while {$round < $plan(eco_rounds) && ($setup_slack < $plan(eco_setup_floor) || $hold_slack < $aim)} {
+  incr round
   global_route -start_incremental
   set before [cell_snapshot]
-  if {$setup_slack < 0} {
+  if {$setup_slack < $plan(eco_setup_floor)} {
     repair_timing -setup -setup_margin $plan(eco_setup_margin) {*}[eco_setup_options]
   }
   repair_hold -hold_margin $plan(eco_hold_margin) {*}[eco_hold_options]
   route_changes $before {} $::env(BUILD_DIR)/reports/eco_drc.txt
-} else {
+  extract_for_timing $::env(BUILD_DIR)/eco.spef
+  set setup_slack [worst_slack -max]
+  set hold_slack  [worst_slack -min]
+  puts [format "eco: setup %.1f ps, hold %.1f ps after round %d" $setup_slack $hold_slack $round]
+  set aim $plan(eco_hold_floor)
+}
+if {$round == 0} {
   puts "eco: no violation, the routed database stays as it is"
 }
 

@@ -43,6 +43,29 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Hold repair may spend the setup slack of a branch that shares a net with a
+# padded one, and the wires of its cells then read a few ps slower. A branch
+# that ends beyond its late budget is held to it again and repaired, twice at
+# most, before the check.
+proc group_budgets_met {} {
+  catch {check_group_budgets}
+  foreach verdict $::group_budget_verdicts {
+    if {![lindex $verdict 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+for {set round 1} {$round <= 2 && ![group_budgets_met]} {incr round} {
+  puts "group budget: round $round of late-budget repair on global routes"
+  hold_group_late_budgets
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 check_group_budgets
 
 check_placement -verbose

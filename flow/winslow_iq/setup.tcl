@@ -215,6 +215,15 @@ set plan(fillers)            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_A
 
 # Slack that an ECO round aims for beyond zero. Sign-off read the decode
 # inputs' fast-corner hold 2.6 ps below the flow's extraction in run 08, so
-# hold keeps more in hand.
-set plan(eco_setup_margin)   2
+# hold keeps more in hand. Setup is repaired where it is under the goal of
+# 5 ps: the round's tuning of the register tree can move a path inside the
+# top by 25 ps (run 14).
+set plan(eco_setup_floor)    5
+set plan(eco_setup_margin)   8
 set plan(eco_hold_margin)    8
+
+# A further round runs while the extracted hold is under the floor: the hold
+# goal of 5 ps and the 1.6 ps by which the flow reads the top's fast-corner
+# hold better than sign-off (release 3.0's extraction comparison), rounded up.
+set plan(eco_hold_floor)     7
+set plan(eco_rounds)         3

@@ -63,7 +63,7 @@ proc release_hold_buffers {setup_margin hold_room} {
   puts "eco: [llength $removed] hold buffers removed from paths short of setup: $removed"
 }
 
-if {$setup_slack < $plan(eco_setup_margin) || $hold_slack < 0} {
+if {$setup_slack < $plan(eco_setup_margin) || $hold_slack < $plan(eco_hold_floor)} {
   set before [cell_snapshot]
 
   global_route -start_incremental

@@ -138,7 +138,12 @@ set plan(fillers)            {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_AS
 # input path 5 ps below the flow's extraction in release 2.0's first build,
 # through the later clock of its capturing flop, so setup keeps more in hand.
 set plan(eco_setup_margin)   8
-set plan(eco_hold_margin)    2
+set plan(eco_hold_margin)    7
+
+# The round also runs while hold is under this floor: the hold goal of 5 ps
+# and the 0.3 ps by which the flow reads the partition's fast-corner hold
+# better than sign-off (release 3.0's extraction comparison), rounded up.
+set plan(eco_hold_floor)     6
 
 # Hold slack that a hold buffer must leave beyond the margin before the ECO
 # round takes it out: more than one buffer's delay at the fast corner.
