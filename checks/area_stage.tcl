@@ -25,6 +25,7 @@ set plan(names) {
   rebuffer*     repair  rebuffer
   load_slew*    repair  load_slew
   max_length*   repair  max_length
+  max_cap*      repair  max_cap
   remap*        remap   rebuilt_gate
 }
 set plan(spares)      spare_*
