@@ -39,6 +39,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $plan(setup_margin) {*}[route_setup_options]
 downsize_cells $plan(downsize_margin) $plan(downsize_slew) {} $plan(downsize_bus_pins) $plan(downsize_bus_margin)
 repair_hold -hold_margin $plan(hold_margin)
+
+# With no repair kept from placement, an output that a partition pin drives
+# over a short wire may keep no buffer, as four iss_uop bits did (run 14), so
+# every port that still meets logic gets one here, the clocks aside.
+buffer_bare_ports $plan(port_buffer) $plan(port_buffer) {clk tck}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
