@@ -47,6 +47,8 @@ Run   Commit      Level        Stage             WNS        TNS        Hold WNS 
 12    9144dff     winslow_iq   breakdown         +55.0      0          +7.9       --         --         --         6,438      2.0 measured, no change
 13    d7480b8     wiq_cluster  sign-off          +25.2      0          +9.4       3          0          0          3,998      SIGNOFF OPEN, area goal
 13    d7480b8     winslow_iq   sign-off          +50.2      0          +6.5       58         0          0          6,164      SIGNOFF OPEN, area, power
+14    951c60f     wiq_cluster  sign-off          +33.4      0          +6.0       6          0          0          3,886      SIGNOFF PASS, release 3.0
+14    951c60f     winslow_iq   sign-off          +29.5      0          +9.7       309        0          0          5,736      SIGNOFF PASS, release 3.0
 ====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 
 RTL freeze
@@ -100,3 +102,6 @@ review, P1; block specification, section 7.1). The change was adopted once
 the partition's sign-off, with the group bus's new late budgets, read
 +147.6 ps on the group gate's enable and +274.8 ps on the payload gates'
 (run 13). No other file in ``rtl/`` changes.
+
+Run 14 rebuilds release 3.0 with changes to the flow and synthesis only and
+changes no file in ``rtl/``.

@@ -4,33 +4,33 @@ winslow_iq,bench_burst_uops_per_cycle,2.286
 winslow_iq,bench_issue_uops_per_cycle,6
 winslow_iq,bench_r5_uops_per_cycle,6
 winslow_iq,bench_uops_per_cycle,6
-winslow_iq,cell_area_um2,6164.34
+winslow_iq,cell_area_um2,5735.66
 winslow_iq,core_area_um2,112538
 winslow_iq,die_area_um2,114085
-winslow_iq,excepted_endpoints,3100
+winslow_iq,excepted_endpoints,3104
 winslow_iq,exceptions,24
-winslow_iq,hold_slack_ns,0.006476
+winslow_iq,hold_slack_ns,0.009714
 winslow_iq,max_delays_ns,1.1111
 winslow_iq,period_ns,1.1111
-winslow_iq,power_mw,151.299
-winslow_iq,setup_slack_ns,0.050248
-winslow_iq,synth_cells,31632
-winslow_iq,timed_endpoints,56795
-winslow_iq,wire_length_um,828250
+winslow_iq,power_mw,148.66
+winslow_iq,setup_slack_ns,0.02946
+winslow_iq,synth_cells,29888
+winslow_iq,timed_endpoints,56797
+winslow_iq,wire_length_um,788179
 wiq_cluster,bench_bist_cycles,765
 wiq_cluster,bench_burst_uops_per_cycle,2.286
 wiq_cluster,bench_issue_uops_per_cycle,6
 wiq_cluster,bench_r5_uops_per_cycle,6
 wiq_cluster,bench_uops_per_cycle,6
-wiq_cluster,cell_area_um2,3997.81
+wiq_cluster,cell_area_um2,3885.57
 wiq_cluster,core_area_um2,7956.51
 wiq_cluster,die_area_um2,8352.27
 wiq_cluster,excepted_endpoints,0
 wiq_cluster,exceptions,10
-wiq_cluster,hold_slack_ns,0.00936
+wiq_cluster,hold_slack_ns,0.00604
 wiq_cluster,period_ns,1.1111
-wiq_cluster,power_mw,16.2507
-wiq_cluster,setup_slack_ns,0.025211
-wiq_cluster,synth_cells,23942
+wiq_cluster,power_mw,15.9918
+wiq_cluster,setup_slack_ns,0.033361
+wiq_cluster,synth_cells,24119
 wiq_cluster,timed_endpoints,29592
-wiq_cluster,wire_length_um,253697
+wiq_cluster,wire_length_um,240878
