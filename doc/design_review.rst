@@ -362,14 +362,18 @@ P3     The whole testbench on the RTL at commit ``fc301e5`` expects IDCODE
        the version table refuses.
 P4     Run 12, section 2: the partition's own standard cells take 9.17 mW
        (sign-off 9.05 mW) of 17.04 mW, the top's 28.10 mW (sign-off 27.03 mW)
-       of 156.24 mW, with each copy counted at the partition's figure. The
-       figures after recovery come from the recovery's runs, not yet made.
-P5     The README and the releases document name release 2.0 as the
-       signed-off release while release 3.0 is in preparation. The verdicts
-       of release 3.0 come from its release run (run 13): SIGNOFF OPEN at
-       both levels with the goals of the pending list, and ``--release``
-       FAIL at both on those goals alone (and the partition's level at the
-       top), so release 2.0 stays the signed-off release.
+       of 156.24 mW, with each copy counted at the partition's figure. After
+       recovery (run 14, section 3) the own cells take 7.98 and 26.44 mW of
+       15.85 and 149.78 mW in the breakdown, and sign-off reads 15.99 mW for
+       the partition and 148.66 mW for the top.
+P5     The first release run of release 3.0 (run 13, ``d7480b8``) gave
+       SIGNOFF OPEN at both levels with the goals of the pending list, and
+       ``--release`` FAIL at both on those goals alone (and the partition's
+       level at the top), so release 2.0 stayed the signed-off release.
+       Run 14 (``951c60f``) met every goal that sign-off judges, gave
+       SIGNOFF PASS and ``--release`` PASS at both levels, and the
+       README and the releases document name release 3.0 as the signed-off
+       release, with the top's own-cell power, an own check, still pending.
 P6     Flat timing of the group bus into all four copies at SS and FF in every
        mode (run 13, commit ``d7480b8``): setup at least +194.6 ps, hold at FF
        at least +64.3 ps; the earliest branch reaches its copy +71.0 ps after

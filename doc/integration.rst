@@ -195,13 +195,13 @@ Release  Commit                  Content
                                  release 1.0
 2.0      ``9144dff``             both levels rebuilt with the TAP of release
                                  1.1, IDCODE version 3, and spare cells
-3.0      in preparation          IDCODE version 4, power and area recovered
+3.0      ``951c60f``             IDCODE version 4, power and area recovered
                                  at the same function
 =======  ======================  ==============================================
 
-Release 2.0 is the signed-off release. The main line is between releases: its
-RTL reads IDCODE version 4 for release 3.0, whose layout is not yet built, so
-a chip integrates the views of release 2.0, built from commit ``9144dff``.
+Release 3.0 is the signed-off release, built from commit ``951c60f`` (run
+14), and a chip integrates its views. Its first build, at commit
+``d7480b8`` (run 13), was not signed off and is not for integration.
 
 Release 1.1 separates the BIST status from the BIST start in the TAP, because
 the TAP of release 1.0 could restart BIST from a status poll shorter than 29
@@ -224,11 +224,12 @@ must take its procedure from the IDCODE version (test datasheet, section
 7.4), and its scan patterns are generated again from the chain order of
 release 2.0.
 
-Release 3.0 will keep the function, ports, pins, outlines, floorplan and
-clock trees of release 2.0 and recover power and area in the standard cells,
-with IDCODE version 4. Both levels will be placed again, so its views and
-chain order will replace those of release 2.0, and its test program must
-accept version 4 and load the scan patterns of release 3.0. Each partition
+Release 3.0 keeps the function, ports, pins, outlines, floorplan and
+clock trees of release 2.0 and recovers power and area in the standard cells,
+with IDCODE version 4. Both levels are placed again, so its views and chain
+order replace those of release 2.0, and its test program must accept version
+4 and load the scan patterns of release 3.0, generated from the chain order
+of commit ``951c60f``. Each partition
 gains six clock gates for the payloads of its input register, whose test
 enable is that of every other gate (test datasheet, section 4).
 
@@ -267,6 +268,8 @@ Release  Commit       Folder                                  Content
                                                               the chain order of release 1.0
 2.0      ``9144dff``  ``build/handoff/wiq_cluster/``          the partition, every view of section 5
 2.0      ``9144dff``  ``build/handoff/winslow_iq/``           the top, every view of section 5
+3.0      ``951c60f``  ``build/handoff/wiq_cluster/``          the partition, every view of section 5
+3.0      ``951c60f``  ``build/handoff/winslow_iq/``           the top, every view of section 5
 =======  ===========  ======================================  ==============================================
 
 The files of release 1.1 carry the name ``winslow_iq_eco``, while the module

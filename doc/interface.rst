@@ -131,8 +131,8 @@ BYPASS       1111, every  1 bit       0                            none
 ===========  ===========  ==========  ===========================  ===================
 
 IDCODE is selected after reset. Its version field, bits 31:28, reads 4 in
-release 3.0 (in preparation), 3 in release 2.0 (commit ``9144dff``, the
-signed-off release), 2 in release 1.1 and 1 in release 1.0, and bits 27:0
+release 3.0 (commit ``951c60f``, the signed-off release), 3 in release 2.0
+(commit ``9144dff``), 2 in release 1.1 and 1 in release 1.0, and bits 27:0
 are the same in all four. Registers shift from ``tdi`` toward bit 0, which is the bit on
 ``tdo``. The instruction and the start level are updated on the falling
 ``tck`` edge of Update-IR and Update-DR. The fail bit map is given in the

@@ -25,11 +25,12 @@ Release  Commit           Run     Content
 2.0      ``9144dff``      11      full-layer revision: the TAP of release 1.1 in
                                   the RTL with IDCODE version 3, spare cells at
                                   both levels, both levels built again
-3.0      ``d7480b8``      13      IDCODE version 4, power and area recovered at
-                                  the same function, not signed off
+3.0      ``951c60f``      14      IDCODE version 4, power and area recovered at
+                                  the same function, signed off; first built at
+                                  ``d7480b8`` (run 13), not signed off
 =======  ===============  ======  ==============================================
 
-Release 2.0 is the signed-off release. A level is signed off only where the
+Release 3.0 is the signed-off release, and release 2.0 was before it. A level is signed off only where the
 machine's sign-off gives SIGNOFF PASS, and a release only where both levels
 give SIGNOFF PASS, also with ``--release``. The run records (``runs/``) hold
 the figures of each release run. The TAP instructions of every release are
@@ -43,17 +44,25 @@ Release 3.0 keeps the function, cycle timing, ports, floorplan, outlines,
 SRAMs, clock trees, chain count and split, spare-cell rules and limits of
 release 2.0, and recovers power and area in the standard cells. Run 12
 measures the power and area of release 2.0 by group, unit and flow stage,
-from which the recovery starts, and run 13 builds release 3.0 and runs its sign-off
-from a clean clone of commit ``d7480b8``.
+from which the recovery starts. Run 13 built release 3.0 and ran its
+sign-off from a clean clone of commit ``d7480b8``, and run 14 built it again
+with four further levers and ran its release from a clean clone of commit
+``951c60f``.
 
-Release 3.0 is not signed off. Both levels give SIGNOFF OPEN: the partition
-meets its power goal (16.25 mW) and every limit but misses its area goal
-(3,997.8 against 3,950 um2), and the top misses its area goal (6,164.3
-against 5,800 um2), its power goal (151.30 against 151.1 mW) and its
-own-cell goal (27.97 against 25.6 mW). Each miss stands in the pending list
-with its figure and the attempts behind it, and ``signoff run --release``
-fails both levels on those goals alone, so release 2.0 stays the signed-off
-release.
+Release 3.0 is signed off at commit ``951c60f``. ``make signoff`` gave
+SIGNOFF PASS on both levels (28 and 30 passed), and so did ``signoff run
+--release`` (29 and 31 passed), with LOCK PASS in the working tree. The
+partition reads 15.99 mW and 3,885.6 um2 (goals 16.5 mW and 3,950 um2), the
+top 148.66 mW and 5,735.7 um2 (goals 151.1 mW and 5,800 um2), with at least
++6.0 ps of setup and hold in every mode. One goal of the
+project's own checks stays open: the top's own standard cells read 26.44 mW
+against 25.6 mW (27.97 mW in run 13), and stand in the pending list with the
+attempts behind them. The partition's own cells read 7.98 mW against 8.4.
+
+The first build, at commit ``d7480b8`` (run 13), gave SIGNOFF OPEN on both
+levels: the partition's area (3,997.8 um2), the top's area (6,164.3 um2) and
+the top's power (151.30 mW) missed their goals. Its views were never handed
+off as a signed-off release.
 
 2.1 Goals
 ---------
@@ -135,6 +144,29 @@ Release 3.0 differs from release 2.0 as follows.
   lockup latches.
 * The spare cells are placed again at both levels, by the rules and grid of
   release 2.0 (block specification, section 14.1).
+* From run 14 on, synthesis runs at its highest effort, the flow's wire
+  estimates foretell the extraction by layer, the top's global placement
+  keeps none of its repair, cells whose paths keep 20 ps of setup are
+  downsized on global routes (the top's group bus keeping 60 ps and the
+  partition's ``test_mode`` cone its sizes), six neighbouring write-mask
+  pins of an SRAM share one tie cell, every port that still meets logic on
+  global routes gets a buffer, and the ECO round repeats until the goals'
+  floors of setup and hold hold on extracted wires (block specification,
+  section 14.2). These took the partition from 3,997.8 to 3,885.6 um2 and
+  the top from 6,164.3 to 5,735.7 um2 in the flow (run 14).
+
+2.3 Known limits
+----------------
+
+* The top's own standard cells take 26.44 mW against the goal of 25.6 mW
+  (run 14, section 3), which stays in the pending list.
+* The partition's flow reads its FF hold 3.1 ps better than sign-off on an
+  edge input (run 14, section 6), so the partition's hold keeps only 1.0 ps
+  over the goal of 5 ps at sign-off (+6.0 ps).
+* Two group-bus arrivals keep less than the 40 ps margin that the budgets
+  were set with, while meeting the budgets (block specification, section
+  16.4).
+* The known limits of release 2.0 below that no change touched still hold.
 
 3 Release 2.0
 =============

@@ -39,16 +39,16 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 48, set from the first synthesis to bring the partition nearest its planned
 size (section 15). The ``parameters`` register gives its value.
 
-This specification describes the block as it stands between releases 2.0
-and 3.0. Release 2.0 (commit ``9144dff``) is the signed-off release, a
-full-layer revision. Its
-function is that of release 1.1, which differs from release 1.0 only in the
-TAP, whose BIST start moved to an instruction of its own (section 12.5).
-Release 2.0 raises the IDCODE version to 3 (section 12.6) and places spare
-cells at both levels, so that a later stepping can change the metal and via
-layers only (section 14.1). Release 3.0, in preparation, keeps the function,
-ports, floorplan and limits of release 2.0, recovers power and area in the
-standard cells, and reads IDCODE version 4 (section 12.7). In release 3.0 a
+This specification describes the block as of release 3.0 (commit
+``951c60f``), the signed-off release. Release 2.0 (commit ``9144dff``), a
+full-layer revision, was signed off before it. Its function is that of
+release 1.1, which differs from release 1.0 only in the TAP, whose BIST
+start moved to an instruction of its own (section 12.5). Release 2.0 raises
+the IDCODE version to 3 (section 12.6) and places spare cells at both
+levels, so that a later stepping can change the metal and via layers only
+(section 14.1). Release 3.0 keeps the function, ports, floorplan and limits
+of release 2.0, recovers power and area in the standard cells, and reads
+IDCODE version 4 (section 12.7). In release 3.0 a
 partition loads each slot's payload only when it takes the slot (section
 7.1), and the group bus has budgets of its own, derived from flat timing of
 all four copies (section 16.4).
@@ -586,7 +586,7 @@ Version  Release              IDCODE          BIST procedure
 1        1.0                  ``0x15751001``  that of release 1.0 (section 12.5)
 2        1.1                  ``0x25751001``  the steps below
 3        2.0                  ``0x35751001``  the steps below
-4        3.0, in preparation  ``0x45751001``  the steps below
+4        3.0                  ``0x45751001``  the steps below
 =======  ===================  ==============  ================================
 
 The procedure of releases 1.1, 2.0 and 3.0 has the steps below.
@@ -845,6 +845,36 @@ a BUFx2. Output port buffers stay BUFx4.
 At the top, hold repair also pads the group-bus branches that reach a
 partition early, to the minimum delays of section 16.4.
 
+Release 3.0's second build (run 14) adds the following to the repair.
+
+* Estimates of wire resistance and capacitance at placement and on global
+  routes foretell the extraction from the kit's rules, layer by layer, in
+  place of the platform's one value per micron. At the top, placement then
+  added 916 um2 in place of 1,435 um2, and the top's global placement keeps
+  none of the repair that it times with.
+* On global routes at both levels, and behind the clock tree in the
+  partition, each combinational cell whose paths keep at least 20 ps of
+  setup, twice the setup margin, takes the next smaller drive of its
+  function and threshold, while the net that it drives stays under 180 ps
+  of slew, inside the kit's 320 ps and the 192 ps that repair aims for at
+  the partitions' pins. Clock tree cells, port buffers, spares, hold cells
+  and cells under dont_touch keep their size. So do the cells between the
+  partition's ``test_mode`` port and its registers, since the top reaches
+  the farthest copy's ``test_mode`` about 290 ps after its clock, and the
+  top's group-bus cells keep 60 ps, the 20 ps and the group margin of
+  section 16.4, since global routes read the long branches to ``u_cluster3``
+  up to 35 ps faster than their extraction.
+* The SRAMs' write-mask pins, tied high, share tie cells: six neighbouring
+  pins of one SRAM take one TIEHIx1, whose 46 fF limit their 30 fF and
+  short wire leave in hand, where repair gave each pin its own.
+* The ECO round on the routed top repeats, three times at most, while
+  extracted hold is under 7 ps or setup under 5 ps, the goals of release
+  3.0 with the flow's measured optimism, and holds the group-bus pins to
+  their late budgets on the extracted wires. Global routing of the top
+  repairs, twice at most, the group-bus branches that end past their late
+  budget before its check. The partition's round also runs under 6 ps of
+  hold.
+
 15 Sizes
 ========
 
@@ -1082,27 +1112,29 @@ therefore also sets a maximum delay on every group-bus pin, from its arrival
 and setup slack, so that setup repair behind the clock tree and on global
 routes brings each branch within the late budget of its port.
 
-The top of release 3.0 that was built with the partition's new views reached
-its copies as listed below, in ps from each copy's mean, the earliest at FF
-and the latest at SS (run 13, flat timing of the final netlists of commit
-``d7480b8``).
+The top of release 3.0 reaches its copies as listed below, in ps from each
+copy's mean, the earliest at FF and the latest at SS (run 14, flat timing
+of the final netlists of commit ``951c60f``).
 
 ==============  ===============  ==================  ===============  ===============
 Copy            ``grp_valid``    ``grp_slot_valid``  ``grp_take``     ``grp_uop``
 ==============  ===============  ==================  ===============  ===============
-``u_cluster0``  +95.4 / +319.6   +84.2 / +344.3      +74.6 / +327.5   +79.6 / +751.7
-``u_cluster1``  +105.1 / +335.8  +79.8 / +332.6      +80.6 / +379.3   +71.4 / +604.6
-``u_cluster2``  +193.0 / +480.8  +155.6 / +481.4     +117.2 / +425.8  +71.0 / +580.3
-``u_cluster3``  +247.6 / +566.3  +212.9 / +647.1     +136.2 / +508.8  +89.9 / +744.0
+``u_cluster0``  +125.4 / +351.8  +95.6 / +416.9      +80.1 / +323.2   +79.3 / +781.5
+``u_cluster1``  +90.2 / +308.1   +74.3 / +342.4      +81.5 / +319.4   +68.7 / +619.3
+``u_cluster2``  +193.7 / +500.4  +161.2 / +571.4     +145.2 / +478.0  +71.8 / +633.2
+``u_cluster3``  +246.2 / +587.5  +229.3 / +657.9     +162.0 / +461.4  +107.8 / +773.9
 ==============  ===============  ==================  ===============  ===============
 
-Every arrival meets its budgets. Every early arrival keeps the 40 ps margin
-(41.0 ps at ``u_cluster2/grp_uop``), and so does every late one but that of
-``grp_take`` into ``u_cluster3``, which comes within 21.2 ps of its 530 ps
-budget: the rebuilt top reaches that copy 24 ps later than the first build
-did, and its flow holds the pin to the budget, not to the budget less the
-margin. The padding of the early branches is the top's cost of the early
-budget (run 13, section 3).
+Every arrival meets its budgets. Two keep less than the 40 ps of margin
+that the budgets were set with: the earliest, ``grp_uop`` into
+``u_cluster1`` at +68.7 ps, is 38.7 ps above the early budget, and the
+latest, ``grp_uop`` into ``u_cluster0`` at +781.5 ps, 18.5 ps below the
+late budget. The top's flow holds the pins to the budgets, pads early
+branches to the budget and the margin on its estimates, and downsizes the
+bus's cells only where 60 ps of setup stay. In run 13's release build,
+``grp_take`` into ``u_cluster3`` kept 21.2 ps of its late margin. The
+padding of the early branches is the top's cost of the early budget (run
+13, section 3, and run 14, section 4).
 
 The top's flow checks every ``u_cluster*/grp_*`` pin against the budgets at
 global route and again after extraction. The latest arrival at SS must be at

@@ -16,12 +16,11 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
-This datasheet describes release 2.0 (commit ``9144dff``), the signed-off
-release, and the
-IDCODE of release 3.0, which is in preparation. The TAP is that of release
-1.1, whose instructions and BIST procedure differ from those of release 1.0
-(sections 7 and 8), with the IDCODE version at 3 in release 2.0 and at 4 in
-release 3.0. The chains keep the count, split,
+This datasheet describes release 3.0 (commit ``951c60f``), the signed-off
+release, and release 2.0 (commit ``9144dff``) before it. The TAP is that of
+release 1.1, whose instructions and BIST procedure differ from those of
+release 1.0 (sections 7 and 8), with the IDCODE version at 3 in release 2.0
+and at 4 in release 3.0. The chains keep the count, split,
 lengths, inversions and lockup latches of release 1.0, and their order is
 new (section 3.3). Both levels also carry spare cells, whose flops are on no
 chain (section 5). The clock gates and the SRAMs are those of release 1.0.
@@ -360,7 +359,7 @@ Version  Release              IDCODE          BIST procedure                  Sc
 1        1.0                  ``0x15751001``  of release 1.0 (section 8.2)    release 1.0's, from its chain order
 2        1.1                  ``0x25751001``  of release 1.1 (section 8.1)    release 1.0's, the same chain order
 3        2.0                  ``0x35751001``  of release 1.1 (section 8.1)    release 2.0's, from its chain order
-4        3.0, in preparation  ``0x45751001``  of release 1.1 (section 8.1)    release 3.0's, from its chain order
+4        3.0                  ``0x45751001``  of release 1.1 (section 8.1)    release 3.0's, from its chain order
 =======  ===================  ==============  ==============================  ===================================
 
 Each pattern set is generated from the chain order file handed off with its

@@ -294,7 +294,10 @@ against sign-off on setup at SS, and from 4.8 ps optimistic to 0.8 ps
 pessimistic on setup at FF. Hold did not move, as the flow and sign-off time
 the same placement. ``make extraction-compare`` tables the flow's worst setup
 and hold beside sign-off's for each mode and corner at both levels, from the
-mode reports and a sign-off run's report.
+mode reports and a sign-off run's report. On release 3.0's release build (run 14, section
+6) the flow reads setup at SS 15.0 ps (partition) and 16.6 ps (top) worse
+than sign-off, and hold at FF 3.1 ps and 1.2 ps better, the partition's on
+the same edge-input path in both.
 
 3 MBIST fail bits
 =================
@@ -445,6 +448,10 @@ The following are not checked, or only in part:
   to fail on a bad input only in the placed partition, where ``make
   spare-guard-cases`` moves one spare and deletes another and both are
   caught. It has not been run on a bad input at the top or at a later stage.
+* The partition's ECO floor for hold (6 ps) allows for 0.3 ps of the flow's
+  optimism at FF, from run 13, while run 14 read 3.1 ps on one edge input;
+  the release keeps +6.0 ps at sign-off, but no check ties the floor to the
+  latest comparison.
 * No metal-only change has been made with the spares. The way such a change
   uses them (integration notes, section 7) is written from the layout and the
   checks above and has not been exercised.
