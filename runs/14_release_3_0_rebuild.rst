@@ -81,6 +81,11 @@ Builds and shorter runs that were not kept:
   downsizing saved, and one branch stayed 5.5 ps past its late budget.
 * A downsizing margin of 15 ps in place of 20 ps: 2.3 um2 more, on B4's
   database at global route.
+* After the release run, a top priced for power at every stage, with inputs
+  that move at random (the layout tool's power pricing without a recorded
+  test), on R15's partition: 5,756.5 um2 (+20.8), and the power breakdown
+  read 26.677 mW of own standard cells (+0.233), the clock tree at
+  4.01 mW (+0.18) and 150.11 mW in all. Not kept.
 
 2 Changes and their share
 =========================
@@ -380,10 +385,10 @@ The following went unchecked or were left:
 * The top's area moved by 85 um2 between two builds that differ only in the
   partition's ``test_mode`` tree. Each build's figure is one draw, and no
   setting was compared over several draws.
-* Not tried: a power-directed build of the top (the layout tool's pricing of
-  a workload's activity), repeaters of the group bus planned at a designed
-  spacing on the upper layers, and the skid register's enable, which lies on
-  loop 1 and is not part of release 3.0.
+* Not tried: power pricing from the workload's own activity at the top's
+  ports (only random inputs were tried, section 1), repeaters of the group
+  bus planned at a designed spacing on the upper layers, and the skid
+  register's enable, which lies on loop 1 and is not part of release 3.0.
 * The own-cell check reads the power breakdown, whose extraction gives about
   9% more capacitance than sign-off's.
 * The known limits of release 2.0 that no change touched still hold: DRC is
