@@ -45,6 +45,7 @@ set unit_table(winslow_iq) {
   cluster_flush*         other              {reset and flush registers}
   flush_q$*              other              {reset and flush registers}
   flush_delayed$*        other              {reset and flush registers}
+  reset_delay*           other              {reset and flush registers}
   scan_lockup_*          other              {scan lockup latches}
   spare_*                other              {spare cells}
   u_cluster*             partitions         {}

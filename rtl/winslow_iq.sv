@@ -49,6 +49,9 @@ module winslow_iq
   // ---------------------------------------------------------------- reset, flush and test
 
   logic                                reset_n;
+  logic [1:0]                          reset_delay;
+  logic                                logic_reset_n;
+  logic                                port_enable;
   logic                                test_enable;
   logic                                flush_q;
   logic                                flush_delayed;
@@ -58,6 +61,8 @@ module winslow_iq
   // ---------------------------------------------------------------- queue and steering
 
   logic                                transfer;
+  logic                                queue_ready;
+  logic                                regport_ack;
   logic                                stall;
   logic                                read_valid;
   logic [SLOTS-1:0]                    read_slot_valid;
@@ -76,6 +81,7 @@ module winslow_iq
   // ---------------------------------------------------------------- partitions
 
   logic [1:0]                          crd_count       [CLUSTERS];
+  logic [CLUSTERS*ISSUE_WIDTH-1:0]     cluster_iss_valid;
   logic [ISSUE_WIDTH-1:0]              tag_valid       [CLUSTERS];
   logic [ISSUE_WIDTH*TAG_BITS-1:0]     tag_value       [CLUSTERS];
   logic [2*ISSUE_WIDTH-1:0]            far_valid       [CLUSTERS];
@@ -127,10 +133,25 @@ module winslow_iq
     cluster_reset_n <= {CLUSTERS{reset_n}};
   end
 
+  // The partitions enter and leave reset two edges after the top. The top's
+  // logic stays in reset until they have left it, so that nothing crosses
+  // between the levels at either end of a reset, and the outputs are held
+  // low from the assertion of rst_n until then.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[0], reset_n};
+  end
+
+  assign logic_reset_n = reset_n & reset_delay[1];
+  assign port_enable   = (test_mode | reset_n) & reset_delay[1];
+
+  assign dec_ready = queue_ready & port_enable;
+  assign rp_ack    = regport_ack & port_enable;
+  assign iss_valid = cluster_iss_valid & {CLUSTERS*ISSUE_WIDTH{port_enable}};
+
   // ================================================================ flush
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!logic_reset_n) begin
       flush_q       <= 1'b0;
       flush_delayed <= 1'b0;
       cluster_flush <= '0;
@@ -145,11 +166,11 @@ module winslow_iq
 
   wiq_queue u_queue (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_n            (logic_reset_n),
     .test_enable        (test_enable),
     .flush              (flush_q),
     .dec_valid          (dec_valid),
-    .dec_ready          (dec_ready),
+    .dec_ready          (queue_ready),
     .dec_slot_valid     (dec_slot_valid),
     .dec_uop            (dec_uop),
     .transfer           (transfer),
@@ -170,7 +191,7 @@ module winslow_iq
 
   wiq_steer u_steer (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (logic_reset_n),
     .test_enable     (test_enable),
     .flush           (flush_q),
     .flush_delayed   (flush_delayed),
@@ -195,9 +216,9 @@ module winslow_iq
 
   wiq_regport u_regport (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (logic_reset_n),
     .rp_req         (rp_req),
-    .rp_ack         (rp_ack),
+    .rp_ack         (regport_ack),
     .rp_write       (rp_write),
     .rp_addr        (rp_addr),
     .rp_wdata       (rp_wdata),
@@ -213,7 +234,7 @@ module winslow_iq
 
   wiq_tag_relay u_tag_relay (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (logic_reset_n),
     .tag_valid (tag_valid),
     .tag_value (tag_value),
     .far_valid (far_valid),
@@ -245,7 +266,7 @@ module winslow_iq
   // The previous level resets high, so a start bit left set over a reset
   // starts nothing until the TAP writes it low and high again.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!logic_reset_n) begin
       start_previous <= 1'b1;
       bist_start     <= 1'b0;
     end else begin
@@ -260,7 +281,7 @@ module winslow_iq
     .MACROS       (QUEUE_MACROS)
   ) u_mbist (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (logic_reset_n),
     .start         (bist_start),
     .active        (bist_active),
     .read_enable   (bist_read_enable),
@@ -275,7 +296,7 @@ module winslow_iq
 
   // One flop drives the TAP's done synchronizer
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!logic_reset_n) begin
       bist_done <= 1'b0;
     end else begin
       bist_done <= queue_done & (&cluster_done);
@@ -308,7 +329,7 @@ module winslow_iq
     .tag_valid      (tag_valid[0]),
     .tag_value      (tag_value[0]),
     .crd_count      (crd_count[0]),
-    .iss_valid      (iss_valid[0*ISSUE_WIDTH +: ISSUE_WIDTH]),
+    .iss_valid      (cluster_iss_valid[0*ISSUE_WIDTH +: ISSUE_WIDTH]),
     .iss_uop        (iss_uop[0*ISSUE_WIDTH*UOP_BITS +: ISSUE_WIDTH*UOP_BITS]),
     .bist_start     (bist_start),
     .bist_done      (cluster_done[0]),
@@ -336,7 +357,7 @@ module winslow_iq
     .tag_valid      (tag_valid[1]),
     .tag_value      (tag_value[1]),
     .crd_count      (crd_count[1]),
-    .iss_valid      (iss_valid[1*ISSUE_WIDTH +: ISSUE_WIDTH]),
+    .iss_valid      (cluster_iss_valid[1*ISSUE_WIDTH +: ISSUE_WIDTH]),
     .iss_uop        (iss_uop[1*ISSUE_WIDTH*UOP_BITS +: ISSUE_WIDTH*UOP_BITS]),
     .bist_start     (bist_start),
     .bist_done      (cluster_done[1]),
@@ -364,7 +385,7 @@ module winslow_iq
     .tag_valid      (tag_valid[2]),
     .tag_value      (tag_value[2]),
     .crd_count      (crd_count[2]),
-    .iss_valid      (iss_valid[2*ISSUE_WIDTH +: ISSUE_WIDTH]),
+    .iss_valid      (cluster_iss_valid[2*ISSUE_WIDTH +: ISSUE_WIDTH]),
     .iss_uop        (iss_uop[2*ISSUE_WIDTH*UOP_BITS +: ISSUE_WIDTH*UOP_BITS]),
     .bist_start     (bist_start),
     .bist_done      (cluster_done[2]),
@@ -392,7 +413,7 @@ module winslow_iq
     .tag_valid      (tag_valid[3]),
     .tag_value      (tag_value[3]),
     .crd_count      (crd_count[3]),
-    .iss_valid      (iss_valid[3*ISSUE_WIDTH +: ISSUE_WIDTH]),
+    .iss_valid      (cluster_iss_valid[3*ISSUE_WIDTH +: ISSUE_WIDTH]),
     .iss_uop        (iss_uop[3*ISSUE_WIDTH*UOP_BITS +: ISSUE_WIDTH*UOP_BITS]),
     .bist_start     (bist_start),
     .bist_done      (cluster_done[3]),

@@ -61,17 +61,15 @@ module wiq_regport
   );
 
   // Address and data are held by the requester and read only in the access cycle
-  assign access = request & ~rp_ack;
+  assign access = reset_n & request & ~rp_ack;
   assign write  = access & rp_write;
 
+  // The acknowledge marks the request as served and is kept through a reset
+  // of the clk domain until the synchronized request falls, so that a request
+  // served before the reset is acknowledged again after it but never repeated.
+  // The top holds the port low while the domain is in reset.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      rp_ack <= 1'b0;
-    end else if (access) begin
-      rp_ack <= 1'b1;
-    end else if (!request) begin
-      rp_ack <= 1'b0;
-    end
+    rp_ack <= request & (rp_ack | access);
   end
 
   // ---------------------------------------------------------------- thresholds
