@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] common.sdc]
 set_input_delay {*}$clk_outside -max 500 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0   [get_ports rst_n]
 
+# rst_n holds dec_ready, rp_ack and iss_valid low through the synchronizer's
+# asynchronous clear. Only the functional modes have that path, and they bound
+# it from the port, since test_mode blocks it in the test modes. Timed here as
+# a capture input, the port's and the outputs' budgets would leave it about
+# 80 ps. The synchronizer's clk path to the same outputs stays timed.
+set_false_path -from [get_ports rst_n] -to [get_ports {dec_ready rp_ack iss_valid[*]}]
+
 # ================================================================ test controls
 
 # The mode files hold scan_en and test_mode by case analysis. Here both stay
