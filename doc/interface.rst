@@ -69,11 +69,11 @@ Port                 Dir    Width   Edge              Function
 ``grp_uop``          in     552     north, west part  six micro-ops
 ``ring_in_valid``    in     2       north-west        left neighbor's grants
 ``ring_in_tag``      in     16      north-west        left neighbor's grant tags
-``ring_out_valid``   out    2       north-east        own grants, to the right neighbor
+``ring_out_valid``   out    2       north-east        own grants with a destination, to the right neighbor
 ``ring_out_tag``     out    16      north-east        own grant tags
 ``far_valid``        in     4       north             relayed grants of partitions ``k+1`` and ``k+2``
 ``far_tag``          in     32      north             relayed grant tags
-``tag_valid``        out    2       north             own grants, to the top's relay
+``tag_valid``        out    2       north             own grants with a destination, to the top's relay
 ``tag_value``        out    16      north             own grant tags
 ``crd_count``        out    2       north             grants in P2, 0 to 2
 ``iss_valid``        out    2       south             issue slot holds a micro-op
@@ -153,7 +153,8 @@ the changes.
 ===============================
 
 The block relies on the rules below. A sender that breaks one gets undefined
-steering or wakeup, never a hang of the queue.
+steering, wakeup and issue, and micro-ops can wait, and the queue with them,
+until a flush or ``rst_n``.
 
 =================  ===========================================================
 Neighbour          Rule
@@ -163,7 +164,11 @@ decode             ``dec_uop`` and ``dec_slot_valid`` are stable while
                    given as a destination again only after its previous
                    producer and every reader of it have been shown on
                    ``iss_*`` and its producer's writeback update has been shown
-                   on ``wb_*`` in an earlier cycle, or after a flush.
+                   on ``wb_*`` in an earlier cycle. After a flush in cycle
+                   ``f`` the tag of a micro-op transferred up to cycle ``f``
+                   may be given again from cycle ``f+3``, and that of a
+                   discarded micro-op from the first transfer after cycle
+                   ``f``.
 execution          A writeback update is shown once for each issued
 clusters           micro-op that has a destination, at least one cycle after
                    its issue. No update is shown from cycle ``f+3`` on for a

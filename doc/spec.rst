@@ -100,11 +100,15 @@ A tag may be given as a destination again only when all of these hold:
 * the writeback ready update of its previous producer has been shown on
   ``wb_*`` in an earlier cycle.
 
-After a flush the tags of every discarded micro-op may be reused from the
-first transfer after the flush cycle, provided that the execution clusters
-show no writeback update for a micro-op issued before the flush from cycle
-``f+3`` on (section 9). The third condition keeps a late writeback of an old
-producer from clearing the pending bit of the tag's next producer.
+After a flush in cycle ``f``, the tag of every micro-op transferred up to
+cycle ``f`` may be given again from cycle ``f+3``, and that of a discarded
+micro-op from the first transfer after cycle ``f``. This relies on the
+execution clusters showing no writeback update from cycle ``f+3`` on for a
+micro-op shown on ``iss_*`` up to cycle ``f+2`` (section 9). The three
+conditions alone would not free these tags, because a discarded reader is not
+shown on ``iss_*`` and a writeback not shown by cycle ``f+2`` is not shown
+later. The third condition keeps a late writeback of an old producer from
+clearing the pending bit of the tag's next producer.
 
 3 Pipeline
 ==========
@@ -154,9 +158,10 @@ group with no valid slot passes the queue and steers nothing.
 
 The queue holds 32 groups in six banks, one per slot, each two 32x46 SRAMs.
 The slot valid bits of each queued group are held in flops. ``dec_ready`` is a
-registered output. It is high in a cycle only when the input register and the
-queue together can take one more group after every transfer made up to the
-previous cycle, so a group offered while ``dec_ready`` is high is never lost.
+registered output. Outside reset and BIST it is high in a cycle exactly when
+the input register and the queue together hold fewer than 32 groups at the
+end of the previous cycle, so a group offered while ``dec_ready`` is high is
+never lost.
 ``dec_ready`` is low in reset and while BIST is active. A flush does not lower
 it.
 
@@ -249,8 +254,11 @@ reset to ``WINDOW_ENTRIES`` and clamped to the range 6 to ``WINDOW_ENTRIES``
 on every write. A group is held in Q2 while, for any cluster, its occupancy
 plus the number of the group's micro-ops assigned to it would exceed its
 threshold. A held group is assigned again in each cycle with the occupancy of
-that cycle. A group whose micro-ops all go to empty clusters is always
-admitted, because each threshold is at least 6.
+that cycle. A group whose micro-ops all go to empty clusters is admitted
+once no cluster's occupancy exceeds its threshold, since each threshold is at
+least 6. A threshold written below its cluster's occupancy holds every group,
+including one that sends that cluster nothing, until that cluster has drained
+to the threshold.
 
 The hold gates only the commit of Q2. Q2 works out, from the registered
 counters, whether each cluster can take 0 to 6 more micro-ops and selects the
@@ -337,9 +345,11 @@ from the next cycle on.
 
 Each partition keeps a ready bit for each of the 256 tags. A tag's bit is
 cleared at the end of P0 of a group in which any valid slot names it as its
-destination, in every partition. It is set by the eight tags compared by the
-window (section 7.5), in the cycle in which they are compared. After reset and
-after a flush every bit is set.
+destination, in every partition. Only a slot with ``dst_valid`` set names a
+destination. A slot without one clears no scoreboard bit and writes no map
+entry. A bit is set by the eight tags compared by the window (section 7.5), in
+the cycle in which they are compared. After reset and after a flush every bit
+is set.
 
 A micro-op written into the window takes each source's ready bit from the
 scoreboard, from the tags compared in its write cycle, and as not ready when
@@ -390,8 +400,10 @@ exactly once, with the 92 bits that decode sent.
 
 In P2 each partition drives its two grants' tags on ``ring_out_*`` to its
 right-hand neighbor and on ``tag_*`` to the top's relay, and the number of
-grants on ``crd_count``. The top registers ``crd_count`` at its edge and
-subtracts it from the cluster's occupancy in the next cycle.
+grants on ``crd_count``. A grant whose micro-op has ``dst_valid`` clear drives
+no tag on ``ring_out_*`` or ``tag_*``, and ``crd_count`` still counts it. The
+top registers ``crd_count`` at its edge and subtracts it from the cluster's
+occupancy in the next cycle.
 
 8 Tag relay and ring
 ====================
@@ -491,9 +503,13 @@ Address  Register             Access  Content
 
 A write to an RC counter clears it. Counters wrap at 2\ :sup:`32`. A read
 returns the value at the start of the access cycle, and a clear leaves the
-counter holding the events of the access cycle itself. A threshold written in
-cycle ``a`` is used by Q2 from cycle ``a+1``, the first cycle with ``rp_ack``
-high. Counters and thresholds are reset by ``rst_n`` and kept over a flush.
+counter holding the events of the access cycle itself. ``hold_cycles`` does
+not count cycle ``f+1`` of a flush, in which the commit of Q2 is suppressed
+(section 9). The clamp of a threshold write reads ``rp_wdata`` as an unsigned
+number (0x80000000 and 0xffffffff give ``WINDOW_ENTRIES``). A threshold
+written in cycle ``a`` is used by Q2 from cycle ``a+1``, the first cycle with
+``rp_ack`` high. Counters and thresholds are reset by ``rst_n`` and kept over a
+flush.
 
 12 Test
 =======
