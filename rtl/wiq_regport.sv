@@ -38,6 +38,7 @@ module wiq_regport
   localparam logic [RP_DATA_BITS-1:0] THRESHOLD_HIGH = RP_DATA_BITS'(WINDOW_ENTRIES);
 
   logic                      request;
+  logic                      served;
   logic                      access;
   logic                      write;
   logic [OCCUPANCY_BITS-1:0] clamped;
@@ -61,15 +62,22 @@ module wiq_regport
   );
 
   // Address and data are held by the requester and read only in the access cycle
-  assign access = reset_n & request & ~rp_ack;
+  assign access = reset_n & request & ~served;
   assign write  = access & rp_write;
 
-  // The acknowledge marks the request as served and is kept through a reset
-  // of the clk domain until the synchronized request falls, so that a request
-  // served before the reset is acknowledged again after it but never repeated.
-  // The top holds the port low while the domain is in reset.
+  // A served request stays marked through a reset of the clk domain until the
+  // synchronized request falls, so that it is acknowledged again after the
+  // reset but never made twice.
   always_ff @(posedge clk) begin
-    rp_ack <= request & (rp_ack | access);
+    served <= request & (served | access);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rp_ack <= 1'b0;
+    end else begin
+      rp_ack <= request;
+    end
   end
 
   // ---------------------------------------------------------------- thresholds
