@@ -119,10 +119,13 @@ module winslow_iq
   // ================================================================ reset
 
   wiq_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset_n   (reset_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .release_n     (reset_delay[1]),
+    .reset_n       (reset_n),
+    .logic_reset_n (logic_reset_n),
+    .port_enable   (port_enable)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -140,9 +143,6 @@ module winslow_iq
   always_ff @(posedge clk) begin
     reset_delay <= {reset_delay[0], reset_n};
   end
-
-  assign logic_reset_n = reset_n & reset_delay[1];
-  assign port_enable   = (test_mode | reset_n) & reset_delay[1];
 
   assign dec_ready = queue_ready & port_enable;
   assign rp_ack    = regport_ack & port_enable;

@@ -6,7 +6,10 @@ module wiq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset_n
+  input  logic release_n,
+  output logic reset_n,
+  output logic logic_reset_n,
+  output logic port_enable
 );
 
   logic first_stage;
@@ -25,5 +28,10 @@ module wiq_reset_sync (
 
   // In test mode the port drives the reset, so capture controls it and shift never sees it
   assign reset_n = test_mode ? rst_n : second_stage;
+
+  // The top's logic also waits for the delayed copy, outside test mode, so
+  // that the port's path into the logic stays one mux deep in capture
+  assign logic_reset_n = test_mode ? rst_n : second_stage & release_n;
+  assign port_enable   = (test_mode | second_stage) & release_n;
 
 endmodule

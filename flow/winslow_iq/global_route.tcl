@@ -50,8 +50,8 @@ estimate_parasitics -global_routing
 
 # Hold repair may spend the setup slack of a branch that shares a net with a
 # padded one, and the wires of its cells then read a few ps slower. A branch
-# that ends beyond its late budget is held to it again and repaired, twice at
-# most, before the check.
+# that ends beyond its late budget is held to it again and repaired, in a few
+# rounds at most, before the check.
 proc group_budgets_met {} {
   catch {check_group_budgets}
   foreach verdict $::group_budget_verdicts {
@@ -61,7 +61,7 @@ proc group_budgets_met {} {
   }
   return 1
 }
-for {set round 1} {$round <= 2 && ![group_budgets_met]} {incr round} {
+for {set round 1} {$round <= $plan(group_budget_rounds) && ![group_budgets_met]} {incr round} {
   puts "group budget: round $round of late-budget repair on global routes"
   hold_group_late_budgets
   global_route -start_incremental
@@ -71,7 +71,22 @@ for {set round 1} {$round <= 2 && ![group_budgets_met]} {incr round} {
   estimate_parasitics -global_routing
 }
 
-check_group_budgets
+# Each round's incremental routing also moves group-bus wires around the
+# congestion, so the last few misses can move from branch to branch instead
+# of closing (run 15). Misses within the ECO's reach go on to routing, where
+# the ECO holds the same budgets on extracted wires and the extraction stage
+# fails on any that are left.
+if {[catch {check_group_budgets} message]} {
+  set worst 0.0
+  foreach verdict $::group_budget_verdicts {
+    regexp {(-?[0-9.]+) ps to spare} [lindex $verdict 2] -> spare
+    set worst [expr {min($worst, $spare)}]
+  }
+  if {$worst < -$plan(group_budget_route_reach)} {
+    error $message
+  }
+  puts [format "group budget: worst miss %.1f ps is left to the ECO on extracted wires" $worst]
+}
 
 check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/global_route_antennas.txt

@@ -188,6 +188,14 @@ set plan(downsize_slew)      180
 set plan(downsize_bus_pins)  grp_*
 set plan(downsize_bus_margin) 60
 
+# Rounds of late-budget repair on global routes. Each round has about halved
+# the worst miss (run 15: -62.7, -46.2 and -14.0 ps into u_cluster3 after two).
+set plan(group_budget_rounds) 4
+
+# Late-budget misses that global routing may leave to the ECO, which mended
+# one of 23.2 ps on extracted wires (run 14).
+set plan(group_budget_route_reach) 40
+
 # SRAM pins that one tie cell drives: six write-mask pins of 5 fF load a
 # TIEHIx1 to about two thirds of its 46 fF limit with their wire.
 set plan(memory_tie_loads)   6
