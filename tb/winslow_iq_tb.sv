@@ -182,13 +182,24 @@ module winslow_iq_tb;
 
   // ---------------------------------------------------------------- cycle state
 
+  // Rising clk edges counted from the first after rst_n rises. A request made during reset
+  // is timed as if first sampled at the third, and the logic runs from the fifth, where
+  // rp_ack and dec_ready can first rise.
+  localparam int RESET_REQUEST_EDGE = 3;
+  localparam int RESET_PORT_EDGE    = 5;
+  localparam int RESET_READY_EDGE   = 5;
+
   int           flush_last;
   bit           flush_request;
   bit           reset_active;
-  int           reset_start;
   int           reset_release;
-  int           ignore_issue_until;
   logic         ack_last;
+  int           rp_ack_rises;
+  logic [31:0]  rp_served_data;
+  logic         rp_served_write;
+  logic [3:0]   rp_served_address;
+  logic [31:0]  rp_served_wdata;
+  int           rp_acked_again;
   int           thr_shadow[CLUSTERS];
   bit           model_check;
   int           last_issue_cycle;
@@ -515,19 +526,12 @@ module winslow_iq_tb;
       u  = bus[UOP_BITS*x +: UOP_BITS];
       id = uop_id(u);
       last_issue_cycle = n;
-      if (n > ignore_issue_until) begin
-        issued[k]++;
-        issued_total++;
-        if (measuring)
-          measure_issued++;
-      end
+      issued[k]++;
+      issued_total++;
+      if (measuring)
+        measure_issued++;
       if (id < 0 || id >= rec_bits.size() || rec_bits[id] !== u) begin
         fail($sformatf("issue slot %0d shows a micro-op that decode never sent (%h)", x, u));
-        continue;
-      end
-      if (n <= ignore_issue_until) begin
-        rec_shown[id]         = n;
-        rec_shown_cluster[id] = k;
         continue;
       end
       if (rec_shown[id] >= 0) begin
@@ -570,7 +574,7 @@ module winslow_iq_tb;
   function automatic void compare_model(int n, logic [7:0] valid, logic [8*UOP_BITS-1:0] bus);
     bit   expected_valid[8];
     uop_t expected[8];
-    if (!model_check || n <= ignore_issue_until)
+    if (!model_check)
       return;
     model.predicted_issue(n, expected_valid, expected);
     for (int x = 0; x < 8; x++) begin
@@ -641,19 +645,24 @@ module winslow_iq_tb;
     ready_seen = dec_ready;
     ack_seen   = rp_ack;
 
-    // outputs in reset
+    // outputs in reset, held low from the assertion of rst_n
     if (reset_active) begin
-      if (n >= reset_start + 2 && (ready_seen !== 1'b0 || ack_seen !== 1'b0))
+      if (ready_seen !== 1'b0 || ack_seen !== 1'b0)
         fail("dec_ready or rp_ack high while rst_n is low");
-      if (n >= reset_start + 4 && valid_seen !== 8'h00)
+      if (valid_seen !== 8'h00)
         fail("iss_valid high while rst_n is low");
     end
 
-    // The two-flop synchronizer holds the reset through the second edge after rst_n rises,
-    // and dec_ready is registered, so it can be high only after the third.
-    if (!reset_active && n < reset_release + 3 && ready_seen !== 1'b0)
-      fail($sformatf("dec_ready high %0d edges after rst_n rose, before the reset synchronizer released",
+    // The synchronizer releases after the second edge with rst_n high, and the top's logic
+    // waits two edges more for the partitions' registered copies, so rp_ack, dec_ready and
+    // iss_valid stay low up to the fifth edge.
+    if (!reset_active && n - reset_release < RESET_PORT_EDGE && ack_seen !== 1'b0)
+      fail($sformatf("rp_ack high %0d edges after rst_n rose, before the port left reset", n - reset_release));
+    if (!reset_active && n - reset_release < RESET_READY_EDGE && (ready_seen !== 1'b0 || valid_seen !== 8'h00))
+      fail($sformatf("dec_ready or iss_valid high %0d edges after rst_n rose, before the clk domain left reset",
                      n - reset_release));
+    if (!reset_active && n - reset_release == RESET_READY_EDGE && test_mode === 1'b0 && ready_seen !== 1'b1)
+      fail($sformatf("dec_ready low %0d edges after rst_n rose, with the queue empty after reset", RESET_READY_EDGE));
 
     check_issue(n, valid_seen, bus_seen, issued);
     compare_model(n, valid_seen, bus_seen);
@@ -662,15 +671,23 @@ module winslow_iq_tb;
       fail("more micro-ops shown than steered to a cluster");
 
     // register port access in cycle n-1
-    if (ack_seen === 1'b1 && ack_last === 1'b0)
-      register_access(n, rp_write, rp_addr, rp_wdata, rp_rdata);
+    if (ack_seen === 1'b1 && ack_last === 1'b0) begin
+      if (rp_ack_rises > 1) begin
+        rp_acked_again++;
+        if (rp_rdata !== rp_served_data)
+          fail($sformatf("rp_rdata %0d when the request served before the reset is acknowledged again, the access gave %0d",
+                         rp_rdata, rp_served_data));
+      end
+      else
+        register_access(n, rp_served_write, rp_served_address, rp_served_wdata, rp_rdata);
+    end
     if (ack_seen !== ack_last && ack_seen !== 1'b0 && ack_seen !== 1'b1 && !reset_active)
       fail("rp_ack unknown");
     ack_last = ack_seen;
 
     // execution clusters
     drive_wb(n, wb_shown);
-    if (wb_random_lanes > 0 && (reset_active || n <= reset_release + 8))
+    if (wb_random_lanes > 0 && (reset_active || n <= reset_release + 10))
       for (int l = 0; l < 8; l++)
         if (!wb_valid[l] && rng.chance(wb_random_lanes)) begin
           wb_valid[l] = 1'b1;
@@ -679,7 +696,7 @@ module winslow_iq_tb;
 
     // decode
     free_retired(n);
-    if (!offer_busy && !(reset_active && n < reset_start + 2)) begin
+    if (!offer_busy) begin
       if (pending.size() == 0 && traffic_groups > 0) begin
         traffic_groups--;
         pending.push_back(traffic == 1 ? workload_group() : random_group());
@@ -707,7 +724,7 @@ module winslow_iq_tb;
       for (int s = 0; s < SLOTS; s++)
         dec_uop[UOP_BITS*s +: UOP_BITS] = random_uop();
     end
-    if ((reset_active && n < reset_start + 2) || reset_request)
+    if (reset_request)
       dec_valid = 1'b0;
     transfer = null;
     if (dec_valid && ready_seen === 1'b1) begin
@@ -752,8 +769,8 @@ module winslow_iq_tb;
       dead_scan_from = epoch_first_id;
     end
 
-    // reference model
-    if (reset_active)
+    // reference model, in reset up to the fourth edge after rst_n rises
+    if (reset_active || n - reset_release < RESET_PORT_EDGE)
       model.reset();
     else begin
       model.cycle(n, transfer, wb_shown, flush);
@@ -860,10 +877,17 @@ module winslow_iq_tb;
     next_cycle();
     reset_request = 1'b0;
     #(rng.range(50, 400) / 1000.0 * period_ns);
+    assert_rst();
+    run_cycles(length);
+    #(rng.range(50, 400) / 1000.0 * period_ns);
+    release_rst();
+  endtask
+
+  // Every micro-op not yet shown is lost at the assertion, and decode starts again with the
+  // tags that the register map holds
+  function automatic void assert_rst();
     rst_n        = 1'b0;
     reset_active = 1'b1;
-    reset_start  = cycle + 1;
-    ignore_issue_until = cycle + 5;
     for (int id = dead_scan_from; id < rec_bits.size(); id++)
       if (rec_shown[id] < 0)
         rec_dead[id] = 1'b1;
@@ -872,28 +896,32 @@ module winslow_iq_tb;
     wb_list.delete();
     foreach (thr_shadow[k]) thr_shadow[k] = entries;
     model.reset();
-    run_cycles(length);
-    #(rng.range(50, 400) / 1000.0 * period_ns);
+  endfunction
+
+  function automatic void release_rst();
     rst_n         = 1'b1;
     reset_active  = 1'b0;
     reset_release = cycle;
-  endtask
+  endfunction
 
   // ---------------------------------------------------------------- register port timing
 
   // rp_ack changes at the second rising clk edge after the edge that first samples a change
   // of rp_req: two synchronizer flops, then the access cycle. This holds for a request and
-  // for its release, also in the first cycle after reset. A change is timed when rst_n is
-  // high at all three edges.
+  // for its release while the port is out of reset.
   //
-  // A request that reset kept from its access is served in the first cycle after the reset
-  // ends. The reset synchronizer releases at the edge after the one that first samples
-  // rst_n high, so such a request is timed as if rp_req had been first sampled high at
-  // that first edge.
+  // A request that reset kept from its access, or that was first sampled high before the
+  // third edge after rst_n rose, is accessed in the cycle that ends at the fifth edge. It is
+  // timed as if rp_req had been first sampled high at the third. A request served before
+  // the reset and still high at the third edge is acknowledged again at the fifth, with no
+  // access.
+  // Both follow the assertion of rst_n itself, so that a pulse that no edge samples counts
+  // as a reset.
   localparam int RP_ACK_EDGE = 2;
 
   real  rp_edge_time;
   int   rp_edges;
+  int   rp_open_edges;
   logic rp_level;
   int   rp_change_edge;
   bit   rp_change_timed;
@@ -902,31 +930,51 @@ module winslow_iq_tb;
   bit   rp_reset_wait;
   bit   rp_reset_counted;
   int   rp_reset_timed;
-  logic rp_reset_last;
+  bit   rp_again_due;
+  bit   rp_again_check;
+  bit   rp_held_at_request_edge;
+  int   rp_late_again;
 
   always @(posedge clk) begin
-    rp_edge_time = $realtime;
+    rp_edge_time  = $realtime;
     rp_edges++;
+    rp_open_edges = rst_n === 1'b1 ? rp_open_edges + 1 : 0;
     if (rp_req !== rp_level) begin
       rp_level         = rp_req;
       rp_change_edge   = rp_edges;
-      rp_change_timed  = ticking && rst_n === 1'b1;
-      rp_reset_wait    = ticking && rp_req === 1'b1 && rst_n !== 1'b1;
+      rp_change_timed  = ticking && rp_open_edges >= (rp_req === 1'b1 ? RESET_REQUEST_EDGE : RESET_PORT_EDGE);
+      rp_reset_wait    = ticking && rp_req === 1'b1 && rp_open_edges < RESET_REQUEST_EDGE;
       rp_reset_counted = 1'b0;
+      rp_again_due     = 1'b0;
     end
-    else if (rst_n !== 1'b1) begin
-      if (rp_change_timed && rp_level === 1'b1 && rp_edges - rp_change_edge <= RP_ACK_EDGE)
-        rp_reset_wait = 1'b1;
-      rp_change_timed = 1'b0;
-    end
-    else if (rp_reset_wait && rp_reset_last !== 1'b1) begin
+    else if (rp_reset_wait && rp_open_edges == RESET_REQUEST_EDGE) begin
       rp_change_edge   = rp_edges;
       rp_change_timed  = 1'b1;
       rp_reset_wait    = 1'b0;
       rp_reset_counted = 1'b1;
     end
-    rp_reset_last = rst_n;
+    if (rp_open_edges == RESET_REQUEST_EDGE)
+      rp_held_at_request_edge = rp_req === 1'b1;
+    if (rp_again_due && rp_open_edges == RESET_PORT_EDGE) begin
+      rp_again_due   = 1'b0;
+      rp_again_check = 1'b1;
+    end
   end
+
+  // rp_ack is forced low at once, so a request not yet acknowledged waits for the end of
+  // the reset and one already served expects its acknowledge back
+  always @(negedge rst_n)
+    if (ticking) begin
+      if (rp_level === 1'b1) begin
+        if (rp_reset_wait || (rp_change_timed && rp_edges - rp_change_edge < RP_ACK_EDGE))
+          rp_reset_wait = 1'b1;
+        else
+          rp_again_due = 1'b1;
+      end
+      rp_change_timed = 1'b0;
+      rp_again_check  = 1'b0;
+      rp_open_edges   = 0;
+    end
 
   always @(negedge clk) begin
     int after;
@@ -934,11 +982,12 @@ module winslow_iq_tb;
     if (rp_change_timed && after < RP_ACK_EDGE && rp_ack !== !rp_level)
       fail($sformatf("rp_ack %s at edge %0d after rp_req was first sampled %s%s, expected at edge %0d",
                      rp_level ? "rose" : "fell", after, rp_level ? "high" : "low",
-                     rp_reset_counted ? " or rst_n high" : "", RP_ACK_EDGE));
+                     rp_reset_counted ? " or the third edge after rst_n rose" : "", RP_ACK_EDGE));
     if (rp_change_timed && after == RP_ACK_EDGE) begin
       if (rp_ack !== rp_level)
         fail($sformatf("rp_ack still %b at edge %0d after rp_req was first sampled %s%s",
-                       rp_ack, RP_ACK_EDGE, rp_level ? "high" : "low", rp_reset_counted ? " or rst_n high" : ""));
+                       rp_ack, RP_ACK_EDGE, rp_level ? "high" : "low",
+                       rp_reset_counted ? " or the third edge after rst_n rose" : ""));
       else if (rp_level) begin
         rp_timed++;
         rp_timed_edge = rp_change_edge;
@@ -946,7 +995,55 @@ module winslow_iq_tb;
           rp_reset_timed++;
       end
     end
+    if (rp_again_check) begin
+      rp_again_check = 1'b0;
+      if (rp_ack !== 1'b1)
+        fail($sformatf("rp_ack %b at edge %0d after rst_n rose, with rp_req still high from a request served before the reset",
+                       rp_ack, RESET_PORT_EDGE));
+    end
   end
+
+  // Every rise of rp_ack answers the request that rp_req holds. A second rise for one
+  // request comes only after a reset, and the tick then expects the read data of the access
+  // that was made. The request is taken at the rise, because the requester may set up its
+  // next one as soon as it sees rp_ack.
+  always @(posedge rp_req)
+    rp_ack_rises = 0;
+
+  always @(posedge rp_ack)
+    if (ticking) begin
+      rp_ack_rises++;
+      // The one rise allowed with rp_req low is the acknowledge given again at the fifth
+      // edge after rst_n rose, for a request that rp_req still held at the third.
+      if (rp_req !== 1'b1 && rp_open_edges == RESET_PORT_EDGE && rp_held_at_request_edge)
+        rp_late_again++;
+      else if (rp_req !== 1'b1)
+        fail("rp_ack rose while rp_req was low");
+      if (rp_ack_rises == 1) begin
+        rp_served_write   = rp_write;
+        rp_served_address = rp_addr;
+        rp_served_wdata   = rp_wdata;
+        #(0.001);
+        rp_served_data = rp_rdata;
+      end
+    end
+
+  // dec_ready, rp_ack and iss_valid fall with rst_n in functional mode. They are judged 1 ps
+  // after the assertion, before any clk edge, and must not have changed since it.
+  realtime output_change;
+
+  always @(dec_ready or rp_ack or iss_valid)
+    output_change = $realtime;
+
+  always @(negedge rst_n)
+    if (ticking && test_mode === 1'b0) begin
+      realtime asserted;
+      asserted = $realtime;
+      #(0.001);
+      if (dec_ready !== 1'b0 || rp_ack !== 1'b0 || iss_valid !== 8'h00 || output_change > asserted)
+        fail($sformatf("dec_ready %b, rp_ack %b, iss_valid %h at the assertion of rst_n, expected all low",
+                       dec_ready, rp_ack, iss_valid));
+    end
 
   // ---------------------------------------------------------------- register port driver
 
@@ -1315,7 +1412,12 @@ module winslow_iq_tb;
     rp_reset_wait  = 1'b0;
     rp_reset_counted = 1'b0;
     rp_reset_timed = 0;
-    rp_reset_last  = 1'b0;
+    rp_open_edges  = 0;
+    rp_again_due   = 1'b0;
+    rp_held_at_request_edge = 1'b0;
+    rp_late_again  = 0;
+    rp_again_check = 1'b0;
+    output_change  = 0.0;
     ticking        = 1'b0;
     idle_watch     = 1'b0;
     scan_loaded    = 1'b0;
@@ -1345,10 +1447,14 @@ module winslow_iq_tb;
     flush_last     = -100;
     flush_request  = 1'b0;
     reset_active   = 1'b1;
-    reset_start    = 0;
     reset_release  = -100;
-    ignore_issue_until = 0;
     ack_last       = 1'b0;
+    rp_ack_rises   = 0;
+    rp_served_data = '0;
+    rp_served_write   = 1'b0;
+    rp_served_address = '0;
+    rp_served_wdata   = '0;
+    rp_acked_again = 0;
     model_check    = 1'b1;
     last_issue_cycle = 0;
     measuring      = 1'b0;
@@ -1375,13 +1481,10 @@ module winslow_iq_tb;
     trst_n = 1'b1;
     repeat (8) @(negedge clk);
     ticking      = 1'b1;
-    reset_start  = cycle + 1;
     reset_active = 1'b1;
     run_cycles(8);
     #(0.2 * period_ns);
-    rst_n         = 1'b1;
-    reset_active  = 1'b0;
-    reset_release = cycle;
+    release_rst();
     rp_run(1'b0, 11, 32'h0, value);
     if (value !== 32'd24)
       fail($sformatf("parameters register reads %0d, the specification gives WINDOW_ENTRIES 24", value));
@@ -2177,6 +2280,9 @@ module winslow_iq_tb;
       end
     end
     $display("resets: dec_ready first high %0d edges after rst_n rose", first_ready - reset_release);
+    if (first_ready - reset_release != RESET_READY_EDGE)
+      fail($sformatf("dec_ready first high %0d edges after rst_n rose, expected at edge %0d",
+                     first_ready - reset_release, RESET_READY_EDGE));
     if (transfers_total == first_transfers)
       fail("the group offered through rst_n was not taken in the first cycle with dec_ready high");
     while (rp_busy > 0) next_cycle();
@@ -2273,6 +2379,291 @@ module winslow_iq_tb;
       fail("dec_ready low after rst_n with the start level still high");
     random_traffic(80, 16, 0);
     drain(3000);
+
+    test_reset_pulse();
+    test_reset_regport();
+    test_reset_assert();
+  endtask
+
+  // ---------------------------------------------------------------- resets at the ports
+
+  // A pulse on rst_n that no clk edge samples resets the whole domain. Four groups make
+  // one chain on r5 in cluster 0, issued one a cycle, and the pulse falls in its middle.
+  task automatic test_reset_pulse();
+    group_desc_t d;
+    int          first;
+    int          last_transfer;
+    int          pulse_cycle;
+    int          shown_before;
+    int          id;
+    int          start;
+    logic [31:0] value;
+
+    apply_rst(4);
+    first = next_id();
+    for (int g = 0; g < 4; g++) begin
+      d = empty_group();
+      for (int s = 0; s < SLOTS; s++)
+        put_slot(d, s, 5, g == 0 && s == 0 ? -1 : 5, -1);
+      void'(push_group(d));
+    end
+    wait_offers(100);
+    last_transfer = rec_xfer[first + 4 * SLOTS - 1];
+    if (last_transfer - rec_xfer[first] != 3)
+      fail($sformatf("the four chained groups took %0d cycles to transfer, expected consecutive cycles",
+                     last_transfer - rec_xfer[first] + 1));
+
+    // 300 ps low, 300 ps after the edge that opens cycle p
+    pulse_cycle = last_transfer + 10;
+    while (cycle < pulse_cycle - 1)
+      next_cycle();
+    @(posedge clk);
+    #(0.3);
+    assert_rst();
+    #(0.3);
+    release_rst();
+    shown_before = 0;
+    for (int i = first; i < first + 4 * SLOTS; i++)
+      if (rec_shown[i] >= 0) begin
+        shown_before++;
+        expect_cluster(i, 0, "chain on r5");
+      end
+    if (shown_before == 0 || shown_before == 4 * SLOTS)
+      fail($sformatf("%0d of the chain's micro-ops shown before the pulse, expected some but not all", shown_before));
+
+    // registers at their reset values
+    run_cycles(60);
+    for (int a = 0; a <= 10; a++) begin
+      rp_run(1'b0, a, 0, value);
+      if (value !== (a < CLUSTERS ? entries : 0))
+        fail($sformatf("register %0d reads %0d after the pulse, reset value %0d", a, value, a < CLUSTERS ? entries : 0));
+    end
+
+    // an independent micro-op goes through the whole pipeline
+    d = empty_group();
+    put_slot(d, 0, 40, -1, -1);
+    id = push_group(d);
+    start = cycle;
+    while ((id >= rec_bits.size() || rec_shown[id] < 0) && cycle - start < 60)
+      next_cycle();
+    if (id >= rec_bits.size() || rec_xfer[id] < 0)
+      fail("the micro-op offered after the pulse was never transferred");
+    else if (rec_shown[id] < 0)
+      fail($sformatf("micro-op %0d transferred in cycle %0d after the pulse was never shown", id, rec_xfer[id]));
+    else if (rec_shown[id] - rec_xfer[id] != 11)
+      fail($sformatf("micro-op %0d shown %0d cycles after its transfer, expected 11", id, rec_shown[id] - rec_xfer[id]));
+    random_traffic(40, 16, 0);
+    drain(2000);
+    $display("reset_pulse: rst_n low for 300 ps in cycle %0d with %0d of %0d chained micro-ops shown, the next one shown %0d cycles after its transfer",
+             pulse_cycle, shown_before, 4 * SLOTS, id < rec_bits.size() && rec_shown[id] >= 0 ? rec_shown[id] - rec_xfer[id] : -1);
+  endtask
+
+  // The requester reads threshold 0 and, with rp_req still high after rp_ack, sets up a
+  // write of 7 as its next request. rst_n then comes before rp_req falls, so the write must
+  // never be made. In the first eight rounds rp_req falls two cycles after the port is
+  // back, in the last eight from a cycle before to one and a half after rst_n rises.
+  task automatic test_reset_regport();
+    logic [31:0] value;
+    int          again;
+    int          length;
+    real         rise_delay;
+    real         lower;
+    int          rounds;
+    int          seen_after;
+
+    again  = rp_acked_again;
+    rounds = 16;
+    for (int round = 0; round < rounds; round++) begin
+      rp_busy++;
+      rp_write = 1'b0;
+      rp_addr  = 0;
+      rp_wdata = '0;
+      rp_delay(rp_skew());
+      rp_req = 1'b1;
+      wait (rp_ack === 1'b1);
+      value = rp_rdata;
+      if (value !== entries)
+        fail($sformatf("threshold 0 reads %0d before the reset, expected %0d", value, entries));
+      rp_delay(rng.range(200, 1500) / 1000.0);
+      rp_write = 1'b1;
+      rp_wdata = 32'd7;
+
+      run_cycles(rng.range(0, 2));
+      #(rng.range(50, 400) / 1000.0 * period_ns);
+      assert_rst();
+      length     = rng.range(2, 4);
+      rise_delay = rng.range(50, 400) / 1000.0 * period_ns;
+      if (round < rounds / 2) begin
+        run_cycles(length);
+        #(rise_delay);
+        release_rst();
+        while (cycle - reset_release < RESET_PORT_EDGE + 2)
+          next_cycle();
+        rp_delay(rng.range(100, 900) / 1000.0);
+        rp_req = 1'b0;
+      end
+      else begin
+        lower = rng.range(-1000, 1500) / 1000.0 * period_ns;
+        run_cycles(length - 1);
+        fork
+          begin
+            #(period_ns + rise_delay);
+            release_rst();
+          end
+          begin
+            #(period_ns + rise_delay + lower);
+            rp_delay(0.0);
+            rp_req = 1'b0;
+          end
+        join
+      end
+      wait (rp_ack === 1'b0);
+      #(rp_skew());
+      rp_busy--;
+
+      rp_run(1'b0, 0, 0, value);
+      if (value !== entries)
+        fail($sformatf("round %0d: threshold 0 reads %0d after the reset, expected %0d with no write made", round, value, entries));
+    end
+    $display("reset_regport: %0d of %0d requests served before the reset acknowledged again after it",
+             rp_acked_again - again, rounds);
+
+    // A requester that samples rp_ack on its own clock misses an acknowledge that the
+    // assertion takes away at once, and gets it back after the reset with the same data
+    rp_busy++;
+    rp_write = 1'b1;
+    rp_addr  = 3;
+    rp_wdata = 32'd11;
+    @(posedge clk);
+    #(0.1);
+    rp_req = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.15);
+    if (rp_ack !== 1'b1)
+      fail("rp_ack did not rise at the edge before rst_n falls");
+    assert_rst();
+    seen_after = -1;
+    fork
+      begin
+        #(0.15);
+        while (rp_ack !== 1'b1)
+          #(2.3);
+        seen_after = cycle - reset_release;
+        value      = rp_rdata;
+        #(0.4);
+        rp_req = 1'b0;
+        while (rp_ack !== 1'b0)
+          #(2.3);
+      end
+      begin
+        run_cycles(3);
+        #(rng.range(50, 400) / 1000.0 * period_ns);
+        release_rst();
+      end
+    join
+    rp_busy--;
+    if (reset_active || seen_after < RESET_PORT_EDGE)
+      fail($sformatf("requester saw rp_ack %0d edges after rst_n rose, expected after the port left reset", seen_after));
+    if (value !== 32'd11)
+      fail($sformatf("rp_rdata %0d after the reset for the write of 11 acknowledged before it", value));
+    rp_run(1'b0, 3, 0, value);
+    if (value !== entries)
+      fail($sformatf("threshold 3 reads %0d after the reset, so the write acknowledged before it was made again", value));
+    $display("reset_regport: acknowledge lost to rst_n seen by the requester %0d edges after rst_n rose, read data %0d",
+             seen_after, 11);
+  endtask
+
+  // Full traffic, dec_valid high in every cycle. rst_n falls 150 to 450 ps after edge a,
+  // in half the rounds just after rp_ack rose there, and stays low for one to six cycles.
+  // The group offered in cycle a must transfer at the first edge after the reset.
+  task automatic test_reset_assert();
+    int          rounds;
+    int          kept;
+    logic [31:0] value;
+
+    wb_min          = 1;
+    wb_max          = 3;
+    wb_long_percent = 1;
+    wb_long_min     = 10;
+    wb_long_max     = 30;
+    traffic         = 1;
+    traffic_groups  = 1 << 30;
+    rounds          = 8;
+    kept            = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int      a;
+      int      length;
+      int      first_id;
+      bit      access;
+      bit      busy;
+      realtime asserted;
+
+      run_cycles(rng.range(24, 40));
+      a      = cycle + 4;
+      access = round % 2 == 0;
+      if (access)
+        fork
+          begin
+            rp_busy++;
+            rp_write = 1'b1;
+            rp_addr  = round % CLUSTERS;
+            rp_wdata = 8 + round;
+            @(posedge clk);
+            #(0.1);
+            rp_req = 1'b1;
+            wait (rp_ack === 1'b1);
+            value = rp_rdata;
+            rp_delay(rp_skew());
+            rp_req = 1'b0;
+            wait (rp_ack === 1'b0);
+            #(rp_skew());
+            rp_busy--;
+          end
+        join_none
+      while (cycle < a - 1)
+        next_cycle();
+
+      // groups queued and in every stage as rst_n falls
+      @(posedge clk);
+      #(rng.range(150, 450) / 1000.0);
+      busy = 1'b0;
+      foreach (model.part[k])
+        if (model.part[k].window.size() > 0)
+          busy = 1'b1;
+      if (model.queue.size() == 0 || model.q0 == null || model.q1 == null || model.q2 == null || !busy)
+        fail($sformatf("round %0d: pipeline not full at the assertion of rst_n", round));
+      if (access && rp_ack !== 1'b1)
+        fail($sformatf("round %0d: rp_ack did not rise at the edge before rst_n falls", round));
+      asserted = $realtime;
+      assert_rst();
+
+      next_cycle();
+      if (!offer_busy || dec_valid !== 1'b1) begin
+        fail($sformatf("round %0d: no group offered in the cycle of the assertion", round));
+        first_id = -1;
+      end
+      else
+        first_id = uop_id(offer.uop[0]);
+      length = rng.range(1, 6);
+      #(asserted + length * period_ns - $realtime);
+      release_rst();
+      while (first_id >= 0 && rec_xfer[first_id] < 0 && cycle - reset_release < 3 * RESET_READY_EDGE)
+        next_cycle();
+      if (first_id >= 0 && rec_xfer[first_id] - reset_release != RESET_READY_EDGE)
+        fail($sformatf("round %0d: the group offered as rst_n fell in cycle %0d transferred in cycle %0d, expected %0d",
+                       round, a, rec_xfer[first_id], reset_release + RESET_READY_EDGE));
+      else if (first_id >= 0)
+        kept++;
+      while (rp_busy > 0)
+        next_cycle();
+      if (access && value !== 8 + round)
+        fail($sformatf("round %0d: rp_rdata %0d for the threshold write of %0d acknowledged as rst_n fell",
+                       round, value, 8 + round));
+    end
+    traffic_groups = 0;
+    drain(3000);
+    $display("reset_assert: %0d of %0d groups offered as rst_n fell transferred at edge %0d after it rose",
+             kept, rounds, RESET_READY_EDGE);
   endtask
 
   // ---------------------------------------------------------------- register port
@@ -2357,14 +2748,15 @@ module winslow_iq_tb;
       end
     join_none
     apply_rst(6);
-    first_edge = rp_edges + 1;
+    first_edge = rp_edges + RESET_REQUEST_EDGE;
     while (rp_busy > 0)
       next_cycle();
     if (rp_reset_timed != timed + 1 || rp_timed_edge != first_edge)
-      fail($sformatf("request made during reset not timed from the first edge with rst_n high (edge %0d, expected %0d)",
+      fail($sformatf("request made during reset not timed from the third edge after rst_n rose (edge %0d, expected %0d)",
                      rp_timed_edge, first_edge));
     else
-      $display("regport: request made during reset acknowledged at edge %0d after rst_n rose", RP_ACK_EDGE + 1);
+      $display("regport: request made during reset acknowledged at edge %0d after rst_n rose",
+               RESET_REQUEST_EDGE + RP_ACK_EDGE);
 
     // request raised in the first cycle after reset
     apply_rst(6);
@@ -2934,6 +3326,9 @@ module winslow_iq_tb;
       end
       "flush":      test_flush();
       "resets":     test_resets();
+      "reset_pulse":   test_reset_pulse();
+      "reset_regport": test_reset_regport();
+      "reset_assert":  test_reset_assert();
       "regport":    test_regport();
       "review":     test_review();
       "burst":      test_burst();
@@ -2946,6 +3341,8 @@ module winslow_iq_tb;
              test_name, cycle, transfers_total, uops_total, issued_total, tag_stalls);
     $display("run %s: %0d register-port requests acknowledged at edge %0d, %0d of them made during reset",
              test_name, rp_timed, RP_ACK_EDGE, rp_reset_timed);
+    $display("run %s: %0d acknowledges given again after rp_req fell late in a reset",
+             test_name, rp_late_again);
     if (rp_timed == 0)
       fail("no register-port request was timed");
     if (scan_en_changes > 0)
