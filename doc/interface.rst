@@ -76,7 +76,8 @@ Port                 Dir    Width   Edge              Function
 ``tag_valid``        out    2       north             own grants with a destination, to the top's relay
 ``tag_value``        out    16      north             own grant tags
 ``crd_count``        out    2       north             grants in P2, 0 to 2
-``iss_valid``        out    2       south             issue slot holds a micro-op
+``iss_valid``        out    2       south             issue slot holds a micro-op, low from the second
+                                                      cycle after a ``bist_start`` pulse until ``rst_n``
 ``iss_uop``          out    184     south             two micro-ops
 ``bist_start``       in     1       north             one-cycle start pulse from the top
 ``bist_done``        out    1       north             the partition's March C- has finished
@@ -217,13 +218,20 @@ counter read in a cycle with increments  The read returns the value at the start
 counter clear in a cycle with            The counter holds that cycle's increments after the clear.
 increments
 write to a read-only address             Ignored. ``rp_rdata`` gives the register's value.
-register-port request during reset       ``rp_ack`` stays low. The request is served after the reset
-                                         ends.
+register-port request during reset       ``rp_ack`` is low. The request is served and acknowledged
+                                         at the fifth rising ``clk`` edge after ``rst_n`` rises (the
+                                         second in ``test_mode``).
+``rst_n`` between ``rp_ack`` and the     No second access is made. ``rp_ack`` falls with ``rst_n``.
+fall of ``rp_req``                       If ``rp_req`` is still high at the third edge after ``rst_n``
+                                         rises, ``rp_ack`` rises again at the fifth with the
+                                         ``rp_rdata`` of the access, and falls once ``rp_req`` is low.
 register-port request in the first       Served normally, with ``rp_ack`` rising three cycles after
 cycle after reset                        the request is first sampled high.
-group offered during reset               Not taken, ``dec_ready`` is low. The first transfer can
-                                         happen in the first cycle after reset in which
-                                         ``dec_ready`` is high.
+group offered during reset               Not taken, ``dec_ready`` is low from the assertion of
+                                         ``rst_n``. ``dec_ready`` first rises at the fifth rising
+                                         ``clk`` edge after ``rst_n`` rises (the second in
+                                         ``test_mode``), and the first transfer can happen at the
+                                         edge after it.
 writeback or flush during reset          Ignored.
 BIST start while groups are in flight    BIST takes the SRAMs at once. Micro-ops in flight are lost
                                          or corrupted. ``dec_ready`` and ``iss_valid`` stay low

@@ -51,7 +51,10 @@ of release 2.0, recovers power and area in the standard cells, and reads
 IDCODE version 4 (section 12.7). In release 3.0 a
 partition loads each slot's payload only when it takes the slot (section
 7.1), and the group bus has budgets of its own, derived from flat timing of
-all four copies (section 16.4).
+all four copies (section 16.4). Release 3.1, which is laid out but not yet
+signed off, changes only the ``clk`` domain's reset (section 10) and the
+register port's handshake across it (section 11), and keeps IDCODE version 4.
+The figures of sections 14 to 16 are release 3.0's.
 
 2 Micro-ops and tags
 ====================
@@ -449,9 +452,47 @@ the thresholds and the event counters keep their values.
 port, released through a two-flop synchronizer and then used as a synchronous
 reset. The synchronizer's flops are the only asynchronously reset flops of the
 ``clk`` domain and are not scanned. Each partition receives a registered copy
-and registers it once more at its edge. In ``test_mode`` the logic's reset
-comes from ``rst_n`` through a mux after the synchronizer, so that capture
-controls reset from the port and shift is never disturbed.
+and registers it once more at its edge, so a partition enters and leaves reset
+two edges after the synchronizer. The top's own logic is held in reset while
+the synchronizer's output or a copy of it delayed by two flops is low, so the
+top and the partitions leave reset at the same edge and no signal crosses
+between the levels at either end of a reset. In ``test_mode`` the logic's
+reset comes from ``rst_n`` alone through a mux after the synchronizer, so that
+capture controls reset from the port and shift is never disturbed.
+
+``dec_ready``, ``rp_ack`` and ``iss_valid`` are held low from the assertion of
+``rst_n`` until the ``clk`` domain has left reset, by a gate on the
+synchronizer's output and its delayed copy. In ``test_mode`` the gate takes the
+delayed copy alone, so that the port never reaches the outputs, and they are
+low from the second edge that samples ``rst_n`` low. ``wb_*`` and ``flush``
+are ignored in reset.
+
+The edges at which the domain leaves reset are given below, counted as rising
+``clk`` edges after ``rst_n`` rises, the first being edge 1. A pulse on
+``rst_n`` that no rising edge samples resets the domain in functional mode as
+one that ends just before edge 1 does, and has no effect in ``test_mode``.
+
+================================================  ==========  =============
+Event                                             Functional  ``test_mode``
+================================================  ==========  =============
+last edge at which the top is in reset            4           none
+last edge at which a partition is in reset        4           2
+outputs released                                  after 4     after 2
+``dec_ready`` first rises                         5           2
+``rp_ack`` for a request held through the reset   5           2
+================================================  ==========  =============
+
+A register-port request made during reset is served after the reset ends.
+Every request that ``rp_req`` still holds at edge 3 is acknowledged at edge 5,
+with ``rp_rdata``. A request that was not served before the reset is served
+in that cycle. One that was served before the reset and has not been seen low
+since is acknowledged again with the ``rp_rdata`` of its access, and is not
+made a second time. A requester that lowers ``rp_req`` after edge 3 can
+therefore see ``rp_ack`` rise at edge 5, and fall as after any access. The
+block keeps its served mark through a reset and clears it only on a low
+request, so ``rp_req`` must stay low for at least two ``clk`` cycles each time
+it falls, which the handshake gives outside reset, and for two ``clk`` cycles
+of the first reset after power-up or scan test.
 
 ``trst_n`` resets the TAP alone.
 
@@ -460,17 +501,15 @@ Reset             Effect on the other domain
 ================  ===========================================================
 ``rst_n`` alone   The TAP keeps its state. A BIST run is abandoned, the BIST
                   active register, done and fail bits are cleared. A start
-                  level still high in the TAP does not start a new run. It
-                  must be written to 0 and then to 1 through MBIST_START.
+                  level that is high at edge 3 after ``rst_n`` rises, written
+                  before or during the reset, starts no run. It must be
+                  written to 0 and then to 1 through MBIST_START. A level
+                  that rises later starts a run.
 ``trst_n`` alone  The ``clk`` domain keeps running. The start level falls,
                   which does not stop a BIST run. Done and fail bits stay in
                   the ``clk`` domain and can be read after the TAP leaves
                   reset.
 ================  ===========================================================
-
-While the ``clk`` domain is in reset, ``dec_ready`` and ``rp_ack`` are low and
-``iss_valid`` is low. A register-port request made during reset is served
-after the reset ends. ``wb_*`` and ``flush`` are ignored in reset.
 
 11 Register port
 ================

@@ -254,7 +254,9 @@ of shift.
 * ``test_mode`` is 1 in shift and capture, and ``scan_en`` is 1 in shift and
   0 in capture.
 * ``rst_n`` is held high (inactive) during shift. In capture it acts as a
-  synchronous reset of the logic and can be driven by the pattern.
+  synchronous reset of the logic and can be driven by the pattern. The top's
+  ``dec_ready``, ``rp_ack`` and ``iss_valid`` also follow two scanned flops
+  that delay ``rst_n``, which the pattern loads.
 * ``trst_n`` is held low in shift and capture. The TAP then stays in reset
   whatever ``tck`` does, and holds the BIST start level, which enters the
   scanned start synchronizer, and ``tdo`` at 0.

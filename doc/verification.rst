@@ -35,9 +35,13 @@ specification, section 11), so a synchronizer or handshake that gains or loses
 a cycle fails the run. A change is timed when ``rst_n`` is high at all three
 edges. A request made during reset is served after the reset ends (block
 specification, section 10), which gives no latency for it. The bench times it
-from the first edge that samples ``rst_n`` high, because the reset
-synchronizer releases at the next one, so ``rp_ack`` must rise at the third
-edge after ``rst_n`` rose. The ``resets`` and ``regport`` runs each make one
+as if it were first sampled at the third edge after ``rst_n`` rose, so
+``rp_ack`` must rise at the fifth, where the domain has left reset. A request
+that was served before the reset and is still held at the third edge must be
+acknowledged again at the fifth with the read data of its access, and that is
+the only rise of ``rp_ack`` allowed while ``rp_req`` is low. ``dec_ready``,
+``rp_ack`` and ``iss_valid`` must fall with ``rst_n`` itself and stay low up to
+the fifth edge. The ``resets`` and ``regport`` runs each make one
 such request and fail unless it is timed. The driver keeps ``rp_req`` 20 ps
 clear of every rising edge, so that the sampling edge is never a race, and
 each run must time at least one request.
@@ -84,7 +88,13 @@ Run               Checks
                   of the discarded tags, occupancy back to zero
 ``resets``        ``rst_n`` and ``trst_n`` each alone in mid-traffic and during
                   BIST, an access in the first cycle after each, a threshold
-                  write made during reset and timed after it
+                  write made during reset and timed after it, and the tests
+                  ``reset_pulse`` (a 300 ps ``rst_n`` pulse between two edges
+                  behind 24 dependent micro-ops), ``reset_regport`` (``rst_n``
+                  between ``rp_ack`` and the fall of ``rp_req``, and an
+                  acknowledge lost to the assertion) and ``reset_assert``
+                  (``rst_n`` falling in full traffic just after ``rp_ack``
+                  rose), each also runnable alone by its name
 ``regport``       threshold clamp, counter reads and clears during traffic, a
                   threshold write while a group is held, requests raised during
                   reset and in the first cycle after it
