@@ -26,12 +26,20 @@ module wiq_reset_sync (
     end
   end
 
-  // In test mode the port drives the reset, so capture controls it and shift never sees it
-  assign reset_n = test_mode ? rst_n : second_stage;
+  // In test mode the port drives the reset, so capture controls it and shift
+  // never sees it. The port reaches the logic only through this one gate,
+  // kept as written, so that with test_mode low it feeds the synchronizer's
+  // clear pins and nothing else: a choice built with a redundant term in
+  // rst_n would leave the raw reset a path into the logic around the
+  // synchronizer.
+  (* keep *) logic bypass_n;
+  assign bypass_n = test_mode & rst_n;
+
+  assign reset_n = bypass_n | ~test_mode & second_stage;
 
   // The top's logic also waits for the delayed copy, outside test mode, so
-  // that the port's path into the logic stays one mux deep in capture
-  assign logic_reset_n = test_mode ? rst_n : second_stage & release_n;
+  // that the port's path into the logic stays one gate deep in capture
+  assign logic_reset_n = bypass_n | ~test_mode & second_stage & release_n;
   assign port_enable   = (test_mode | second_stage) & release_n;
 
 endmodule
