@@ -314,9 +314,12 @@ proc logic_loads {net} {
 }
 
 set bypass [logic_loads [[$block findBTerm rst_n] getNet]]
+# Tie cells that hold the flop's set pin take its name too.
 foreach inst [get_cells u_reset_sync.second_stage*] {
-  set output [[[$block findInst [get_full_name $inst]] findITerm QN] getNet]
-  lappend bypass {*}[logic_loads $output]
+  set inst [$block findInst [get_full_name $inst]]
+  if {[[$inst getMaster] isSequential]} {
+    lappend bypass {*}[logic_loads [[$inst findITerm QN] getNet]]
+  }
 }
 foreach inst [lsort -unique $bypass] {
   set_dont_touch [get_cells [$inst getName]]
