@@ -325,7 +325,7 @@ define bist_run
 	  echo "bist: $$stages$(if $(2), with $(2))"; \
 	  $(SIMULATOR) $(SIMULATOR_OPTIONS) $(BIST_OPTIONS) --top winslow_iq_tb $(BIST_BENCH) $(1) \
 	    $(CHECK_BUILD)/$(TOP)/$$top.v $(CHECK_BUILD)/$(PARTITION)/$$partition.v $(BENCH_DIR)/winslow_iq_tb.sv \
-	    +test=bist > $(3) 2>&1; status=$$?; \
+	    +test=bist $(NETLIST_BENCH_ARGS) > $(3) 2>&1; status=$$?; \
 	  grep -E '^BENCH|^FIGURE bist' $(3); \
 	  cycles=$$(sed -n 's/^FIGURE bist_cycles //p' $(3)); \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(3) || [ -z "$$cycles" ] || [ -z "$$limit" ]; then \
@@ -361,7 +361,7 @@ tap-netlist: $(SCAN_DIR)/cells.v
 	    if [ -z "$$args" ]; then echo "FAIL  tap-netlist/$$run  no such run in $(BENCH_DESIGN)"; failed=1; continue; fi; \
 	    $(SIMULATOR) $(SIMULATOR_OPTIONS) $(BIST_OPTIONS) --top winslow_iq_tb $(BIST_BENCH) $(TAP_NETLIST_MODELS) \
 	      $(CHECK_BUILD)/$(TOP)/final.v $(CHECK_BUILD)/$(PARTITION)/final.v $(BENCH_DIR)/winslow_iq_tb.sv $$args \
-	      > $$log 2>&1; status=$$?; \
+	      $(NETLIST_BENCH_ARGS) > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
 	      echo "PASS  tap-netlist/$$run  $$(grep -m1 -E '^FIGURE bist_cycles|^run [a-z_]*:' $$log | cut -c1-100)"; \
 	    else grep -m3 -E '^BENCH|ERROR' $$log || tail -10 $$log; echo "FAIL  tap-netlist/$$run  $$log"; failed=1; fi; \

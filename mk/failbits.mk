@@ -18,7 +18,7 @@ FAIL_BITS_BENCH     = $(MODEL_DIR)/wiq_model_pkg.sv $(BENCH_DIR)/wiq_bench_pkg.s
 fail_bits_rtl       = $(call patched,$(CHECK_RTL_FILES)) $(CHECK_RTL_DIR)/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) \
                       $(FAIL_BITS_BENCH) $(BENCH_DIR)/winslow_iq_tb.sv
 fail_bits_top       = $(BIST_BENCH) $(SRAM_MODELS) $(FAIL_BITS_TOP_NETLIST) $(FAIL_BITS_PARTITION_NETLIST) \
-                      $(BENCH_DIR)/winslow_iq_tb.sv
+                      $(BENCH_DIR)/winslow_iq_tb.sv $(NETLIST_BENCH_ARGS)
 fail_bits_partition = $(call patched,$(filter-out $(CHECK_RTL_DIR)/$(PARTITION).sv,$(CHECK_RTL_FILES))) $(FAIL_BITS_BENCH) \
                       $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(FAIL_BITS_PARTITION_NETLIST) $(BENCH_DIR)/winslow_iq_tb.sv
 

@@ -56,7 +56,7 @@ $(POWER_SAIF): $(POWER_DIR)/activity.sha $(POWER_DIR)/window.txt $(SCAN_DIR)/cel
 	  echo "power: netlist run from $$open ps, $(POWER_DIR)/activity.log"; start=$$(date +%s); \
 	  $(SIMULATOR) $(SIMULATOR_OPTIONS) $(POWER_SIM_OPTIONS) $(call power_tops,winslow_iq_tb,wiq_power_window) \
 	    $(CHECK_RTL_DIR)/wiq_pkg.sv $(POWER_BENCH) $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(power_netlists) $(POWER_TB) \
-	    $(POWER_WINDOW) $$args $(call power_activity_options,$@,$(POWER_SCOPE),$$open) \
+	    $(POWER_WINDOW) $$args $(NETLIST_BENCH_ARGS) $(call power_activity_options,$@,$(POWER_SCOPE),$$open) \
 	    > $(POWER_DIR)/activity.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "^POWER WINDOW open $$open ps$$" $(POWER_DIR)/activity.log \
 	     || ! grep -q '^POWER WINDOW PASS' $(POWER_DIR)/activity.log || [ ! -s $@ ]; then \

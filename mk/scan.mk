@@ -120,6 +120,11 @@ KIT_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.
               $(PLATFORM_DIR)/verilog/stdcell/empty.v
 CLOCK_TO_OUTPUT_NS = 0.1
 
+# The top-level testbench judges dec_ready, rp_ack and iss_valid a settle time
+# after rst_n falls: none on the RTL. On a netlist of the top the clear reaches
+# them through one flop model, so its runs here give twice that delay.
+NETLIST_BENCH_ARGS = +reset_output_settle_ns=$(shell awk 'BEGIN { print 2 * $(CLOCK_TO_OUTPUT_NS) }')
+
 $(SCAN_DIR)/cells.v: $(KIT_MODELS)
 	@mkdir -p $(@D)
 	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(KIT_MODELS))" || { echo "no kit cell models"; exit 1; }

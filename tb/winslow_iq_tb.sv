@@ -1029,8 +1029,19 @@ module winslow_iq_tb;
     end
 
   // dec_ready, rp_ack and iss_valid fall with rst_n in functional mode. They are judged 1 ps
-  // after the assertion, before any clk edge, and must not have changed since it.
+  // after the settle time that +reset_output_settle_ns gives (0 by default, for the RTL), and
+  // must not have changed in that last 1 ps. A netlist read with flop models that carry a
+  // clock-to-output delay passes the synchronizer's clear to the outputs that much later than
+  // the assertion, so its runs give a settle time, and a clk edge may then fall before the
+  // judgment.
   realtime output_change;
+  realtime reset_output_settle = 0.0;
+
+  initial begin
+    real settle;
+    if ($value$plusargs("reset_output_settle_ns=%f", settle))
+      reset_output_settle = settle;
+  end
 
   always @(dec_ready or rp_ack or iss_valid)
     output_change = $realtime;
@@ -1039,8 +1050,10 @@ module winslow_iq_tb;
     if (ticking && test_mode === 1'b0) begin
       realtime asserted;
       asserted = $realtime;
+      #(reset_output_settle);
       #(0.001);
-      if (dec_ready !== 1'b0 || rp_ack !== 1'b0 || iss_valid !== 8'h00 || output_change > asserted)
+      if (dec_ready !== 1'b0 || rp_ack !== 1'b0 || iss_valid !== 8'h00
+          || output_change > asserted + reset_output_settle)
         fail($sformatf("dec_ready %b, rp_ack %b, iss_valid %h at the assertion of rst_n, expected all low",
                        dec_ready, rp_ack, iss_valid));
     end
