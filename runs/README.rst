@@ -49,7 +49,9 @@ Run   Commit      Level        Stage             WNS        TNS        Hold WNS 
 13    d7480b8     winslow_iq   sign-off          +50.2      0          +6.5       58         0          0          6,164      SIGNOFF OPEN, area, power
 14    951c60f     wiq_cluster  sign-off          +33.4      0          +6.0       6          0          0          3,886      SIGNOFF PASS, release 3.0
 14    951c60f     winslow_iq   sign-off          +29.5      0          +9.7       309        0          0          5,736      SIGNOFF PASS, release 3.0
-15    3e34380     winslow_iq   extract, flow     +9.5       0          +12.4      --         --         --         5,759      reset repair, not signed off
+15    3e34380     winslow_iq   extract, flow     +9.5       0          +12.4      --         --         --         5,759      reset repair, build d
+15    a2515f3     wiq_cluster  sign-off          +33.4      0          +6.0       6          0          0          3,886      SIGNOFF PASS, release 3.1
+15    a2515f3     winslow_iq   sign-off          +26.5      0          +9.9       192        0          0          5,750      SIGNOFF PASS, release 3.1
 ====  ==========  ===========  ================  =========  =========  =========  =========  =========  =========  =========  ==========================
 
 RTL freeze
@@ -107,15 +109,18 @@ the partition's sign-off, with the group bus's new late budgets, read
 Run 14 rebuilds release 3.0 with changes to the flow and synthesis only and
 changes no file in ``rtl/``.
 
-Release 3.1 changes ``rtl/winslow_iq.sv`` and ``rtl/wiq_regport.sv`` for the
-reason that three failing tests of the ``resets`` run give on release 3.0's
-RTL: a ``rst_n`` pulse between two edges left the top out of reset while the
-partitions still issued, so their credit counts wrapped the occupancy and the
-block held every group from then on; a reset between ``rp_ack`` and the fall
-of ``rp_req`` made the access again with the requester's next pins; and
-``dec_ready``, ``rp_ack`` and ``iss_valid`` stayed high for up to three cycles
-after ``rst_n`` fell (block specification, section 10). The top's logic now
-leaves reset with the partitions, the three outputs are held low from the
-assertion of ``rst_n``, and the register port keeps a served mark through a
-reset. No partition file changes. Run 15 builds release 3.1 with the flow;
-its sign-off has not been run (run record 15).
+Release 3.1 changes ``rtl/winslow_iq.sv``, ``rtl/wiq_reset_sync.sv`` and
+``rtl/wiq_regport.sv`` for the reason that three failing tests of the
+``resets`` run give on release 3.0's RTL: a ``rst_n`` pulse between two edges
+left the top out of reset while the partitions still issued, so their credit
+counts wrapped the occupancy and the block held every group from then on; a
+reset between ``rp_ack`` and the fall of ``rp_req`` made the access again with
+the requester's next pins; and ``dec_ready``, ``rp_ack`` and ``iss_valid``
+stayed high for up to three cycles after ``rst_n`` fell (block specification,
+section 10). The top's logic now leaves reset with the partitions, the three
+outputs are held low from the assertion of ``rst_n``, and the register port
+keeps a served mark through a reset. The reset's test bypass is one kept AND
+gate of ``test_mode`` and ``rst_n``, since the choice that synthesis built
+before it gave the raw reset a path around the synchronizer, which sign-off's
+crossing check failed. No partition file changes. Run 15 lays out and signs
+off release 3.1 (run record 15).

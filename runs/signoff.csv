@@ -4,19 +4,19 @@ winslow_iq,bench_burst_uops_per_cycle,2.286
 winslow_iq,bench_issue_uops_per_cycle,6
 winslow_iq,bench_r5_uops_per_cycle,6
 winslow_iq,bench_uops_per_cycle,6
-winslow_iq,cell_area_um2,5735.66
+winslow_iq,cell_area_um2,5749.64
 winslow_iq,core_area_um2,112538
 winslow_iq,die_area_um2,114085
-winslow_iq,excepted_endpoints,3104
+winslow_iq,excepted_endpoints,3100
 winslow_iq,exceptions,24
-winslow_iq,hold_slack_ns,0.009714
+winslow_iq,hold_slack_ns,0.009936
 winslow_iq,max_delays_ns,1.1111
 winslow_iq,period_ns,1.1111
-winslow_iq,power_mw,148.66
-winslow_iq,setup_slack_ns,0.02946
-winslow_iq,synth_cells,29888
-winslow_iq,timed_endpoints,56797
-winslow_iq,wire_length_um,788179
+winslow_iq,power_mw,148.564
+winslow_iq,setup_slack_ns,0.026457
+winslow_iq,synth_cells,29770
+winslow_iq,timed_endpoints,56819
+winslow_iq,wire_length_um,791834
 wiq_cluster,bench_bist_cycles,765
 wiq_cluster,bench_burst_uops_per_cycle,2.286
 wiq_cluster,bench_issue_uops_per_cycle,6
