@@ -84,8 +84,9 @@ domain is given in the block specification, section 10.
 
 The macro has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, with
 ``scan_en`` as the shift enable and ``test_mode`` held high in shift and
-capture. Chains are 774 or 775 flops long, and chains 0 to 13 invert their
-data, because the scan flops have only an inverting output. Chains 0 to 19
+capture. Chains are 774 or 775 flops long, and those of 775 flops invert
+their data, because the scan flops have only an inverting output: chains 0 to
+16 in release 3.1, chains 0 to 13 in releases 1.0 to 3.0. Chains 0 to 19
 pass through one partition each, with a lockup latch where they enter and
 leave it. The chain order is a hand-off view, made by ``make handoff``
 (section 5), and the test datasheet gives the test pins, modes and
@@ -98,8 +99,9 @@ Memory BIST is started and read through the TAP (block specification, section
 12). The TAP writes the BIST start level only under its MBIST_START
 instruction (code 1001), and its MBIST register (code 1000) reads status
 only. A test program reads IDCODE, whose version field (bits 31:28) is 3 in
-release 2.0 and 4 in release 3.0, and takes the BIST procedure and the scan
-pattern set from it. For versions 2 to 4 it applies ``rst_n`` before every
+release 2.0 and 4 in releases 3.0 and 3.1, and takes the BIST procedure and
+the scan pattern set from it; version 4 leaves the pattern set to the part's
+release, which IDCODE does not give. For versions 2 to 4 it applies ``rst_n`` before every
 BIST start, writes
 MBIST_START 0 and then 1 with one-bit scans, and polls MBIST. A part with a
 version that the test datasheet, section 7.4, does not list is refused. A
@@ -197,10 +199,13 @@ Release  Commit                  Content
                                  1.1, IDCODE version 3, and spare cells
 3.0      ``951c60f``             IDCODE version 4, power and area recovered
                                  at the same function
+3.1      ``a2515f3``             the ``clk`` domain's reset repaired, the top
+                                 laid out again, the partition of release 3.0
 =======  ======================  ==============================================
 
-Release 3.0 is the signed-off release, built from commit ``951c60f`` (run
-14), and a chip integrates its views. Its first build, at commit
+Release 3.1 is the signed-off release, built from commit ``a2515f3`` (run
+15), and a chip integrates its views. Release 3.0, built from commit
+``951c60f`` (run 14), was signed off before it. Its first build, at commit
 ``d7480b8`` (run 13), was not signed off and is not for integration.
 
 Release 1.1 separates the BIST status from the BIST start in the TAP, because
@@ -251,6 +256,19 @@ beside the Liberty view of that corner. The FF table is new, because the
 top's early check counts from the mean at FF, and a top built from a
 partition's views needs it.
 
+Release 3.1 keeps the ports, pins, outlines, floorplan, budgets, partition
+and IDCODE version 4 of release 3.0 and repairs the ``clk`` domain's reset
+(block specification, section 10): ``dec_ready``, ``rp_ack`` and
+``iss_valid`` fall with ``rst_n``, ``dec_ready`` first rises at the fifth
+rising edge after ``rst_n`` rises (the second in ``test_mode``), and a
+register-port request held through a reset is acknowledged at the fifth edge,
+with an access only if it was not served before the reset (interface
+description, section 5). The top is placed again with three more flops, so
+its views and chain order replace those of release 3.0, and chains 14 to 16
+grow to 775 flops and invert. Its test program loads the scan patterns of
+release 3.1, generated from the chain order of commit ``a2515f3``, and
+cannot tell the part from one of release 3.0 by IDCODE.
+
 6.2 Hand-off views of each release
 ----------------------------------
 
@@ -270,6 +288,8 @@ Release  Commit       Folder                                  Content
 2.0      ``9144dff``  ``build/handoff/winslow_iq/``           the top, every view of section 5
 3.0      ``951c60f``  ``build/handoff/wiq_cluster/``          the partition, every view of section 5
 3.0      ``951c60f``  ``build/handoff/winslow_iq/``           the top, every view of section 5
+3.1      ``a2515f3``  ``build/handoff/wiq_cluster/``          the partition of release 3.0, rebuilt the same
+3.1      ``a2515f3``  ``build/handoff/winslow_iq/``           the top, every view of section 5
 =======  ===========  ======================================  ==============================================
 
 The files of release 1.1 carry the name ``winslow_iq_eco``, while the module
@@ -305,8 +325,8 @@ to the nearest leaf net of the level's ``clk`` tree, whose load and skew
 sign-off's timing then judges, ``D`` to its logic and ``SE`` to the level's
 scan enable. The flop is stitched into the nearest chain between two of its
 flops, with ``SI`` from the one before and its output to the ``SI`` of the
-one after. The chains average 774.6 flops, and 1.05 times that
-is 813, so each chain has room for 38 more flops within the limit. The
+one after. The chains average 774.7 flops in release 3.1, and 1.05 times
+that is 813.4, so each chain has room for 38 more flops within the limit. The
 kit's scan flop inverts, so every flop added also flips the inversion of its
 chain and the polarity of the flops after it. The own scan check finds spare
 flops by their connections, a clock on a tie net, so a connected flop that

@@ -119,7 +119,8 @@ specification, section 11.
 
 The TAP follows IEEE 1149.1 on ``tck`` at 50 MHz with ``trst_n``. The
 instruction register is 4 bits and captures ``0001``. Its instructions, the
-same since release 1.1, are listed below with the IDCODE of release 3.0.
+same since release 1.1, are listed below with the IDCODE of releases 3.0 and
+3.1.
 
 ===========  ===========  ==========  ===========================  ===================
 Instruction  Code         Register    Capture                      Update
@@ -132,9 +133,9 @@ BYPASS       1111, every  1 bit       0                            none
 ===========  ===========  ==========  ===========================  ===================
 
 IDCODE is selected after reset. Its version field, bits 31:28, reads 4 in
-release 3.0 (commit ``951c60f``, the signed-off release), 3 in release 2.0
-(commit ``9144dff``), 2 in release 1.1 and 1 in release 1.0, and bits 27:0
-are the same in all four. Registers shift from ``tdi`` toward bit 0, which is the bit on
+release 3.1 (commit ``a2515f3``, the signed-off release) and in release 3.0
+(commit ``951c60f``), 3 in release 2.0 (commit ``9144dff``), 2 in release 1.1
+and 1 in release 1.0, and bits 27:0 are the same in all five. Registers shift from ``tdi`` toward bit 0, which is the bit on
 ``tdo``. The instruction and the start level are updated on the falling
 ``tck`` edge of Update-IR and Update-DR. The fail bit map is given in the
 block specification, section 12.1.

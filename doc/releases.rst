@@ -28,16 +28,65 @@ Release  Commit           Run     Content
 3.0      ``951c60f``      14      IDCODE version 4, power and area recovered at
                                   the same function, signed off; first built at
                                   ``d7480b8`` (run 13), not signed off
+3.1      ``a2515f3``      15      the ``clk`` domain's reset repaired, the top
+                                  laid out again, signed off
 =======  ===============  ======  ==============================================
 
-Release 3.0 is the signed-off release, and release 2.0 was before it. A level is signed off only where the
+Release 3.1 is the signed-off release, and release 3.0 was before it. A level is signed off only where the
 machine's sign-off gives SIGNOFF PASS, and a release only where both levels
 give SIGNOFF PASS, also with ``--release``. The run records (``runs/``) hold
 the figures of each release run. The TAP instructions of every release are
 given in the block specification, section 12.1, and its versions in the test
 datasheet, section 7.4.
 
-2 Release 3.0
+2 Release 3.1
+=============
+
+Release 3.1 repairs three faults of the ``clk`` domain's reset that release
+3.0 has (block specification, section 10; interface description, section
+5):
+
+* A ``rst_n`` pulse that no rising edge samples held the top in reset for two
+  edges and the partitions for the two after them. The partitions' last
+  credit counts then reached a top that had left reset, its occupancy wrapped
+  below zero and Q2 held every group for good. The top's logic now leaves
+  reset at the same edge as the partitions, four edges after ``rst_n`` rises.
+* A reset between ``rp_ack`` and the fall of ``rp_req`` made the access again
+  with the requester's next pins. The register port now keeps a served mark
+  through a reset, so a request served before it is acknowledged again at
+  the fifth edge after ``rst_n`` rises without a second access, and a request
+  made during reset is served then.
+* ``dec_ready``, ``rp_ack`` and ``iss_valid`` stayed high for up to three
+  cycles after ``rst_n`` fell. They are now gated by the synchronizer, so
+  they fall with ``rst_n``.
+
+``dec_ready`` first rises at the fifth edge after ``rst_n`` rises (the
+second in ``test_mode``). The function, ports, pins, outlines, floorplan and
+partition of release 3.0 stay, and so does IDCODE version 4. The top is laid
+out again, with three more flops, so its chain order is new.
+
+Release 3.1 is signed off at commit ``a2515f3`` (run 15). ``make signoff``
+gave SIGNOFF PASS on both levels (28 and 30 passed), and so did ``signoff run
+--release`` (29 and 31 passed), with LOCK PASS in the working tree. The
+partition is that of release 3.0 (15.99 mW, 3,885.6 um2). The top reads
+148.56 mW and 5,749.6 um2 (goals 151.1 mW and 5,800 um2), +26.5 ps of setup
+at SS and +9.9 ps of hold at FF. The top's own standard cells read 26.38 mW
+against the goal of 25.6 mW, which stays in the pending list.
+
+2.1 Known limits
+----------------
+
+* IDCODE reads version 4 as in release 3.0, whose top chain order differs, so
+  a test program cannot choose the scan pattern set from IDCODE alone (test
+  datasheet, section 7.4).
+* A requester that lowers ``rp_req`` after the third edge after ``rst_n``
+  rises sees one ``rp_ack`` rise at the fifth, without an access.
+* ``rp_req`` must be low for two cycles in the first reset after power-up or
+  a scan load, since the served mark has no reset.
+* The known limits of release 3.0 below hold, the top's own-cell power among
+  them.
+
+3 Release 3.0
 =============
 
 Release 3.0 keeps the function, cycle timing, ports, floorplan, outlines,
@@ -64,7 +113,7 @@ levels: the partition's area (3,997.8 um2), the top's area (6,164.3 um2) and
 the top's power (151.30 mW) missed their goals. Its views were never handed
 off as a signed-off release.
 
-2.1 Goals
+3.1 Goals
 ---------
 
 The goals of release 3.0 are listed below, beside the locked limits, which
@@ -98,7 +147,7 @@ Release 3.0 counts as signed off only with SIGNOFF PASS, also with
 attempts is listed as pending with its best value, which leaves its level
 SIGNOFF OPEN and release 2.0 the signed-off release.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 3.0 differs from release 2.0 as follows.
@@ -155,7 +204,7 @@ Release 3.0 differs from release 2.0 as follows.
   section 14.2). These took the partition from 3,997.8 to 3,885.6 um2 and
   the top from 6,164.3 to 5,735.7 um2 in the flow (run 14).
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 * The top's own standard cells take 26.44 mW against the goal of 25.6 mW
@@ -168,10 +217,10 @@ Release 3.0 differs from release 2.0 as follows.
   16.4).
 * The known limits of release 2.0 below that no change touched still hold.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 2.0 is a full-layer revision, so that a later stepping can change the
@@ -204,7 +253,7 @@ passing, and ``signoff run --release`` in the same clone gave SIGNOFF PASS on
 both (28 and 30 passed, record included). The figures are those of the
 README's targets table and of run 11.
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 The limits of release 2.0 are listed below.
@@ -249,7 +298,7 @@ The limits of release 2.0 are listed below.
   the flow and by the floorplan check's distance. No metal-only change has
   been made with them.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit ``4d384c1``. Its TAP separates the BIST status from the
@@ -282,7 +331,7 @@ The limits of release 1.1 are listed below.
   wires.
 * The limits of release 1.0 that follow from its layout hold for release 1.1.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit ``8b133ac``. It holds the frozen RTL of both levels,

@@ -39,9 +39,10 @@ in each partition. It is 24, a multiple of 4 within the accepted range of 24 to
 48, set from the first synthesis to bring the partition nearest its planned
 size (section 15). The ``parameters`` register gives its value.
 
-This specification describes the block as of release 3.0 (commit
-``951c60f``), the signed-off release. Release 2.0 (commit ``9144dff``), a
-full-layer revision, was signed off before it. Its function is that of
+This specification describes the block as of release 3.1 (commit
+``a2515f3``), the signed-off release. Release 3.0 (commit ``951c60f``) was
+signed off before it, and release 2.0 (commit ``9144dff``), a full-layer
+revision, before that. Its function is that of
 release 1.1, which differs from release 1.0 only in the TAP, whose BIST
 start moved to an instruction of its own (section 12.5). Release 2.0 raises
 the IDCODE version to 3 (section 12.6) and places spare cells at both
@@ -51,10 +52,11 @@ of release 2.0, recovers power and area in the standard cells, and reads
 IDCODE version 4 (section 12.7). In release 3.0 a
 partition loads each slot's payload only when it takes the slot (section
 7.1), and the group bus has budgets of its own, derived from flat timing of
-all four copies (section 16.4). Release 3.1, which is laid out but not yet
-signed off, changes only the ``clk`` domain's reset (section 10) and the
-register port's handshake across it (section 11), and keeps IDCODE version 4.
-The figures of sections 14 to 16 are release 3.0's.
+all four copies (section 16.4). Release 3.1 changes only the ``clk``
+domain's reset (section 10) and the register port's handshake across it
+(section 11), lays out the top again, and keeps IDCODE version 4. The figures
+of sections 14 to 16 are release 3.0's, whose floorplan, partition, budgets
+and repair release 3.1 keeps.
 
 2 Micro-ops and tags
 ====================
@@ -572,7 +574,8 @@ BYPASS       1111, every  1 bit       0                            none
 ===========  ===========  ==========  ===========================  ===================
 
 IDCODE is selected after reset. Its version field, bits 31:28, gives the
-release. It reads 4 in the RTL of release 3.0 and read 3 in release 2.0.
+release. It reads 4 in the RTL of releases 3.0 and 3.1 and read 3 in release
+2.0.
 Bits 27:0 are the same in every release. The versions are listed in section
 12.4.
 
@@ -641,10 +644,10 @@ Version  Release              IDCODE          BIST procedure
 1        1.0                  ``0x15751001``  that of release 1.0 (section 12.5)
 2        1.1                  ``0x25751001``  the steps below
 3        2.0                  ``0x35751001``  the steps below
-4        3.0                  ``0x45751001``  the steps below
+4        3.0 and 3.1          ``0x45751001``  the steps below
 =======  ===================  ==============  ================================
 
-The procedure of releases 1.1, 2.0 and 3.0 has the steps below.
+The procedure of releases 1.1 to 3.1 has the steps below.
 
 1. Reset the TAP and read IDCODE. Bits 31:28 must read 2, 3 or 4, because the
    steps below start no BIST on a part of release 1.0.
@@ -716,6 +719,18 @@ release 3.0, which is safe. The TAP, the ``clk`` side of BIST and the chains'
 count, split, lengths, inversions and lockup latches are those of release 2.0.
 The six payload clock gates of each partition (section 7.1) take their test
 enable like every other clock gate (section 12.3) and add no flop.
+
+12.8 Change from release 3.0
+----------------------------
+
+Release 3.1 keeps IDCODE version 4, the BIST procedure and the TAP of
+release 3.0. Its top is laid out again with three more flops (section 10), so
+the top's chain order and the scan patterns are new. The chains keep their
+count, split and lockup latches; chains 14 to 16 grow from 774 to 775 flops
+and now invert, so chains 0 to 16 hold 775 flops and invert and chains 17 to
+23 hold 774. A test program cannot tell a part of release 3.1 from one of release
+3.0 by IDCODE, and must take the pattern set from the part's release by other
+means.
 
 13 Clocks and modes
 ===================

@@ -16,13 +16,13 @@ two flops of the reset synchronizer. The 28 SRAMs are tested by March C-
 controllers, one at the top and one in each partition, which are started and
 read through an IEEE 1149.1 TAP on ``tck``. The TAP is not scanned.
 
-This datasheet describes release 3.0 (commit ``951c60f``), the signed-off
-release, and release 2.0 (commit ``9144dff``) before it. The TAP is that of
-release 1.1, whose instructions and BIST procedure differ from those of
-release 1.0 (sections 7 and 8), with the IDCODE version at 3 in release 2.0
-and at 4 in release 3.0. The chains keep the count, split,
-lengths, inversions and lockup latches of release 1.0, and their order is
-new (section 3.3). Both levels also carry spare cells, whose flops are on no
+This datasheet describes release 3.1 (commit ``a2515f3``), the signed-off
+release, and releases 3.0 (commit ``951c60f``) and 2.0 (commit ``9144dff``)
+before it. The TAP is that of release 1.1, whose instructions and BIST
+procedure differ from those of release 1.0 (sections 7 and 8), with the
+IDCODE version at 3 in release 2.0 and at 4 in releases 3.0 and 3.1. The
+chains keep the count, split and lockup latches of release 1.0, and their
+order is new (section 3.3). Both levels also carry spare cells, whose flops are on no
 chain (section 5). The clock gates and the SRAMs are those of release 1.0.
 
 Release 3.0 changes three things for test. IDCODE reads version 4 (section
@@ -32,6 +32,12 @@ chain order file, while the chains keep their count, split, lengths,
 inversions and lockup latches (section 3.3). Each partition gains six clock
 gates, one for each slot's payload in its input register, whose test enable
 is driven like that of every other gate (section 4).
+
+Release 3.1 repairs the ``clk`` domain's reset and keeps IDCODE version 4.
+Its top is placed again with three more flops, so its chain order and
+pattern set are new, and chains 14 to 16 grow to 775 flops and invert
+(section 3.1). A test program cannot tell it from release 3.0 by IDCODE
+(section 7.4).
 
 Figures marked run 08 are those of the signed-off databases as recorded in
 the run records. Figures marked run 09 were measured on the final databases
@@ -91,13 +97,17 @@ at 0 and 1.
 ----------
 
 There are 24 chains of 774 and 775 flops with 40 lockup latches (run 08).
-The final databases hold 18,590 scan flops on the chains, 4,986 in the top
-and 3,401 in each partition (run 09). Each partition has five segments of its
+The final databases of releases 1.0 to 3.0 hold 18,590 scan flops on the
+chains, 4,986 in the top and 3,401 in each partition (run 09). Release 3.1
+adds three flops to the top's reset and register port (block specification,
+section 10), so its final databases hold 18,593, 4,989 in the top, and chains
+14 to 16 grow from 774 to 775 flops and invert (run 15). Each partition has five segments of its
 own, and segment ``i`` of partition ``k`` runs in chain ``5k+i``. Chains 20
 to 23 stay in the top. The chains of the final databases are listed below
 (run 09). Release 2.0 keeps them, and its scan check on the final databases
 passes 10 of 10 items at each level, with the same 24 lengths,
 inversions and lockups per chain as release 1.0 and a new order (run 11).
+The lengths of chains 14 to 16 in release 3.1 are given beside the table.
 
 ======  ===============  ================  ======  =========  =======  ===================
 Chain   Scan input       Scan output       Length  Inverting  Lockups  Partition segment
@@ -112,6 +122,10 @@ Chain   Scan input       Scan output       Length  Inverting  Lockups  Partition
 19      ``scan_in[19]``  ``scan_out[19]``  774     no         2        ``u_cluster3``, 681
 20-23   ``scan_in[c]``   ``scan_out[c]``   774     no         0        none
 ======  ===============  ================  ======  =========  =======  ===================
+
+In release 3.1 chains 14 to 16 hold 775 flops and invert, and chains 17 to
+23 hold 774 and do not (run 15); the partition segments and lockups are as
+in the table.
 
 The kit's scan flop (SDFH) has only an inverting output, so every flop
 inverts the bit. The chains of 775 flops invert and those of 774 do not
@@ -184,10 +198,11 @@ differs from the chain view of placement, or where a partition segment
 differs from the partition's own file. The shift simulation on the final
 netlists takes the lengths and inversions from this file. It then shifts
 16 patterns, one for each bit of a flop's chain and Gray-coded position and
-one of zeros, and reads each of the 18,590 flops back at the position and
-polarity that the file gives. Any two flops of the file, or a flop with the
+one of zeros, and reads each of the 18,590 flops (18,593 in release 3.1) back
+at the position and polarity that the file gives. Any two flops of the file, or a flop with the
 wrong polarity, read differently in at least one pattern (run 09). On release
-2.0 the simulation reads the chain order file of release 2.0 (run 11).
+2.0 the simulation reads the chain order file of release 2.0 (run 11), and on
+release 3.1 that of release 3.1 (run 15).
 
 4 Clock gates in test
 =====================
@@ -361,13 +376,16 @@ Version  Release              IDCODE          BIST procedure                  Sc
 1        1.0                  ``0x15751001``  of release 1.0 (section 8.2)    release 1.0's, from its chain order
 2        1.1                  ``0x25751001``  of release 1.1 (section 8.1)    release 1.0's, the same chain order
 3        2.0                  ``0x35751001``  of release 1.1 (section 8.1)    release 2.0's, from its chain order
-4        3.0                  ``0x45751001``  of release 1.1 (section 8.1)    release 3.0's, from its chain order
+4        3.0 and 3.1          ``0x45751001``  of release 1.1 (section 8.1)    release 3.0's or 3.1's, each from its
+                                                                              own chain order
 =======  ===================  ==============  ==============================  ===================================
 
 Each pattern set is generated from the chain order file handed off with its
 release (section 3.3). Releases 1.0 and 1.1 share one chain order and one
-pattern set. Releases 2.0 and 3.0 each need their own, because both levels
-are placed again and the order is new.
+pattern set. Releases 2.0, 3.0 and 3.1 each need their own, because their
+levels are placed again and the order is new. Releases 3.0 and 3.1 share
+version 4, so the program cannot take their pattern set from IDCODE and must
+know the part's release by other means.
 
 8 BIST procedure
 ================

@@ -134,7 +134,7 @@ The TAP of release 1.1 is part of the RTL from release 2.0 on (test
 datasheet, sections 7 and 8), and its runs are part of the testbench. Every
 BIST start in the bench, those of ``bist`` and ``bist_fault`` included, reads
 IDCODE first and follows the procedure that its version selects. IDCODE
-must read ``0x45751001`` (version 4, release 3.0), and versions 2 to 4 take
+must read ``0x45751001`` (version 4, releases 3.0 and 3.1), and versions 2 to 4 take
 the procedure of release 1.1: ``rst_n`` is applied, MBIST_START is written 0 and then 1 with one-bit
 scans, and MBIST is polled with one-bit scans until done reads 1. The TAP
 runs are listed below.
@@ -307,7 +307,10 @@ and hold beside sign-off's for each mode and corner at both levels, from the
 mode reports and a sign-off run's report. On release 3.0's release build (run 14, section
 6) the flow reads setup at SS 15.0 ps (partition) and 16.6 ps (top) worse
 than sign-off, and hold at FF 3.1 ps and 1.2 ps better, the partition's on
-the same edge-input path in both.
+the same edge-input path in both. On release 3.1's release build (run 15,
+section 4) the partition reads as in run 14, and the top's setup at SS 16.6
+ps (func, capture) and 24.0 ps (shift) worse than sign-off and its hold at FF
+0.5 ps better.
 
 3 MBIST fail bits
 =================
@@ -324,7 +327,14 @@ at 0, so that both ends of each SRAM's share of the read bus are used.
 
 Every SRAM runs on the benches below. The netlists are the final ones of both
 levels under ``CHECK_BUILD``, read with the kit's cell models and without
-timing, as in ``make bist``. Any other stage fails the target.
+timing, as in ``make bist``. Any other stage fails the target. The flop and
+latch models of these runs carry 0.1 ns from clock or clear to output, so
+every run with the top's netlist (``make bist``, ``make tap-netlist``, the
+fail-bit runs and the power breakdown's activity run) passes
+``+reset_output_settle_ns=0.2`` to the testbench, which then judges
+``dec_ready``, ``rp_ack`` and ``iss_valid`` 0.2 ns after ``rst_n`` falls
+instead of at once. On the layout of release 3.1 these runs fail without it
+(run 15, section 2).
 
 =================  ============================================================  ====
 Bench              Design under test                                             Runs
@@ -431,6 +441,13 @@ under stimulus that the specification allows:
 ============
 
 The following are not checked, or only in part:
+
+* That ``dec_ready``, ``rp_ack`` and ``iss_valid`` fall with ``rst_n`` is
+  judged at once on the RTL and 0.2 ns after the assertion on the netlists
+  (section 3), where a ``clk`` edge can come first if ``rst_n`` falls in the
+  last 0.2 ns of a cycle. The routed path from ``rst_n`` through the
+  synchronizer's clear to the three outputs is held only by the asynchronous
+  bound of the functional modes' constraints.
 
 * Counter wrap at 2\ :sup:`32` at the block's ports. It is checked only in the
   unit bench, on counters loaded near the top (section 2).

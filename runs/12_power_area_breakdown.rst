@@ -11,7 +11,7 @@ the design. It gives the power of both levels at the sustained workload by
 group and unit, the cells and area that each flow stage adds by kind, the
 paths into the partition's group clock gates, and the flow's timing and
 extraction beside sign-off's. Release 3.0's recovery starts from these
-figures (releases document, section 2; design review, section 5).
+figures (releases document, section 3; design review, section 5).
 
 .. image:: images/winslow_iq_added.png
    :alt: Routed top with the cells that the flow added after synthesis, coloured by kind
@@ -103,7 +103,7 @@ testbench counts 6,000 measured cycles and 36,000 micro-ops sent. The
 activity annotates 99.83% of the partition's pins and 99.59% of the top's.
 The partition's figure is the mean of its four copies (17.414, 17.032,
 16.950 and 16.758 mW), and the top counts each copy at that mean, as
-sign-off does (releases document, section 2). Sign-off's figure beside
+sign-off does (releases document, section 3). Sign-off's figure beside
 each is its own instance power summed by the same groups (``make
 power-compare``). Sign-off's top counts each partition copy at the
 partition's ``power_mw`` from the partition's own sign-off output. In this
@@ -127,7 +127,7 @@ Of the partition's standard-cell power, 4.552 mW is internal, 4.577 mW
 switching and 0.040 mW leakage; at the top 12.310, 15.755 and 0.035 mW.
 The SRAMs take 46% of the partition's power and the partitions and SRAMs
 82% of the top's; both are fixed in release 3.0 (releases document,
-section 2), which leaves the 9.2 mW and 28.1 mW of standard cells.
+section 3), which leaves the 9.2 mW and 28.1 mW of standard cells.
 
 The breakdown's totals lie 0.7% below sign-off's ``power_mw`` at the
 partition and 0.7% above it at the top. The causes, in order of size:
@@ -534,7 +534,7 @@ Threshold recovery                   both        none               about 0     
 8 The goals of release 3.0
 ==========================
 
-The goals of release 3.0 (releases document, section 2) against sign-off's
+The goals of release 3.0 (releases document, section 3) against sign-off's
 figures of release 2.0 and the sum of the levers above:
 
 * Partition power, 16.5 mW: the SRAMs stay at 8.11 mW, so the standard cells
@@ -573,7 +573,7 @@ figures of release 2.0 and the sum of the levers above:
   uses sign-off's. Neither counts glitch power, as both simulations run
   without cell delays.
 * The SRAMs' power comes from the kit's placeholder Liberty (releases
-  document, section 3.2) and was not broken down further.
+  document, section 4.2) and was not broken down further.
 * The top's wires driven by the four partition copies take 0.280 mW more
   in the breakdown's session than the copies count; that power is left out
   of both levels.

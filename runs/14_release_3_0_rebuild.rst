@@ -394,4 +394,4 @@ The following went unchecked or were left:
 * The known limits of release 2.0 that no change touched still hold: DRC is
   sampled by sign-off's deck, the SRAMs are the kit's register files with one
   typical view, two mutants survive at each level, and counter wrap is
-  checked in a unit bench only (releases document, section 3.2).
+  checked in a unit bench only (releases document, section 4.2).
