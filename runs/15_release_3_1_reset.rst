@@ -256,7 +256,31 @@ The flow's timing against sign-off's (``make extraction-compare``, flow minus
 sign-off, ps) is that of run 14 at the partition, and at the top setup at SS
 -16.6 ps (func, capture), -24.0 ps (shift) and hold at FF +0.5 ps.
 
-5 What failed and what went unchecked
+5 Rebuild on a replaced machine
+===============================
+
+After the machine was replaced (same tool versions as in the tools
+document), ``make signoff`` ran again in a fresh clone of ``a2515f3`` with an
+empty ``build/`` and the locked files beside it (124 min 53 s, while a CI
+rehearsal shared the cores for the first 15 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS wiq_cluster: 28 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS winslow_iq: 30 passed; not applicable: frozen, antenna,
+     faults, record
+   FAIL  power/own_cells_winslow_iq  26.384 mW of own standard cells at TT,
+         0.784 mW over the limit of 25.6 mW
+   checks: 10 passed, 1 failed
+   fail_bits: 72 passed, 0 failed
+   SCAN SHIFT PASS: 24 chains, 18593 flops in order, 13279 cycles
+
+The ``runs/signoff.csv`` that this run wrote is the same bytes as the one
+committed from the first release run, so every sign-off figure of release
+3.1 came out again. ``signoff run --release`` was not run again.
+
+6 What failed and what went unchecked
 =====================================
 
 The top's own standard cells read 26.38 mW against the goal of 25.6 mW
