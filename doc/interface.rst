@@ -177,8 +177,10 @@ clusters           micro-op that has a destination, at least one cycle after
                    micro-op shown on ``iss_*`` up to cycle ``f+2`` of a flush.
 register port      ``rp_write``, ``rp_addr`` and ``rp_wdata`` are stable from
 requester          before ``rp_req`` rises until ``rp_ack`` is seen high.
-                   ``rp_req`` falls only after ``rp_ack`` rose and rises again
-                   only after ``rp_ack`` fell.
+                   ``rp_req`` falls only after ``rp_ack`` rose. It rises again
+                   only while ``rp_ack`` is low, after at least two ``clk``
+                   cycles low, also in reset, and it is low for two ``clk``
+                   cycles of the first reset after power-up or scan test.
 TAP master         IDCODE bits 31:28 select the BIST procedure, and a version
                    that the block specification, section 12.4, does not list
                    is refused. BIST is started only with the block idle,

@@ -491,10 +491,12 @@ in that cycle. One that was served before the reset and has not been seen low
 since is acknowledged again with the ``rp_rdata`` of its access, and is not
 made a second time. A requester that lowers ``rp_req`` after edge 3 can
 therefore see ``rp_ack`` rise at edge 5, and fall as after any access. The
-block keeps its served mark through a reset and clears it only on a low
-request, so ``rp_req`` must stay low for at least two ``clk`` cycles each time
-it falls, which the handshake gives outside reset, and for two ``clk`` cycles
-of the first reset after power-up or scan test.
+block keeps its served mark through a reset, clears it only when the
+synchronized request is low, and gives it no reset of its own. A low phase of
+``rp_req`` that the two synchronizer flops do not sample, or a mark left set
+by power-up or scan test, would let the next request be taken for one already
+served. The requester's rules on ``rp_req`` that prevent this are in the
+interface description, section 4.
 
 ``trst_n`` resets the TAP alone.
 
