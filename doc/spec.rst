@@ -522,11 +522,11 @@ The register port is a four-phase handshake with no clock. The requester sets
 ``rp_write``, ``rp_addr`` and ``rp_wdata`` and then raises ``rp_req``, and holds
 them until it sees ``rp_ack`` high. The block synchronizes ``rp_req`` into
 ``clk`` with two flops, performs the access in the first cycle in which the
-synchronized request is high and ``rp_ack`` is low, and raises ``rp_ack`` with
-``rp_rdata`` at the end of that cycle. The requester then lowers ``rp_req``,
-and ``rp_ack`` falls at the end of the first cycle in which the synchronized
-request is low. ``rp_rdata`` gives the register's value after the access,
-which for a threshold write is the clamped value.
+synchronized request is high and has not been served (section 10), and raises
+``rp_ack`` with ``rp_rdata`` at the end of that cycle. The requester then
+lowers ``rp_req``, and ``rp_ack`` falls at the end of the first cycle in which
+the synchronized request is low. ``rp_rdata`` gives the register's value after
+the access, which for a threshold write is the clamped value.
 
 The registers are 32 bits wide. Unused bits read zero.
 
