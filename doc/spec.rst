@@ -575,9 +575,8 @@ BYPASS       1111, every  1 bit       0                            none
              other code
 ===========  ===========  ==========  ===========================  ===================
 
-IDCODE is selected after reset. Its version field, bits 31:28, gives the
-release. It reads 4 in the RTL of releases 3.0 and 3.1 and read 3 in release
-2.0.
+IDCODE is selected after reset. Its version field, bits 31:28, reads 4 in the
+RTL of releases 3.0 and 3.1 and read 3 in release 2.0.
 Bits 27:0 are the same in every release. The versions are listed in section
 12.4.
 
